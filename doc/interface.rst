@@ -1,0 +1,603 @@
+Snipefly-TOB interface
+======================
+
+The block has four valid/ready links on ``clk`` (gateway on the west edge, market data on the north, matching
+core on the east) and a four-phase register port on ``cfg_clk`` on the south edge. This note gives what a
+testbench sees at the ports. The design behind them is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``cfg_clk``
+     - in
+     - 1
+     - register-port clock, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - register-port reset, active low, asynchronous
+   * - ``gw_order_valid``
+     - in
+     - 1
+     - gateway order transfer
+   * - ``gw_order_ready``
+     - out
+     - 1
+     -
+   * - ``gw_order_data``
+     - in
+     - 160
+     - entry or cancel
+   * - ``gw_ack_valid``
+     - out
+     - 1
+     - acks to the gateway
+   * - ``gw_ack_ready``
+     - in
+     - 1
+     -
+   * - ``gw_ack_data``
+     - out
+     - 64
+     - ack
+   * - ``md_print_valid``
+     - in
+     - 1
+     - trade prints
+   * - ``md_print_ready``
+     - out
+     - 1
+     -
+   * - ``md_print_data``
+     - in
+     - 64
+     - print
+   * - ``md_state_valid``
+     - in
+     - 1
+     - market state (halt, resume, band update)
+   * - ``md_state_ready``
+     - out
+     - 1
+     -
+   * - ``md_state_data``
+     - in
+     - 96
+     - state message
+   * - ``mc_release_valid``
+     - out
+     - 1
+     - releases to the matching core
+   * - ``mc_release_ready``
+     - in
+     - 1
+     -
+   * - ``mc_release_data``
+     - out
+     - 160
+     - release
+   * - ``reg_req``
+     - in
+     - 1
+     - register request
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 in ``shift`` mode, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - chains 0 to 6 on ``clk``, chain 7 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - as ``scan_in``
+
+Fields
+------
+
+Prices are unsigned 32-bit ticks. Bits not listed are ignored on inputs and zero on outputs.
+
+Order entry and cancel (``gw_order_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Values
+   * - 159:158
+     - op
+     - 0 entry, 1 cancel, 2 and 3 bad op
+   * - 157:151
+     - instrument
+     -
+   * - 150
+     - direction
+     - 0 rising ladder, 1 falling ladder
+   * - 149
+     - side
+     - 0 buy, 1 sell (entry only)
+   * - 148
+     - kind
+     - 0 MIT, 1 LIT (entry only)
+   * - 147:138
+     - record index
+     - cancel only, as given in the entry's ack
+   * - 137:106
+     - client order id
+     -
+   * - 105:74
+     - quantity
+     - entry only, accepted from 1 to 2\ :sup:`24`\ -1
+   * - 73:42
+     - limit price
+     - entry only, used for LIT
+   * - 41:10
+     - trigger price
+     - entry and cancel
+
+Ack (``gw_ack_data``)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Values
+   * - 63:60
+     - code
+     - see the code table
+   * - 59:50
+     - record index
+     - new record (codes 1, 2), the cancel's index (8, 9), the order's index (10), 0 otherwise
+   * - 49:43
+     - instrument
+     - from the transfer, or from the order for code 10
+   * - 42
+     - direction
+     - from the transfer, or from the order for code 10
+   * - 41:10
+     - client order id
+     - from the transfer, or from the order for code 10
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Code
+     - Name
+     - Sent for
+   * - 1
+     - resting
+     - entry accepted into its ladder
+   * - 2
+     - triggered
+     - entry accepted and released at once as a one-order work item
+   * - 3
+     - ladder full
+     - entry whose ladder holds ``LEVELS`` levels and no level at its trigger price
+   * - 4
+     - store full
+     - entry with no free record
+   * - 5
+     - no last print
+     - entry for an instrument without a last print since the core reset
+   * - 6
+     - bad quantity
+     - entry with quantity 0 or at least 2\ :sup:`24`
+   * - 7
+     - bad op
+     - op 2 or 3
+   * - 8
+     - cancelled
+     - cancel that took effect
+   * - 9
+     - cancel unknown or too late
+     - any other cancel
+   * - 10
+     - band reject
+     - released LIT with limit outside the band (unsolicited)
+
+Print (``md_print_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Values
+   * - 38:32
+     - instrument
+     -
+   * - 31:0
+     - price
+     -
+
+Market state (``md_state_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Values
+   * - 95:94
+     - op
+     - 0 halt, 1 resume, 2 band update, 3 no effect
+   * - 93:87
+     - instrument
+     -
+   * - 63:32
+     - lower band
+     - band update only
+   * - 31:0
+     - upper band
+     - band update only
+
+Release (``mc_release_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Values
+   * - 159:128
+     - sequence number
+     - 0 for the first release after a core reset, then +1 per release
+   * - 127:96
+     - client order id
+     -
+   * - 95:72
+     - quantity
+     -
+   * - 71:40
+     - limit price
+     - 0 for a market order
+   * - 39:33
+     - instrument
+     -
+   * - 32
+     - side
+     - 0 buy, 1 sell
+   * - 31
+     - type
+     - 0 market (from MIT), 1 limit (from LIT)
+   * - 30
+     - direction
+     - ladder the order rested on
+   * - 29:20
+     - record index
+     -
+
+Handshakes
+----------
+
+A transfer happens on a rising edge of ``clk`` at which valid and ready are both high.
+
+- A sender holds valid and its data stable from the cycle valid rises until the transfer. Valid never waits for
+  ready.
+- The block's valids and readies depend on no port input in the same cycle. A valid output stays high with
+  stable data until its transfer, except at a core reset.
+- The three input ports share one event slot every two cycles. At most one of ``gw_order_ready``,
+  ``md_print_ready`` and ``md_state_ready`` is high in a slot, and only in the slot's first cycle. Which port gets
+  a slot is the ingress's round-robin choice among the ports whose valid it has seen. A port that keeps valid
+  high gets a slot within four slots unless the ingress is stopped.
+- The ingress stops taking events while its queues cannot take them, for example while ``gw_ack_ready`` or
+  ``mc_release_ready`` is held low. Nothing is lost.
+- Every accepted ``gw_order`` transfer gets exactly one ack, and these acks leave in acceptance order. Ack 10
+  comes from the gate and is merged onto ``gw_ack``.
+- Every accepted transfer on the three input ports counts as one event, op 3 on ``md_state`` included.
+
+Entries
+~~~~~~~
+
+The checks are made in this order, and the first that applies gives the ack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Condition
+     - Ack
+     - Then
+   * - op 2 or 3
+     - 7
+     - nothing
+   * - quantity 0 or at least 2\ :sup:`24`
+     - 6
+     - nothing
+   * - no last print for the instrument
+     - 5
+     - nothing
+   * - no free record
+     - 4
+     - nothing
+   * - touched: rising with trigger at or below the last print, or falling with trigger at or above it
+     - 2
+     - release at once, or park while halted
+   * - a used level has the trigger price
+     - 1
+     - appended to that level
+   * - all ``LEVELS`` levels used
+     - 3
+     - nothing
+   * - otherwise
+     - 1
+     - new level at its sorted place
+
+A record freed less than 64 cycles before an entry's transfer may or may not count as free for that entry. A
+cancel frees its record about five cycles after its transfer (and the level's first record too when it empties
+the level). A crossed order's record is freed by the time the order leaves the block, and a level's first
+record when the level's last order has left.
+
+Prints cross as follows, with *L* the instrument's last print.
+
+- With no last print the print sets *L* and crosses nothing.
+- *p* > *L* crosses every rising level with trigger at or below *p*, in ascending order.
+- *p* < *L* crosses every falling level with trigger at or above *p*, in descending order.
+- *p* = *L* crosses nothing. Every print then sets *L* = *p*.
+
+Crossed orders are released in trigger order and within a level in the order they were entered, one
+``mc_release`` transfer each, or rejected with ack 10. A LIT buy is rejected when its limit is above the upper
+band and a LIT sell when its limit is below the lower band. MIT orders are never band-checked.
+
+Cancels
+~~~~~~~
+
+A cancel takes effect (ack 8) when all of these hold at its turn in acceptance order:
+
+- the record at the index is live (entered, and neither cancelled nor crossed nor released),
+- its client id, instrument and direction equal the cancel's,
+- the ladder holds a level at the cancel's trigger price that the order joined.
+
+Any other cancel gets ack 9. Quantity, limit, side and kind of a cancel are ignored.
+
+Halt, resume and bands
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Bands after a core reset are lower 0 and upper 0xFFFFFFFF, and no instrument is halted.
+- A halt makes every later crossing or touched entry of the instrument park its orders. Nothing parked is
+  released or band-checked until a resume.
+- A resume releases the parked orders in the order they would have left, ahead of the orders of any event
+  accepted after the resume, and checks them against the bands in force at the resume. A halt of a halted
+  instrument or a resume of one that is not halted changes nothing else.
+- A band update applies to the orders of events accepted after it.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``.
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The block raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid while ``reg_ack``
+   is high.
+3. The requester drops ``reg_req``. Address and data may then change.
+4. The block drops ``reg_ack``. The next request may be raised once ``reg_ack`` is low.
+
+The time to ``reg_ack`` is a few ``cfg_clk`` cycles, longer for a state word while the sequencer is busy with
+the state port, and must not be assumed. At other times ``reg_rdata`` has no meaning, and it is 0 after a
+``cfg_clk`` domain reset. Counters are sampled in the ``clk`` cycle in which the core serves the access.
+
+Registers
+~~~~~~~~~
+
+Reset values are those after a core reset. Addresses not listed, including any with ``reg_addr[1:0]`` not 0,
+read 0 and ignore writes. Writes to read-only registers are ignored and acked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ID
+     - R
+     - 0x534E0100
+     - constant
+   * - 0x0004
+     - STATUS
+     - R
+     - 0
+     - [0] init done: the init sweep has ended since the last core reset
+   * - 0x0008
+     - SEQUENCE
+     - R
+     - 0
+     - sequence number that the gate stamps next
+   * - 0x000C
+     - EVENTS
+     - R
+     - 0
+     - transfers accepted on ``gw_order``, ``md_print`` and ``md_state``, modulo 2\ :sup:`32`
+   * - 0x0010
+     - RELEASES
+     - R
+     - 0
+     - transfers on ``mc_release``, modulo 2\ :sup:`32`
+   * - 0x0014
+     - LIVE
+     - R
+     - 0
+     - [10:0] records with their live bit set, 0 to 1,024
+   * - 0x0018
+     - SCRATCH
+     - R/W
+     - 0
+     - any value
+   * - 0x1000 to 0x17FC
+     - STATE
+     - R
+     - see below
+     - state words, ``reg_addr[10:4]`` instrument, ``[3]`` word, ``[2]`` half (0 for bits 31:0)
+
+SEQUENCE runs ahead of RELEASES by the releases that have been stamped but not yet transferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 50
+
+   * - Word
+     - Half
+     - Contents
+     - After a core reset
+   * - 0
+     - 0
+     - upper band
+     - 0xFFFFFFFF
+   * - 0
+     - 1
+     - lower band
+     - 0
+   * - 1
+     - 0
+     - [21] halted, [20] pending valid, [19:10] pending head, [9:0] pending tail
+     - 0
+   * - 1
+     - 1
+     - zero
+     - 0
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - A cancel and a print that crosses the order's level
+     - Acceptance order decides. Cancel first: ack 8 and no release. Print first: ack 9, and the order is
+       released, band-rejected or parked as if no cancel had come.
+   * - A cancel of a parked order
+     - Ack 9. The order is released at the resume.
+   * - Two events on one instrument in successive slots, or at any spacing
+     - The later event sees the earlier one in full. A print right after an entry crosses the new level when
+       it reaches it. An entry right after a print is tested against the new last print. Two entries at one
+       price join one level in acceptance order.
+   * - Two cancels of one order
+     - The first gets ack 8 and the second ack 9.
+   * - Cancels of neighbouring orders of one level in successive slots
+     - Both get ack 8, and the rest of the level is released in entry order when crossed.
+   * - Cancel of a level's first order
+     - Ack 8. The record stays allocated, not live, until the level is crossed or emptied, so it still
+       counts against the 1,024 records but not in LIVE.
+   * - A halt or band update and a print on the same instrument
+     - Acceptance order decides. Orders of a print accepted before a halt are released.
+   * - A resume and a later print
+     - The parked orders leave first.
+   * - A register read of a state word and a band update or halt in flight
+     - The read returns the value before or after the update, and the order is free. The two halves of a word
+       are separate reads, so they can come from either side of one update. A read once the update's orders
+       have left returns the new value.
+   * - A register read of a counter during traffic
+     - The value in the cycle the core serves the read. The order against transfers in flight is free.
+   * - An entry and a full store
+     - Ack 4 when no record is free, with the freeing window given under Entries.
+   * - An entry and a full ladder
+     - Ack 3 for a new price, ack 1 for a price that has a level. A touched entry is never refused as ladder
+       full.
+   * - A triggered ack and the order's release on ``mc_release``
+     - The order is free.
+   * - Ack 10 and other acks
+     - The order is free, even against the triggered ack of the same order.
+
+Resets at the ports
+-------------------
+
+The synchronized core reset follows ``rst_n`` by two or three ``clk`` cycles, and the synchronized
+``cfg_clk`` reset follows ``cfg_rst_n`` by two or three ``cfg_clk`` cycles. Each reset pin must be held low
+for at least 4 cycles of its own clock, with that clock running. No port accepts a transfer while the logic
+behind it is in reset. Every ready output and ``reg_ack`` are low in each cycle in which their domain's
+synchronized reset is asserted. ``gw_ack_valid`` and ``mc_release_valid`` fall at the first ``clk`` edge of the
+synchronized reset, and an ack or release can still be transferred at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Reset
+     - Port
+     - Outcome
+   * - ``rst_n``
+     - ``gw_order``, ``md_print``, ``md_state``
+     - Readies low from the first cycle of the synchronized reset until the init sweep has ended, 256 cycles
+       after the synchronized reset is released. A testbench waits for ready and counts no cycles. Transfers
+       accepted before the synchronized reset are lost without ack.
+   * - ``rst_n``
+     - ``gw_ack``, ``mc_release``
+     - Valids low from the first edge of the synchronized reset. Acks and releases not yet transferred are
+       lost. The sequence number restarts at 0.
+   * - ``rst_n``
+     - register port
+     - A request still high when the core leaves reset is served after it (a state word after the init
+       sweep).
+       An access that was served before the reset may be served again, which changes nothing because reads
+       have no side effect and a write stores its value. A read whose handshake overlaps the reset returns the
+       value from before the reset or from the repeat after it. A write may end with the written value or the
+       reset value, and must be repeated if it matters.
+   * - ``cfg_rst_n``
+     - register port
+     - ``reg_ack`` low and ``reg_req`` ignored. An access that the core was serving finishes there, so a
+       write may or may not take effect. After the reset a request is taken once the core side has finished
+       any such access.
+   * - ``cfg_rst_n``
+     - all others
+     - No effect. The core keeps trading and no register changes.
+   * - both
+     - all
+     - As for each alone. State words can be read once both are out of reset and the sweep has ended.
+
+After either reset a requester waits for ``reg_ack`` low before it raises ``reg_req`` for a new access.

@@ -1,0 +1,639 @@
+Snipefly-TOB specification
+==========================
+
+Snipefly-TOB holds the conditional orders of one slice of 128 instruments and releases them when trade
+prints touch their trigger prices. Market-if-touched (MIT) and limit-if-touched (LIT) orders wait on two sorted
+ladders per instrument, a rising one and a falling one. Each ladder holds 16 trigger-price levels, with time
+priority inside a level. A released order passes a gate that parks it while its instrument is halted, rejects a
+limit price outside the instrument's band, turns MIT into a market order and LIT into a limit order, and stamps
+a sequence number.
+
+The block is one flat level in ASAP7, with about 46,000 cells and 13 SRAM macros. The first stepping is signed
+off at 770 MHz and the second is raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given
+in the interface document (``doc/interface.rst``), and chip-level assumptions in the integration notes
+(``doc/integration.rst``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - Top
+     - ``snipefly_tob``
+     - ports, reset synchronizers, wiring between units, scan ports
+   * - Ingress
+     - ``tob_ingress``
+     - slot arbiter over the three input ports, decode and entry checks, last-print table, cancel record copy
+       and checks, ack queue with the merge of band rejects, handling of results in C5
+   * - Ladder engine
+     - ``tob_ladder``
+     - ladder macros and their init sweep, read-row and write-back registers, compare and shift with bypass,
+       choice of the new record index
+   * - Order store
+     - ``tob_order_store``
+     - record macros, allocated bitmap, free-index queues, live bits, per-macro operation queues, walk read port
+   * - Release sequencer
+     - ``tob_release``
+     - work queue, walk of crossed levels, park and replay, markers
+   * - Gate
+     - ``tob_gate``
+     - halted flags, band check, MIT/LIT conversion, sequence number, output register
+   * - State port
+     - ``tob_state_port``
+     - state macro and its init sweep, arbiter between the sequencer and the register port
+   * - Register port
+     - ``tob_regport``
+     - handshake on ``cfg_clk``, crossing into ``clk``, register decode
+   * - Wrappers
+     - ``tob_sram_256x128``, ``tob_sram_256x64``, ``tob_clock_gate``, ``tob_sync``
+     - the only modules that name kit cells or macros
+
+Sizes, field positions and codes live in the package ``tob_pkg``. The sizing parameter is ``LEVELS``, the
+number of levels per ladder (16 by default, even, 12 to 18), with ``LEVELS/2`` ladder macros. Figures below are
+for 16.
+
+Memories
+--------
+
+All macros are single-port. Each does one access a cycle, has no write mask, and gives read data in the cycle
+after the access (undefined in any other cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - Memory
+     - Macros
+     - Address
+     - Word
+   * - Ladder rows
+     - 8 x 256x128
+     - {instrument, direction}
+     - two levels
+   * - Order records
+     - 4 x 256x128
+     - macro = index[1:0], address = index[9:2]
+     - one record
+   * - Instrument state
+     - 1 x 256x64
+     - {instrument, word}
+     - word 0 or word 1
+
+The kit's simulation models OR each write into the stored word and return X after an idle cycle. We simulate
+with our own behavioural models (``models/``), in which a write overwrites the word and read data is valid for
+one cycle only. The sign-off configuration names them. The kit has only a typical timing view of the macros
+(218 ps clock to output), which sign-off derates by 10% to 240 ps. Every timing and power figure below that
+depends on the macros is an estimate for that reason.
+
+Ladder row
+~~~~~~~~~~
+
+A row holds ``LEVELS`` levels of 64 bits. Level *i* lies in macro *i*/2, in bits [63:0] for an even *i* and
+[127:64] for an odd one, and in bits [64\ *i*\ +63:64\ *i*] of the read-row and write-back registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 63:32
+     - trigger price
+     - unsigned ticks
+   * - 31:22
+     - head
+     - index of the level's first record
+   * - 21:12
+     - tail
+     - index of the level's last record
+   * - 11:0
+     - count
+     - live orders in the level, 0 marks an unused level
+
+Level 0 is the one nearest the last print. Triggers ascend on the rising ladder and descend on the falling one,
+and used levels are packed from level 0. The init sweep after a core reset writes every row empty.
+
+Order record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 127:96
+     - client order id
+     -
+   * - 95:72
+     - quantity
+     - 1 to 2\ :sup:`24`\ -1
+   * - 71:40
+     - limit price
+     - used for LIT only
+   * - 39:30
+     - next
+     - next record of the chain, not meaningful in a level's tail
+   * - 29:20
+     - prev
+     - previous record of the chain, not meaningful in a level's head
+   * - 19:10
+     - level head
+     - head of the level that the order joined, fixed while that level is in the ladder
+   * - 9:3
+     - instrument
+     -
+   * - 2
+     - side
+     - 0 buy, 1 sell
+   * - 1
+     - kind
+     - 0 MIT, 1 LIT
+   * - 0
+     - direction
+     - 0 rising ladder, 1 falling ladder
+
+Records need no sweep. The allocated bitmap and the live bits are flip-flops with reset, and a record is
+written in full before any pointer reaches it.
+
+Instrument state
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 25 48
+
+   * - Word
+     - Bits
+     - Field
+     - After the init sweep
+   * - 0
+     - 63:32
+     - lower band
+     - 0
+   * - 0
+     - 31:0
+     - upper band
+     - 0xFFFFFFFF
+   * - 1
+     - 63:22
+     - zero
+     - 0
+   * - 1
+     - 21
+     - halted (copy of the gate's flag)
+     - 0
+   * - 1
+     - 20
+     - pending valid
+     - 0
+   * - 1
+     - 19:10
+     - pending head
+     - 0
+   * - 1
+     - 9:0
+     - pending tail
+     - 0
+
+Flip-flop tables
+~~~~~~~~~~~~~~~~
+
+- Last print, 128 x 33 in the ingress: price and valid bit per instrument.
+- Allocated bitmap and live bits, 1,024 each, in the order store.
+- Halted flags, 128, in the gate. Word 1 holds a copy for register reads.
+
+The statement of work lists the last print among the contents of the state macro. We moved it out of word 1
+into the flip-flop table. Every print reads and writes the last print and every entry reads it, so on the
+macro's single port these accesses took both cycles of each event slot. A crossing print also needs word 0 for
+the band check, and a stream of such prints fell to one event every three to five cycles. In flip-flops the
+ingress never uses the state port and keeps its rate of one event per slot. The table costs about 2,000 um2
+with its read multiplexer, which the cell area below includes.
+
+Event pipeline
+--------------
+
+Events are entries and cancels from the gateway, prints, and market-state messages (halt, resume, band update).
+The ingress takes at most one event per two-cycle slot, round-robin over ``gw_order``, ``md_print`` and
+``md_state``, and only in the first cycle of a slot. The slot grid is fixed, so every row read falls on an even
+cycle and every row write on an odd one.
+
+Cycle C0 is the cycle in which the port transfer takes place (valid and ready both high). The event is
+registered at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 32 28
+
+   * - Cycle
+     - Ingress
+     - Ladder engine
+     - Order store
+   * - C0
+     - transfer, decode, op and quantity checks
+     -
+     - a cancel requests its record read
+   * - C1
+     - last-print read and compare
+     -
+     - cancel record read, ahead of the walk
+   * - C2
+     - last print written (prints)
+     - ``ev_*`` valid, row read from all ``LEVELS/2`` macros
+     - cancel record data, merged with the operation queues
+   * - C3
+     - cancel copy patched with the previous event's operations, cancel checks registered
+     - macro data into the 1,024-bit read-row register
+     -
+   * - C4
+     -
+     - compare and shift, ``cand_*`` and ``cancel_*`` valid
+     - live bit of a cancelled record cleared at the end of the cycle
+   * - C5
+     - acks, order-store operations and work-queue push from ``res_*``
+     - write-back register valid, row written, ``res_*`` valid
+     - new record and patches queued, ``res_new_idx`` popped at the end of the cycle
+
+Compare and shift runs in one cycle from the read-row register to the write-back register. Event k+1 reads its
+row in C2, which is event k's C4, so before event k writes in C5. When the two events use the same row, event
+k+1 takes event k's write-back register instead of the read-row register in its C4. This is the only bypass. Event
+k+2 reads in event k's C6, after the write. A row read and a row write never meet on one macro.
+
+Events that need no row (touched entries, markers, prints that cross nothing, rejected entries) still pass
+through C2 to C5, so that results and markers leave in acceptance order. No stage ever stalls. The ingress takes
+an event only when the ack queue, the work queue and each order-store operation queue have room for it and for
+every event already in flight.
+
+Ladder operations
+~~~~~~~~~~~~~~~~~
+
+- Entry. The engine looks for a used level whose price equals the trigger. If found, the order is appended
+  (tail = new index, count + 1). Otherwise a new level {trigger, new, new, 1} is inserted at its sorted place,
+  and the levels at and above that place move up one. With no free record the entry is rejected as store full,
+  and with no match and all levels used as ladder full. A rejected entry leaves the row as it was.
+- Touched entry. The row is not changed, and only a record is allocated.
+- Cancel. It needs ``cancel_ok`` from the ingress and a level with price equal to the trigger and head equal to
+  the record's level head. The count then drops by one. A level whose count reaches 0 is deleted and the levels
+  above move down. Otherwise, if the cancelled record is the level's tail and not its head, the tail moves back
+  to ``cancel_prev``. A cancelled head stays in the chain as a dead record, because the head identifies the
+  level.
+- Print. The crossed levels form a prefix of *k* levels. The row shifts down by *k* and the top *k* levels are
+  cleared. The heads and tails of the crossed levels go out in trigger order.
+
+The shift amount follows from the thermometer of the ``LEVELS`` compares, through a logarithmic shifter with
+duplicated select drivers. Insert and delete shift by one place at the found level.
+
+Allocation
+~~~~~~~~~~
+
+The allocated bitmap and, per record macro, a short queue of free indices are flip-flops. A pipelined search of
+each macro's 256 bitmap bits refills its queue, and an index in a queue is already marked allocated. The head of
+each queue is shown to the engine as a candidate (``cand_idx``, ``cand_valid``).
+
+- An append takes the candidate of macro (old tail[1:0] + 1) mod 4, or else the next one available in
+  rotation. A level's records then lie in successive macros, so a walk visits each macro once in four cycles.
+- A new level or a touched entry takes the first candidate from a rotating pointer.
+- The candidate of each level slot is worked out from its own tail in parallel with the compares, to keep the
+  index off the compare-to-shift path.
+
+Freeing clears the bitmap bit. The search finds a freed index within 64 cycles, so an entry is refused as
+store full only when no record has been free for that long.
+
+Order-store operations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each record macro has a queue of operations that holds at most one entry per record. An operation is a full
+write of a new record or a patch of the next or prev pointer. A patch is a read-modify-write (read, then write
+in the next free cycle). Every read (walk, cancel, patch) returns the macro word merged with that record's queue
+entry, including one whose read-modify-write is under way. Each macro serves, in this order: the cancel record
+read, the walk read, the queue.
+
+- Accepted entry: full write of the new record (next 0, prev = old tail, level head from the engine), and for
+  an append the patch old tail.next = new. The live bit is set in C5.
+- Cancel of a record that is not its level's head: prev.next = record.next, and unless it was the tail,
+  next.prev = record.prev. The record is freed.
+- Cancel that deletes a level: the record is freed, and so is the dead head if it is another record.
+
+A cancel reads its record in C1 and gets the data in C2, merged with the queues. In C3 the copy is patched with
+the operations that the previous event's results create in that same cycle, and the checks (live bit with the
+previous event's clear included, client id, instrument and direction) are registered for C4.
+
+Release and gate
+----------------
+
+In C5 the ingress pushes a work-queue entry for each crossing print, touched entry and market-state message. A
+crossing print gives a work item with its crossed levels (up to ``LEVELS``) in trigger order, a touched entry a
+work item of one level and one record, and a halt, resume or band update a marker. The work queue holds at least four entries.
+
+- Walk. The sequencer reads one record a cycle. The next index is the record's next pointer, or the next
+  level's head when the record is its level's tail. A record whose live bit is clear is skipped. A live record
+  goes to the gate, and its live bit is cleared.
+- Freeing. Every walked record is freed except level heads. The current level head (from the record's
+  level-head field) is held and freed when the walk reaches a record of another level head or ends. A head
+  therefore stays allocated while any order of its level is unreleased, and no new level can take its index.
+- Bands. Word 0 is read when a work item starts, beside its first record read.
+- Park. When the instrument is halted at the start of a work item, its levels are not walked. Each level's tail
+  is linked to the next level's head, the existing pending tail is linked to the first head, and word 1 gets
+  the new pending head and tail (read-modify-write). The links are next-pointer patches through the order store.
+- Markers are applied in queue order once the gate has drained. A halt sets the gate's flag and word 1. A band
+  update writes word 0. A resume reads words 1 and 0, clears the flag, walks the pending list from head to tail
+  as one level ahead of any later work item, and then writes word 1 empty.
+- Gate. A LIT buy with limit above the upper band, or a LIT sell with limit below the lower band, is rejected
+  with a band-reject ack and gets no sequence number. Every other order is released, MIT as a market order
+  with limit 0 and LIT as a limit order, with the next sequence number. Two gate stages and an output register
+  with skid let the walk stop cleanly when ``mc_release_ready`` is low.
+
+The state port serves the sequencer before the register port. A read-modify-write holds the port for two
+consecutive cycles.
+
+Ordering rules
+--------------
+
+- Accepted events form one order over all three input ports, and each event sees the full effect of every
+  event accepted before it, whatever the spacing.
+- A print with no valid last print sets it and crosses nothing. A print *p* above the last print *L* crosses
+  the rising ladder up to *p*, a print below *L* crosses the falling ladder down to *p*, and *p* = *L* crosses
+  nothing. Every print then sets *L* = *p*. Rising triggers therefore stay above *L* and falling triggers below
+  it.
+- Entry checks go in this order: bad op, bad quantity, no last print, store full, and, for an entry that is not
+  touched, ladder full. A rejected entry takes no record.
+- An entry on the rising ladder with trigger at or below *L*, or on the falling ladder at or above *L*, is
+  touched. It is acked as triggered and released at once as a one-order work item (parked if its instrument
+  is halted). It never enters a ladder.
+- An entry whose price matches a used level is appended even when the ladder is full.
+- An entry is refused as store full when no record is free, with the freeing window given under Allocation.
+- A cancel takes effect when the record is live, its client id, instrument and direction match, and its ladder
+  holds a level at the cancel's trigger price whose head is the record's level head. Any other cancel is acked
+  as unknown or too late.
+- A cancel is too late once any print accepted before it has crossed the order's level, even when the order has
+  not yet left the block. Parked orders are in that case and cannot be cancelled.
+- Markers take effect in acceptance order. Work items of events accepted before a halt are walked, and later
+  ones for that instrument are parked. A band update applies to work items accepted after it.
+- A resume replays the pending list in trigger order, with time priority inside each level, ahead of any work
+  item accepted after it. The gate checks the replayed orders against the bands at the time of the resume.
+- Releases leave in work-queue order, and within a work item in trigger order and then time priority.
+
+Throughput and latency
+----------------------
+
+Events. The ingress takes one event per two-cycle slot, so the rate is at most 500 events per 1,000 cycles.
+The goal is 500, so a sustained run may lose no slot. Per slot the four record macros give eight accesses. The
+worst event, a cancel, uses five (record read and two patches of two cycles each) and a walk at one release a
+cycle uses two more. A level's records lie in successive macros, so these accesses spread over the four macros
+and the queues drain between events. With all outputs ready, no queue reaches its stop level.
+
+Releases. The walk issues one record read every cycle. The next address comes from the merged read data in the
+same cycle, the next level's head and the next work item's first head are ready in advance, and frees touch no
+macro. With no dead head, no cancel and no marker in a burst, and ``mc_release_ready`` high, one order leaves per
+cycle.
+
+Latency from print to first release, counted from C0 to the first cycle with ``mc_release_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - C1
+     - last-print compare
+   * - C2
+     - row read
+   * - C3
+     - read-row register
+   * - C4
+     - compare and shift
+   * - C5
+     - write-back register, work item pushed
+   * - C6
+     - first record read and word 0 read
+   * - C7
+     - record data, gate stage 1 (band check)
+   * - C8
+     - gate stage 2 (conversion, sequence number)
+   * - C9
+     - output register, ``mc_release_valid``
+
+The plan is 9 cycles against the limit of 10. A dead head in the first level costs one more cycle, which
+still meets 10. The first walk read falls on an even cycle and cancel record reads on odd ones, so a cancel
+never delays it.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous inputs. Each passes through a ``tob_sync`` into its own domain and
+is used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The clocks must run
+during reset.
+
+- Reset of ``clk``'s domain alone clears the whole core: last prints (all invalid), allocated bitmap and live
+  bits, halted flags, all queues, the sequence number and counters, the scratch register, and the ``clk`` side of
+  the register port. The init sweep then writes all ladder rows empty and all state words to their reset values
+  in 256 cycles. Events, acks and releases in flight are lost. The ``cfg_clk`` side of the register port keeps
+  its state, and an access that is held across the reset is served after it.
+- Reset of ``cfg_clk``'s domain alone clears only the ``cfg_clk`` side of the register port. The core keeps
+  trading and no register changes. An access that the core is serving finishes there.
+- The gateway and market-data readies are low from the first cycle of the synchronized core reset until the
+  init sweep ends. The register port ignores requests while its own domain is in reset. Exact port behaviour is
+  in the interface document.
+
+Each reset must be held for at least 4 cycles of its own domain's clock. The synchronizer needs two edges to pass
+the assertion and can lose one cycle of a short pulse to alignment. The domain then needs its reset on two
+edges, one to clear every register with a reset and one for the data registers without reset that are loaded
+under a valid bit. Four cycles at the pin give at least three cycles of synchronized reset. Neither reset has
+to clear the other domain's side of the register handshake, because each side recovers from a reset of the
+other (interface document, Resets at the ports), so the length depends only on the domain's own clock.
+
+Registers
+---------
+
+All registers except the handshake itself live in ``clk``'s domain. The register port samples the address and
+data in ``clk``'s domain and returns the read data to ``cfg_clk``'s domain. The map holds an identifier, status,
+four counters, a scratch register and a read-only window onto the state words (full table in the interface
+document). State-word reads go through the state port in cycles that the sequencer leaves free. The window is
+read-only, so the gate's halted flags and word 1 cannot disagree.
+
+Clocks and timing
+-----------------
+
+``clk`` runs at 1.298 ns (770 MHz) for the first stepping and 1.25 ns (800 MHz) after ECO. ``cfg_clk`` runs at
+10 ns, asynchronous to ``clk``. Modes are ``func`` and ``shift``, and in ``shift`` both clocks run at 10 ns.
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Port delays are counted from the mean clock
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget (ps)
+     - 770 MHz
+     - 800 MHz
+     - change
+   * - register to register (period less uncertainty)
+     - 1,259
+     - 1,213
+     - -47
+   * - gateway (60% of the period less uncertainty)
+     - 740
+     - 713
+     - -27
+   * - market data (55%, as above)
+     - 675
+     - 650
+     - -25
+   * - matching core (50%, as above)
+     - 610
+     - 588
+     - -23
+
+No port output depends combinationally on a port input. Outputs come from registers, and the readies are
+gated only by the synchronized reset.
+
+The longest paths are planning estimates. The last two start at a macro output and rest on its typical-only
+view.
+
+- Compare and shift, from the read-row register through the bypass, the 32-bit compares gathered across the
+  214 um row, the encoder and the select tree, to the write-back register: about 1,100 to 1,150 ps with OCV.
+  Started directly from the macro outputs it came to about 1,259 ps, so the read-row register was added.
+- Walk pointer chase, from a record macro's output through the queue merge and the next-index select to the
+  address of another record macro: about 650 to 900 ps.
+- Row read data (240 ps) into the read-row register across the pin channels.
+
+Vt plan
+~~~~~~~
+
+- LVT for flip-flops, clock gates, clock buffers and most logic.
+- RVT for hold buffers at the fast corner.
+- SLVT only on paths that placed timing shows to need it. At 770 MHz we aim to keep SLVT below 15% of cells,
+  which leaves the ECO 13 points under the 28% cap.
+
+The SLVT share is measured after every stage and every ECO round.
+
+Floorplan
+---------
+
+The core is sized at 46% utilization, counted as cells plus macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area (um2)
+   * - 12 macros 256x128, 16.72 x 84 um
+     - 16,854
+   * - 1 macro 256x64, 16.72 x 42 um
+     - 702
+   * - Macros
+     - 17,556
+   * - Standard cells, first estimate including the last-print table
+     - 8,600
+   * - Total
+     - 26,156
+   * - Core at 46% (26,156 / 0.46)
+     - 56,860, about 238.5 x 238.5 um
+
+We take a core of about 240 x 240 um (45.4% with the estimate above), rounded to the row and track grid by the
+floorplan script. The cell area is corrected after the first synthesis, and the outline is fixed at RTL freeze
+with an aspect ratio of at most 1.2.
+
+- Ladder macros run along the north edge in four facing pairs. The left macro of a pair has its pins to the
+  east and the right one to the west, with a 20 um pin channel between them. Both are flipped so that their
+  clock pins lie at the south end, next to the engine. A pair is 2 x 16.72 + 20 = 53.4 um wide and the pairs
+  abut back to back, so the row is 213.8 um long and leaves about 13 um at each end.
+- The ladder engine is bit-sliced directly south of the row, with level slices in the west-to-east order of
+  their macros.
+- The order store is two facing pairs, built like the ladder pairs, in the south-east (106.9 x 84 um).
+- The release sequencer and gate sit between the order store and the east edge, where releases leave.
+- The ingress, the last-print table and the state macro sit in the west centre, next to the gateway pins.
+- The register port, reset synchronizers and the south pins (register port, resets, scan, ``cfg_clk``) sit on
+  the west part of the south edge. ``clk`` enters at the south-west corner.
+- Channels between macros get soft placement blockages. Signals route on M1 to M7, and M8 and M9 carry only
+  the power mesh.
+
+Each macro has its signal and clock pins on M4 along one long side, with the clock at one end, and obstructs M1
+to M4 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Macro
+     - Orientation
+     - Pins
+   * - ladder, left of a pair
+     - R180
+     - east side, clock at the south end
+   * - ladder, right of a pair
+     - MX
+     - west side, clock at the south end
+   * - order store, left of a pair
+     - MY
+     - east side, clock at the north end
+   * - order store, right of a pair
+     - R0
+     - west side, clock at the north end
+   * - state
+     - MY
+     - east side, toward the ingress
+
+Each ladder pin channel carries 534 signals (2 x 267 macro pins). Across 20 um there are 416 M5 tracks and 312
+M7 tracks, so the channel takes about 73% of M5 and M7. Market-data pins on the west part of the north edge
+route south over the macros on M5.
+
+If trial synthesis picks an odd number of ladder macros, the odd one goes at the row's end with its own
+channel, and the row and outline are worked out again (about 260 x 235 um at ``LEVELS`` 18).
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins included. The trunk runs on M7 and M6
+with a double-width rule from the south-west corner to a hub at the centre of the sink mass, which lies in the
+engine band below the ladder row. From there a balanced tree reaches all sinks. The farthest sinks are the
+north-east ladder macros, about 230 um from the pin to the hub and 140 um beyond. We estimate 280 to 320 ps of
+insertion, which leaves little margin. The project's own script measures both figures.
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails on the standard-cell rows.
+- M5 and M6 straps over the core and over the macros, which take their supply from M4 pins under them.
+- An M8/M9 mesh of VDD/VSS strap pairs aligned with the assumed bumps (integration notes).
+
+Static IR drop is at most 3% per rail. The macros draw 2.0 mW per 256x128 and 1.2 mW per 256x64, 25.2 mW in
+all (an estimate, since the macros have no power view). Cell power comes from the workload's activity on the
+final netlist.
+
+Scan
+~~~~
+
+There are 8 chains, 7 on ``clk`` and 1 on ``cfg_clk``, so that no chain crosses a domain. Flip-flops are
+replaced by scan flip-flops after the floorplan, and the chains are stitched by location after a first global
+placement. The seven ``clk`` chains are balanced to within one flip-flop. Macros are not on chains. ``scan_en``
+drives the test enable of every ``tob_clock_gate`` and gets its own buffer tree. Shift runs at 100 MHz.
+
+Sign-off and the clock raise
+----------------------------
+
+The block is one flat level, so no timing across a hierarchy needs checking. The 770 MHz database is signed off
+with the sign-off configuration ``signoff/snipefly_tob.toml``, and the 800 MHz ECO database with
+``signoff/snipefly_tob_800.toml``, which has the same limits, a ``[frozen]`` table and a period of 1.25 ns.
+
+The 800 MHz margin is found on the routed 770 MHz database, without rebuilding it.
+
+1. Time the frozen database with the 800 MHz constraints and its extracted parasitics. The budget table above
+   shows what each path class loses (47 ps on register paths, 23 to 27 ps on port paths). List the failing
+   endpoints by path class.
+2. Run ECO rounds on the routed database: sizing first, then LVT to SLVT swaps on the worst paths, then
+   buffering. Each round is routed incrementally, extracted, proved equivalent to the frozen netlist and
+   signed off.
+3. Record per round the instances added, moved, resized and swapped, and the SLVT share. At most 4% of
+   instances (about 1,840) may be added or moved, and SLVT stays below 28%.
+
+Macros, pins, outline, power grid and clock-tree levels stay fixed during the ECO.
