@@ -160,6 +160,24 @@ module snipefly_tob
   assign init_done = ladder_init_done & state_init_done;
 
   // INGRESS-TO-STORE WIRING
+  logic                 cancel_rd_valid;
+  logic [IDX_W-1:0]     cancel_rd_idx;
+  record_t              cancel_rd_data;
+  logic                 cancel_rd_live;
+  logic                 st_wr_valid;
+  logic [IDX_W-1:0]     st_wr_idx;
+  record_t              st_wr_record;
+  logic [1:0]           st_patch_valid;
+  logic [1:0]           st_patch_prev;
+  logic [1:0][IDX_W-1:0] st_patch_idx;
+  logic [1:0][IDX_W-1:0] st_patch_ptr;
+  logic                 st_live_clear_valid;
+  logic [IDX_W-1:0]     st_live_clear_idx;
+  logic                 st_free_valid;
+  logic [IDX_W-1:0]     st_free_idx;
+  logic                 st_link_allow;
+  logic                 st_link_waiting;
+  logic [STORE_MACROS-1:0][3:0] st_queue_free;
 
   // UNITS
   tob_ingress u_ingress (
@@ -215,6 +233,24 @@ module snipefly_tob
     .wq_tails             (wq_tails),
     .wq_bands             (wq_bands),
     .wq_almost_full       (wq_almost_full),
+    .cancel_rd_valid      (cancel_rd_valid),
+    .cancel_rd_idx        (cancel_rd_idx),
+    .cancel_rd_data       (cancel_rd_data),
+    .cancel_rd_live       (cancel_rd_live),
+    .st_wr_valid          (st_wr_valid),
+    .st_wr_idx            (st_wr_idx),
+    .st_wr_record         (st_wr_record),
+    .st_patch_valid       (st_patch_valid),
+    .st_patch_prev        (st_patch_prev),
+    .st_patch_idx         (st_patch_idx),
+    .st_patch_ptr         (st_patch_ptr),
+    .st_live_clear_valid  (st_live_clear_valid),
+    .st_live_clear_idx    (st_live_clear_idx),
+    .st_free_valid        (st_free_valid),
+    .st_free_idx          (st_free_idx),
+    .st_link_allow        (st_link_allow),
+    .st_link_waiting      (st_link_waiting),
+    .st_queue_free        (st_queue_free),
     .events_count         (events_count)
   );
 
@@ -270,6 +306,24 @@ module snipefly_tob
     .rel_link_idx         (rel_link_idx),
     .rel_link_next        (rel_link_next),
     .rel_link_ready       (rel_link_ready),
+    .cancel_rd_valid      (cancel_rd_valid),
+    .cancel_rd_idx        (cancel_rd_idx),
+    .cancel_rd_data       (cancel_rd_data),
+    .cancel_rd_live       (cancel_rd_live),
+    .st_wr_valid          (st_wr_valid),
+    .st_wr_idx            (st_wr_idx),
+    .st_wr_record         (st_wr_record),
+    .st_patch_valid       (st_patch_valid),
+    .st_patch_prev        (st_patch_prev),
+    .st_patch_idx         (st_patch_idx),
+    .st_patch_ptr         (st_patch_ptr),
+    .st_live_clear_valid  (st_live_clear_valid),
+    .st_live_clear_idx    (st_live_clear_idx),
+    .st_free_valid        (st_free_valid),
+    .st_free_idx          (st_free_idx),
+    .st_link_allow        (st_link_allow),
+    .st_link_waiting      (st_link_waiting),
+    .st_queue_free        (st_queue_free),
     .live_count           (live_count)
   );
 
