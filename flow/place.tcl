@@ -1,0 +1,79 @@
+set from_stage scan
+source flow/load.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+file mkdir $build/place
+write_db $build/place/3_gpl.odb
+write_def $build/place/3_gpl.def
+write_verilog $build/place/3_gpl.v
+
+# PLACEMENT CHECKS
+# Constraints that name nothing, untimed endpoints, misplaced macros and cells off the supply nets stop the flow.
+set faults {}
+foreach line [split $sdc_messages "\n"] {
+  if {[string match "*not found*" $line]} { lappend faults "constraints: $line" }
+}
+
+tee -quiet -variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+foreach line [split $unconstrained "\n"] {
+  if {[string match "*unconstrained endpoint*" $line]} { lappend faults "timing: [string trim $line]" }
+}
+
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![$inst isFixed]} { lappend faults "macro: [$inst getName] is not fixed" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro: [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "macro: [$inst getName] is off the grid" }
+  if {[$inst getOrient] ni {R180 MX}} { lappend faults "macro: [$inst getName] is turned [$inst getOrient]" }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "macro: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+foreach fault [lrange $faults 0 49] { puts "place: $fault" }
+if {[llength $faults]} {
+  error "place: [llength $faults] faults after global placement"
+}
+puts "place: global placement checks passed"
+if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "global"} {
+  exit 0
+}
+
+# DETAILED PLACEMENT AND REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# SAVE
+write_db $build/place/place.odb
+write_def $build/place/place.def

@@ -1,0 +1,58 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# FLOORPLAN
+set core_utilization 0.46                    ;# standard cells and macros over the core
+set core_aspect 1.0                          ;# height over width, at most 1.2
+set core_spacing 2.16                        ;# core to die, eight rows
+
+# MACROS
+set macro_halo 2.0                           ;# rows cut around every macro
+set ladder_channel 20.0                      ;# pin channel inside a facing pair
+set ladder_north_gap 2.16                    ;# macro row to core top
+set store_east_gap 40.0                      ;# room for the release sequencer and gate
+set store_south_gap 2.16
+set state_west_gap 12.0                      ;# room for the gateway's port logic
+
+# PINS
+set pin_layer_horizontal M4                  ;# west and east edges
+set pin_layer_vertical M5                    ;# north and south edges
+set pin_corner_keepout 4.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set mesh_width 1.6                           ;# M8 and M9
+set mesh_pitch 20.0
+
+# SCAN
+set scan_chains_clk 7                        ;# chains 0 to 6
+set scan_chain_cfg 7                         ;# the single cfg_clk chain
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*_ASAP7_75t_SL
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+
+# CLOCK TREE
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 50                          ;# ps, under the 80 ps limit
+set hold_margin 20                           ;# ps
+
+# ROUTING
+set route_layer_adjustment 0.25
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
