@@ -1,0 +1,59 @@
+// Ring of work items waiting behind the active one.
+module tob_release_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 5,
+  parameter int COUNT_W = 3                      // holds 0 to DEPTH
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_data,
+  input  logic               pop,
+  output logic [WIDTH-1:0]   head,
+  output logic [COUNT_W-1:0] count
+);
+
+  logic [WIDTH-1:0]   slots [DEPTH];
+  logic [COUNT_W-1:0] read_ptr;
+  logic [COUNT_W-1:0] write_ptr;
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (pop) begin
+        read_ptr <= (read_ptr == COUNT_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      if (push) begin
+        write_ptr <= (write_ptr == COUNT_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (push & ~pop) begin
+        count <= count + 1'b1;
+      end else if (pop & ~push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // STORAGE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (push & (write_ptr == COUNT_W'(i))) begin
+        slots[i] <= push_data;
+      end
+    end
+  end
+
+  always_comb begin
+    head = slots[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_ptr == COUNT_W'(i)) begin
+        head = slots[i];
+      end
+    end
+  end
+
+endmodule
