@@ -1,4 +1,4 @@
-// Order store: four record macros with their queues, allocation bitmaps and the live bits.
+// Order store: four record macros with a shared operation queue, allocation bitmaps and live bits.
 module tob_order_store
   import tob_pkg::*;
 #(
@@ -74,29 +74,164 @@ module tob_order_store
     cancel_idx_q <= cancel_rd_idx;
   end
 
-  // BANKS
+  // QUEUE LANES
   // Lane 0 takes the new record or the prev patch of a cancel, lane 1 the next patch of an
   // append or cancel, or a link from the sequencer in the cycles between results.
-  record_t [STORE_MACROS-1:0]    bank_data;
-  logic [STORE_MACROS-1:0][7:0]  bank_cand_addr;
+  logic [1:0]                  lane_valid;
+  logic [1:0][IDX_W-1:0]       lane_idx;
+  logic [1:0]                  lane_prev;
+  logic [1:0][IDX_W-1:0]       lane_ptr;
+
+  always_comb begin
+    lane_valid[0] = st_patch_valid[1] & ~st_wr_valid;
+    lane_idx[0] = st_patch_idx[1];
+    lane_prev[0] = st_patch_prev[1];
+    lane_ptr[0] = st_patch_ptr[1];
+    lane_valid[1] = st_patch_valid[0] | link_go;
+    lane_idx[1] = st_patch_valid[0] ? st_patch_idx[0] : rel_link_idx;
+    lane_prev[1] = st_patch_valid[0] & st_patch_prev[0];
+    lane_ptr[1] = st_patch_valid[0] ? st_patch_ptr[0] : rel_link_next;
+  end
+
+  // WHOLE RECORDS
+  // Every queued change of a record sits in exactly one entry: a patch for a record that waits
+  // here is applied to it, and a new record drops the patches queued for its index.
+  localparam int RECORD_SLOTS = 4;
+  localparam int PATCH_SLOTS = 10;
+
+  logic [1:0]                              record_taken;
+  logic [1:0]                              record_hit;
+  record_t [1:0]                           record_data;
+  logic                                    drain_valid;
+  logic [IDX_W-1:0]                        drain_idx;
+  record_t                                 drain_record;
+  logic [STORE_MACROS-1:0]                 drain_done;
+  logic [$clog2(RECORD_SLOTS + 1)-1:0]     record_free;
+
+  tob_store_records #(
+    .DEPTH (RECORD_SLOTS)
+  ) u_records (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .write_valid  (st_wr_valid),
+    .write_idx    (st_wr_idx),
+    .write_record (st_wr_record),
+    .patch_valid  (lane_valid),
+    .patch_idx    (lane_idx),
+    .patch_prev   (lane_prev),
+    .patch_ptr    (lane_ptr),
+    .patch_taken  (record_taken),
+    .read_idx     ({cancel_idx_q, walk_idx_q}),
+    .read_hit     (record_hit),
+    .read_data    (record_data),
+    .drain_valid  (drain_valid),
+    .drain_idx    (drain_idx),
+    .drain_record (drain_record),
+    .drain_done   (|drain_done),
+    .free_count   (record_free)
+  );
+
+  // POINTER PATCHES
+  logic [1:0]                          fwd_next_valid;
+  logic [1:0][IDX_W-1:0]               fwd_next;
+  logic [1:0]                          fwd_prev_valid;
+  logic [1:0][IDX_W-1:0]               fwd_prev;
+  logic                                rmw_read_valid;
+  logic [IDX_W-1:0]                    rmw_read_idx;
+  logic [STORE_MACROS-1:0]             rmw_read_done;
+  logic                                rmw_write_valid;
+  logic [1:0]                          rmw_write_macro;
+  logic                                rmw_next_valid;
+  logic [IDX_W-1:0]                    rmw_next;
+  logic                                rmw_prev_valid;
+  logic [IDX_W-1:0]                    rmw_prev;
+  logic [STORE_MACROS-1:0]             rmw_write_done;
+  logic [$clog2(PATCH_SLOTS + 1)-1:0]  patch_free;
+
+  tob_store_patches #(
+    .DEPTH (PATCH_SLOTS)
+  ) u_patches (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .patch_valid     (lane_valid & ~record_taken),
+    .patch_idx       (lane_idx),
+    .patch_prev      (lane_prev),
+    .patch_ptr       (lane_ptr),
+    .drop_valid      (st_wr_valid),
+    .drop_idx        (st_wr_idx),
+    .read_idx        ({cancel_idx_q, walk_idx_q}),
+    .fwd_next_valid  (fwd_next_valid),
+    .fwd_next        (fwd_next),
+    .fwd_prev_valid  (fwd_prev_valid),
+    .fwd_prev        (fwd_prev),
+    .rmw_read_valid  (rmw_read_valid),
+    .rmw_read_idx    (rmw_read_idx),
+    .rmw_read_done   (|rmw_read_done),
+    .rmw_write_valid (rmw_write_valid),
+    .rmw_write_macro (rmw_write_macro),
+    .rmw_next_valid  (rmw_next_valid),
+    .rmw_next        (rmw_next),
+    .rmw_prev_valid  (rmw_prev_valid),
+    .rmw_prev        (rmw_prev),
+    .rmw_write_done  (|rmw_write_done),
+    .free_count      (patch_free)
+  );
+
+  // ROOM REPORTED TO THE INGRESS
+  // The ingress reserves two operations for each event in flight, and an event brings at most
+  // one new record, so a record slot counts for two. One patch slot is held back because the
+  // two patches of one cancel may go to two macros, each of which sees only its own.
+  logic [4:0] record_room;
+  logic [4:0] patch_room;
+  logic [4:0] room;
+
+  always_comb begin
+    record_room = 5'(record_free) * 5'd2;
+    patch_room = (patch_free == '0) ? 5'd0 : 5'(patch_free) - 5'd1;
+    room = 5'(QUEUE_DEPTH);
+    if (record_room < room) begin
+      room = record_room;
+    end
+    if (patch_room < room) begin
+      room = patch_room;
+    end
+  end
+
+  // BANKS
+  logic [STORE_MACROS-1:0][7:0] bank_read_addr;
+  record_t [STORE_MACROS-1:0]   bank_data;
 
   for (genvar m = 0; m < STORE_MACROS; m++) begin : g_bank
-    logic [1:0]            insert_valid;
-    logic [1:0][7:0]       insert_addr;
-    logic [1:0]            insert_prev;
-    logic [1:0][IDX_W-1:0] insert_pointer;
-    logic [2:0]            free_valid;
-    logic [2:0][7:0]       free_addr;
+    logic [2:0]       free_valid;
+    logic [2:0][7:0]  free_addr;
+    logic [7:0]       cand_addr;
+
+    tob_store_bank u_bank (
+      .clk            (clk),
+      .cancel_req     (cancel_rd_valid & (cancel_macro == 2'(m))),
+      .cancel_addr    (cancel_rd_idx[IDX_W-1:2]),
+      .walk_req       (walk_rd_grant & (walk_macro == 2'(m))),
+      .walk_addr      (walk_rd_idx[IDX_W-1:2]),
+      .rmw_write_req  (rmw_write_valid & (rmw_write_macro == 2'(m))),
+      .rmw_next_valid (rmw_next_valid),
+      .rmw_next       (rmw_next),
+      .rmw_prev_valid (rmw_prev_valid),
+      .rmw_prev       (rmw_prev),
+      .rmw_write_done (rmw_write_done[m]),
+      .write_req      (drain_valid & (drain_idx[1:0] == 2'(m))),
+      .write_addr     (drain_idx[IDX_W-1:2]),
+      .write_record   (drain_record),
+      .write_done     (drain_done[m]),
+      .rmw_read_req   (rmw_read_valid & (rmw_read_idx[1:0] == 2'(m))),
+      .rmw_read_addr  (rmw_read_idx[IDX_W-1:2]),
+      .rmw_read_done  (rmw_read_done[m]),
+      .read_addr      (bank_read_addr[m]),
+      .read_data      (bank_data[m])
+    );
 
     always_comb begin
-      insert_valid[0] = (st_wr_valid & (st_wr_idx[1:0] == 2'(m))) | (st_patch_valid[1] & (st_patch_idx[1][1:0] == 2'(m)));
-      insert_addr[0] = st_wr_valid ? st_wr_idx[IDX_W-1:2] : st_patch_idx[1][IDX_W-1:2];
-      insert_prev[0] = st_patch_prev[1];
-      insert_pointer[0] = st_patch_ptr[1];
-      insert_valid[1] = (st_patch_valid[0] & (st_patch_idx[0][1:0] == 2'(m))) | (link_go & (rel_link_idx[1:0] == 2'(m)));
-      insert_addr[1] = st_patch_valid[0] ? st_patch_idx[0][IDX_W-1:2] : rel_link_idx[IDX_W-1:2];
-      insert_prev[1] = st_patch_valid[0] & st_patch_prev[0];
-      insert_pointer[1] = st_patch_valid[0] ? st_patch_ptr[0] : rel_link_next;
       free_valid[0] = rel_free_valid[0] & (rel_free_idx[0][1:0] == 2'(m));
       free_addr[0] = rel_free_idx[0][IDX_W-1:2];
       free_valid[1] = rel_free_valid[1] & (rel_free_idx[1][1:0] == 2'(m));
@@ -104,26 +239,6 @@ module tob_order_store
       free_valid[2] = st_free_valid & (st_free_idx[1:0] == 2'(m));
       free_addr[2] = st_free_idx[IDX_W-1:2];
     end
-
-    tob_store_bank #(
-      .DEPTH (QUEUE_DEPTH)
-    ) u_bank (
-      .clk            (clk),
-      .rst            (rst),
-      .scan_en        (scan_en),
-      .cancel_req     (cancel_rd_valid & (cancel_macro == 2'(m))),
-      .cancel_addr    (cancel_rd_idx[IDX_W-1:2]),
-      .walk_req       (walk_rd_grant & (walk_macro == 2'(m))),
-      .walk_addr      (walk_rd_idx[IDX_W-1:2]),
-      .read_data      (bank_data[m]),
-      .insert_valid   (insert_valid),
-      .insert_addr    (insert_addr),
-      .insert_full    (st_wr_valid),
-      .insert_prev    (insert_prev),
-      .insert_record  (st_wr_record),
-      .insert_pointer (insert_pointer),
-      .free_count     (st_queue_free[m])
-    );
 
     tob_store_alloc #(
       .FREE_PORTS (3)
@@ -133,33 +248,67 @@ module tob_order_store
       .pop        (st_wr_valid & (st_wr_idx[1:0] == 2'(m))),
       .free_valid (free_valid),
       .free_addr  (free_addr),
-      .cand_addr  (bank_cand_addr[m]),
+      .cand_addr  (cand_addr),
       .cand_valid (cand_valid[m])
     );
 
-    assign cand_idx[m] = {bank_cand_addr[m], 2'(m)};
+    assign cand_idx[m] = {cand_addr, 2'(m)};
+    assign st_queue_free[m] = FREE_W'(room);
   end
 
   // READ DATA
-  assign walk_rd_data = bank_data[walk_macro_q];
-  assign cancel_rd_data = bank_data[cancel_macro_q];
+  // A whole record waiting in the queue replaces the word from the macro, else queued pointer
+  // patches are merged into it.
+  always_comb begin
+    walk_rd_data = bank_data[walk_macro_q];
+    if (fwd_next_valid[0]) begin
+      walk_rd_data.next = fwd_next[0];
+    end
+    if (fwd_prev_valid[0]) begin
+      walk_rd_data.prev = fwd_prev[0];
+    end
+    if (record_hit[0]) begin
+      walk_rd_data = record_data[0];
+    end
+    cancel_rd_data = bank_data[cancel_macro_q];
+    if (fwd_next_valid[1]) begin
+      cancel_rd_data.next = fwd_next[1];
+    end
+    if (fwd_prev_valid[1]) begin
+      cancel_rd_data.prev = fwd_prev[1];
+    end
+    if (record_hit[1]) begin
+      cancel_rd_data = record_data[1];
+    end
+  end
 
   // LIVE BITS
-  logic [1:0] read_live;
+  // Each macro serves at most one read a cycle, so the bits are read at the macro's own
+  // address and the two clients pick their macro's bit.
+  logic [STORE_MACROS-1:0] read_live;
 
   tob_store_live u_live (
     .clk         (clk),
     .rst         (rst),
-    .set_valid   (st_wr_valid),
-    .set_idx     (st_wr_idx),
-    .clear_valid ({rel_live_clear_valid, st_live_clear_valid}),
-    .clear_idx   ({rel_live_clear_idx, st_live_clear_idx}),
-    .read_idx    ({cancel_idx_q, walk_idx_q}),
+    .write_valid (st_wr_valid | st_live_clear_valid),
+    .write_idx   (st_wr_valid ? st_wr_idx : st_live_clear_idx),
+    .write_value (st_wr_valid),
+    .clear_valid (rel_live_clear_valid),
+    .clear_idx   (rel_live_clear_idx),
+    .read_addr   (bank_read_addr),
     .read_live   (read_live),
     .live_count  (live_count)
   );
 
-  assign walk_rd_live = read_live[0];
-  assign cancel_rd_live = read_live[1];
+  assign walk_rd_live = read_live[walk_macro_q];
+  assign cancel_rd_live = read_live[cancel_macro_q];
+
+  // A new record and a cancel never finish in the same cycle, so they share the live bits'
+  // write port.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(st_wr_valid && st_live_clear_valid));
+    end
+  end
 
 endmodule

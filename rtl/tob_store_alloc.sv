@@ -11,6 +11,56 @@ module tob_store_alloc #(
   output logic                           cand_valid
 );
 
+  // FREES, TWO A CYCLE
+  // The bitmap has two clear ports. A third free in one cycle waits a cycle in a held slot.
+  // The clients free at most two records a cycle on average (the walk one per record read,
+  // the ingress one per cycle), so one held slot never overflows.
+  logic [FREE_PORTS:0]       request_valid;
+  logic [FREE_PORTS:0][7:0]  request_addr;
+  logic                      held_valid;
+  logic [7:0]                held_addr;
+  logic [1:0]                clear_valid;
+  logic [1:0][7:0]           clear_addr;
+  logic                      spill_valid;
+  logic [7:0]                spill_addr;
+  logic                      overflow;
+
+  always_comb begin
+    request_valid = {free_valid, held_valid};
+    request_addr = {free_addr, held_addr};
+    clear_valid = '0;
+    clear_addr = '0;
+    spill_valid = 1'b0;
+    spill_addr = '0;
+    overflow = 1'b0;
+    for (int r = FREE_PORTS; r >= 0; r--) begin
+      if (request_valid[r]) begin
+        overflow = overflow | spill_valid;
+        spill_valid = clear_valid[1];
+        spill_addr = clear_addr[1];
+        clear_valid[1] = clear_valid[0];
+        clear_addr[1] = clear_addr[0];
+        clear_valid[0] = 1'b1;
+        clear_addr[0] = request_addr[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= spill_valid;
+    end
+    held_addr <= spill_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!overflow);
+    end
+  end
+
   // BITMAP, ONE BIT PER ADDRESS
   logic [255:0] allocated;
   logic [15:0]  group_open;                            // group held a clear bit one cycle ago
@@ -56,27 +106,43 @@ module tob_store_alloc #(
   assign push_addr = {group_pick, bit_pick};
 
   // BITMAP UPDATE
-  logic [255:0] set_mask;
-  logic [255:0] clear_mask;
-  logic [255:0] allocated_next;
+  // Set and clears are decoded by group and by bit, and the bit flops take the product. Reset
+  // clears every bit through the first clear port.
+  logic [15:0]      set_group;
+  logic [15:0]      set_bit;
+  logic [1:0][15:0] clear_group;
+  logic [1:0][15:0] clear_bit;
 
   always_comb begin
-    set_mask = '0;
-    set_mask[push_addr] = push;
-    clear_mask = '0;
-    for (int p = 0; p < FREE_PORTS; p++) begin
-      clear_mask[free_addr[p]] = clear_mask[free_addr[p]] | free_valid[p];
+    for (int k = 0; k < 16; k++) begin
+      set_group[k] = push & (group_pick == 4'(k));
+      set_bit[k] = bit_pick == 4'(k);
+      for (int p = 0; p < 2; p++) begin
+        clear_group[p][k] = clear_valid[p] & (clear_addr[p][7:4] == 4'(k));
+        clear_bit[p][k] = clear_addr[p][3:0] == 4'(k);
+      end
+      clear_group[0][k] = clear_group[0][k] | rst;
+      clear_bit[0][k] = clear_bit[0][k] | rst;
     end
-    allocated_next = (allocated | set_mask) & ~clear_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      for (int b = 0; b < 16; b++) begin
+        logic set;
+        logic clear;
+        set = set_group[g] & set_bit[b];
+        clear = (clear_group[0][g] & clear_bit[0][b]) | (clear_group[1][g] & clear_bit[1][b]);
+        allocated[g * 16 + b] <= (allocated[g * 16 + b] | set) & ~clear;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      allocated <= '0;
       group_open <= '0;
       pushed <= 1'b0;
     end else begin
-      allocated <= allocated_next;
       for (int g = 0; g < 16; g++) begin
         group_open[g] <= ~&allocated[g * 16 +: 16];
       end

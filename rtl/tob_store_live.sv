@@ -1,44 +1,75 @@
-// Live bit of every record and the count of set bits.
+// Live bit of every record, the count of set bits and one read per record macro.
 module tob_store_live
   import tob_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  set_valid,
-  input  logic [IDX_W-1:0]      set_idx,
-  input  logic [1:0]            clear_valid,
-  input  logic [1:0][IDX_W-1:0] clear_idx,
-  input  logic [1:0][IDX_W-1:0] read_idx,
-  output logic [1:0]            read_live,
-  output logic [IDX_W:0]        live_count
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic                           write_valid,     // set or clear from the ingress
+  input  logic [IDX_W-1:0]               write_idx,
+  input  logic                           write_value,
+  input  logic                           clear_valid,     // clear from the sequencer
+  input  logic [IDX_W-1:0]               clear_idx,
+  input  logic [STORE_MACROS-1:0][7:0]   read_addr,
+  output logic [STORE_MACROS-1:0]        read_live,
+  output logic [IDX_W:0]                 live_count
 );
 
-  logic [RECORDS-1:0] live;
-  logic [RECORDS-1:0] set_mask;
-  logic [RECORDS-1:0] clear_mask;
+  // BITS BY MACRO AND ADDRESS
+  logic [STORE_MACROS-1:0][255:0] live;
+
+  // DECODE
+  // A record index splits into a row (macro and address bits 7:4) and a column (address bits
+  // 3:0). Reset clears every bit through the clear port, which wins over the write port.
+  logic [63:0] write_row;
+  logic [15:0] write_col;
+  logic [63:0] clear_row;
+  logic [15:0] clear_col;
+
+  always_comb begin
+    for (int r = 0; r < 64; r++) begin
+      write_row[r] = write_valid & ({write_idx[1:0], write_idx[9:6]} == 6'(r));
+      clear_row[r] = rst | (clear_valid & ({clear_idx[1:0], clear_idx[9:6]} == 6'(r)));
+    end
+    for (int c = 0; c < 16; c++) begin
+      write_col[c] = write_idx[5:2] == 4'(c);
+      clear_col[c] = rst | (clear_idx[5:2] == 4'(c));
+    end
+  end
+
+  // UPDATE
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < STORE_MACROS; m++) begin
+      for (int a = 0; a < 256; a++) begin
+        if (clear_row[m * 16 + a / 16] && clear_col[a % 16]) begin
+          live[m][a] <= 1'b0;
+        end else if (write_row[m * 16 + a / 16] && write_col[a % 16]) begin
+          live[m][a] <= write_value;
+        end
+      end
+    end
+  end
 
   // Sets only reach records that are free and clears only live ones (the cancel checks the
   // bit, the walk clears what it releases), so the count follows the requests.
-  always_comb begin
-    set_mask = '0;
-    set_mask[set_idx] = set_valid;
-    clear_mask = '0;
-    for (int p = 0; p < 2; p++) begin
-      clear_mask[clear_idx[p]] = clear_mask[clear_idx[p]] | clear_valid[p];
-    end
-  end
+  logic count_up;
+  logic count_down;
+
+  assign count_up = write_valid & write_value;
+  assign count_down = write_valid & ~write_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      live <= '0;
       live_count <= '0;
     end else begin
-      live <= (live | set_mask) & ~clear_mask;
-      live_count <= live_count + (IDX_W + 1)'(set_valid) - (IDX_W + 1)'(clear_valid[0]) - (IDX_W + 1)'(clear_valid[1]);
+      live_count <= live_count + (IDX_W + 1)'(count_up) - (IDX_W + 1)'(count_down) - (IDX_W + 1)'(clear_valid);
     end
   end
 
-  assign read_live[0] = live[read_idx[0]];
-  assign read_live[1] = live[read_idx[1]];
+  // READS
+  always_comb begin
+    for (int m = 0; m < STORE_MACROS; m++) begin
+      read_live[m] = live[m][read_addr[m]];
+    end
+  end
 
 endmodule
