@@ -1,58 +1,147 @@
 set from_stage place
 source flow/load.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well ahead of the flops. Their clock
-# pins come off the net for the build and go onto the register tree's nearest leaf afterwards.
-set macro_clocks {}
+# The trunk and the tree above the leaves run on M6 and M7, where the wire has about half the resistance of M4 and M5.
+set_routing_layers -signal $signal_layers -clock M6-M7
+
+# Leaf nets route mostly on M3 and M4 (upright and across); the trunk and upper levels are priced by their own layers.
+set_wire_rc -clock -layers {M4 M3}
+
+# Mean location of the loads on a net, in database units.
+proc load_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} { return {} }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
+}
+
+# CLOCK GATES
+# Placement puts a gate near its enable logic, up to 60 um from the registers it clocks. Each gate moves to the
+# centre of its registers, so its own tree stays short and the gate is clocked later, which helps the enable.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set centre [load_centre [[$inst findITerm GCLK] getNet]]
+  if {$centre eq {}} continue
+  lassign $centre x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  lappend gates $inst
+}
+puts "cts: [llength $gates] clock gates moved to their registers"
+
+# MACRO CLOCK BUFFERS
+# A macro clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a buffer of its own
+# beside the pin. The tree then balances the buffer's input with the register pins.
+set clk_net [[$block findBTerm clk] getNet]
+set macro_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  lappend macro_clocks [list $inst [$net getName]]
+  if {[$pin getNet] ne $clk_net} continue
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block $macro_buffer_master "clk_macro_buf_$index"]
+  set net [odb::dbNet_create $block "clk_macro_$index"]
+  $net setSigType CLOCK
   $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clk_net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer
 }
+puts "cts: [llength $macro_buffers] macro clock buffers"
+
+# TRUNK
+# The hub sits at the mean of the clock's end points: registers, registers behind gates and macro pins.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $gates} {
+    lassign [load_centre [[$inst findITerm GCLK] getNet]] x y loads
+  } elseif {$inst in $macro_buffers} {
+    lassign [load_centre [[$inst findITerm Y] getNet]] x y loads
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    set loads 1
+  }
+  incr sum_x [expr {$x * $loads}]
+  incr sum_y [expr {$y * $loads}]
+  incr count $loads
+}
+set hub_x [expr {$sum_x / $count}]
+set hub_y [expr {$sum_y / $count}]
+
+# The trunk runs north from the port on M7 and east on M6 to the hub, with a buffer at the port, one every
+# trunk step and one at the hub. Every load of the port moves to the hub's net.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMax]
+set step [ord::microns_to_dbu 130.0]
+set points [list [list $port_x $port_y]]
+foreach {from to fixed axis} [list $port_y $hub_y $port_x y $port_x $hub_x $hub_y x] {
+  set length [expr {abs($to - $from)}]
+  set pieces [expr {max(1, int(ceil(double($length) / $step)))}]
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set position [expr {$from + ($to - $from) * $piece / $pieces}]
+    lappend points [expr {$axis eq "y" ? [list $fixed $position] : [list $position $fixed]}]
+  }
+}
+
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set trunk_master [$db findMaster $tree_root_buffer]
+set sinks [$clk_net getITerms]
+set input_net $clk_net
+set index 0
+foreach point $points {
+  set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buf_$index"]
+  set net [odb::dbNet_create $block "clk_trunk_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  if {$index < [llength $points] - 1} { assign_ndr -ndr clock_trunk -net [$net getName] }
+  set input_net $net
+  incr index
+}
+set hub_net $input_net
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $hub_net
+}
+detailed_placement
+puts [format "cts: trunk of %d buffers from (%.1f %.1f) to the hub at (%.1f %.1f), %d loads" [llength $points] \
+  [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y] [ord::dbu_to_microns $hub_x] \
+  [ord::dbu_to_microns $hub_y] [llength $sinks]]
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only
-
-# The clock net that a sink's net comes from, up through the tree's buffers.
-proc tree_source {net} {
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return NULL
-}
-
-foreach entry $macro_clocks {
-  lassign $entry macro source_name
-  set pin [$macro findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best NULL
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best ne "NULL" && $distance >= $best_distance} continue
-    set source [tree_source $leaf]
-    if {$source eq "NULL" || [$source getName] ne $source_name} continue
-    set best $leaf
-    set best_distance $distance
-  }
-  if {$best eq "NULL"} { error "cts: no leaf of $source_name near [$macro getName]" }
-  $pin connect $best
-}
+# The gates' trees and cfg_clk's are built first. The hub's tree then sees the delay behind each gate and
+# balances the gated registers with the rest; built in one call, each net got a tree of its own, unbalanced.
+set gate_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+set cfg_net [[[$block findBTerm cfg_clk] getNet] getName]
+# A gate drives at most a few dozen registers close by, so its clusters are wider than the main tree's.
+clock_tree_synthesis -clk_nets [concat $gate_nets [list $cfg_net]] -buf_list $tree_buffers \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 60 -apply_ndr none -no_tree_balance
+clock_tree_synthesis -clk_nets [list [$hub_net getName]] -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -max_skew $cts_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
@@ -62,6 +151,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # SETUP AND HOLD
 # The scan inputs keep their hold checks with scan_en held low, so shift paths are padded here as well.
