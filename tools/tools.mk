@@ -21,7 +21,7 @@ EQ_LIBS      := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: synth floorplan place-ci place cts route finish gds views eq-synth eq-place eq
+.PHONY: synth floorplan place-ci place cts route finish gds views eq-synth eq-place eq clock-check vt-check
 
 # SYNTHESIS
 $(BUILD)/synth/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc
@@ -65,6 +65,15 @@ place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
 finish: $(BUILD)/finish/finish.odb
+
+# CLOCK AND VT CHECKS
+# The clock tree is measured on the routed design with its SPEF, or on the tree stage's database (CLOCK_STAGE=cts).
+CLOCK_STAGE ?= finish
+CLOCK_INPUT = $(if $(filter cts,$(CLOCK_STAGE)),CLOCK_DESIGN=$(BUILD)/cts/cts.odb,CLOCK_DESIGN=$(BUILD)/finish/$(TOP).def CLOCK_SPEF=$(BUILD)/finish/$(TOP).spef)
+clock-check:
+	$(CLOCK_INPUT) $(LAYPNR) -exit scripts/clock_report.tcl
+vt-check:
+	python3 scripts/slvt_share.py $(BUILD)/finish/$(TOP).def
 
 # GDS MERGE
 # KLayout streams the final DEF with the cells' layouts; the fakeram macros have no layout in the kit.
