@@ -2,7 +2,7 @@
 package tob_pkg;
 
   // SIZES
-  localparam int LEVELS = 16;                    // levels per ladder, 12 to 18, even
+  localparam int LEVELS = 12;                    // levels per ladder, 12 to 18, even
   localparam int LADDER_MACROS = LEVELS / 2;
   localparam int LEVEL_W = 64;
   localparam int ROW_W = LEVELS * LEVEL_W;
