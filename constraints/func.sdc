@@ -8,7 +8,8 @@ if {[info exists ::env(CLK_PERIOD_PS)]} {
   set clk_period 1298
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+# Setup uncertainty is 3% of the first stepping's period, rounded up to 39 ps, and stays there at 800 MHz.
+set_clock_uncertainty -setup 39 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CLOCK CFG_CLK

@@ -6,6 +6,20 @@ synth = "build/synth/snipefly_tob.v"
 def = "build/route/final.def"
 gds = "build/final/snipefly_tob.gds"
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Scan ports carry 40% of their own clock's period in both modes. In shift mode every port is timed
+# against the 10 ns shift clocks with the same 40% share.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # MACROS
 # Our own models overwrite on a write; the kit's models OR the data into the stored word.
 [[macro]]
