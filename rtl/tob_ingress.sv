@@ -203,17 +203,26 @@ module tob_ingress
     end
   end
 
+  logic gw_order_ready_q;
+  logic md_print_ready_q;
+  logic md_state_ready_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      gw_order_ready <= 1'b0;
-      md_print_ready <= 1'b0;
-      md_state_ready <= 1'b0;
+      gw_order_ready_q <= 1'b0;
+      md_print_ready_q <= 1'b0;
+      md_state_ready_q <= 1'b0;
     end else begin
-      gw_order_ready <= open & pick[0];
-      md_print_ready <= open & pick[1];
-      md_state_ready <= open & pick[2];
+      gw_order_ready_q <= open & pick[0];
+      md_print_ready_q <= open & pick[1];
+      md_state_ready_q <= open & pick[2];
     end
   end
+
+  // The registered readies would still be high in the first cycle of a reset, so the reset masks them.
+  assign gw_order_ready = gw_order_ready_q & ~rst;
+  assign md_print_ready = md_print_ready_q & ~rst;
+  assign md_state_ready = md_state_ready_q & ~rst;
 
   // C0: ACCEPT AND DECODE
   logic                  take_gw;
