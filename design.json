@@ -30,27 +30,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.298, "target_ns": 1.298},
-    {"port": "cfg_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.298,
+      "target_ns": 1.298
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tob_tb",
-    "files": ["tb/tob_ref_pkg.sv", "tb/tob_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/tob_ref_pkg.sv",
+      "tb/tob_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=basic", "+test=ladder", "+test=halt", "+test=spacing",
-                 "+test=random +seed=1", "+test=regs", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]
+    "plusargs": [
+      "+test=workload +seed=7",
+      "+test=basic",
+      "+test=ladder",
+      "+test=halt",
+      "+test=spacing",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +stall",
+      "+test=regs",
+      "+test=reset_core +seed=3",
+      "+test=reset_cfg +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=store +seed=6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

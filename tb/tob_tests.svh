@@ -1,0 +1,1159 @@
+// ENTRIES, LEVELS, REJECTS AND CANCELS
+task automatic test_basic();
+  int t[$];
+  int tag;
+  tob_order o[$];
+  tob_order order;
+  longint prior;
+  int instrument;
+
+  // entry checks and their order
+  instrument = 10;
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 50), ACK_NO_PRINT, "entry prior any print");
+  expect_code(send_entry(instrument, 0, 0, 0, 0, 0, BASE_PRICE + 50), ACK_BAD_QUANTITY,
+              "zero quantity without a print");
+  expect_code(send_entry(instrument, 0, 0, 0, 5, 0, BASE_PRICE + 50, 2'd2), ACK_BAD_OP, "op 2");
+  expect_code(send_entry(instrument, 1, 1, 1, 0, 0, BASE_PRICE + 50, 2'd3), ACK_BAD_OP, "op 3, zero quantity");
+  open_instrument(instrument);
+  expect_code(send_entry(instrument, 0, 0, 0, 0, 0, BASE_PRICE + 50), ACK_BAD_QUANTITY, "zero quantity");
+  expect_code(send_entry(instrument, 0, 0, 0, 32'h0100_0000, 0, BASE_PRICE + 50), ACK_BAD_QUANTITY,
+              "quantity 2^24");
+  expect_code(send_entry(instrument, 0, 0, 0, 32'hFFFF_FFFF, 0, BASE_PRICE + 50), ACK_BAD_QUANTITY,
+              "quantity 2^32-1");
+  expect_code(send_entry(instrument, 0, 0, 1, 32'h00FF_FFFF, BASE_PRICE + 7, BASE_PRICE + 50), ACK_RESTING,
+              "quantity 2^24-1");
+
+  // levels on both ladders, inserts at every position and appends
+  t.delete();
+  t.push_back(send_mit(instrument, 0, BASE_PRICE + 30));
+  t.push_back(send_mit(instrument, 0, BASE_PRICE + 70));
+  t.push_back(send_entry(instrument, 0, 1, 1, 10, BASE_PRICE - 3, BASE_PRICE + 50));
+  t.push_back(send_mit(instrument, 0, BASE_PRICE + 40));
+  t.push_back(send_mit(instrument, 0, BASE_PRICE + 30));
+  t.push_back(send_mit(instrument, 0, BASE_PRICE + 10));
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 50));
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 30));
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 70));
+  t.push_back(send_entry(instrument, 1, 0, 1, 77, BASE_PRICE + 1, BASE_PRICE - 50));
+  foreach (t[i])
+    expect_code(t[i], ACK_RESTING, "entry into a ladder");
+
+  // touched entries on both sides of the last print
+  t.delete();
+  t.push_back(send_mit(instrument, 0, BASE_PRICE));
+  t.push_back(send_entry(instrument, 0, 1, 1, 3, BASE_PRICE, BASE_PRICE - 20));
+  t.push_back(send_mit(instrument, 1, BASE_PRICE));
+  t.push_back(send_mit(instrument, 1, BASE_PRICE + 20));
+  foreach (t[i])
+    expect_code(t[i], ACK_TRIGGERED, "touched entry");
+  wait_quiet();
+  foreach (t[i])
+    expect_released(t[i], 1, "touched entry");
+
+  // equal print crosses nothing, higher print crosses a prefix
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE);
+  wait_quiet();
+  expect_count(prior, 0, "print equal to the last print");
+  send_print(instrument, BASE_PRICE + 45);
+  wait_quiet();
+  expect_count(prior, 4, "print crossing three rising levels");
+  send_print(instrument, BASE_PRICE + 45);
+  send_print(instrument, BASE_PRICE - 40);
+  wait_quiet();
+  expect_count(prior, 5, "print crossing one falling level");
+  send_print(instrument, BASE_PRICE - 80);
+  wait_quiet();
+  expect_count(prior, 8, "print crossing the rest of the falling ladder");
+
+  // cancels of head, middle and tail, duplicate and back-to-back cancels
+  instrument = 11;
+  open_instrument(instrument);
+  t.delete();
+  for (int i = 0; i < 5; i++)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE + 100));
+  o.delete();
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  expect_code(send_cancel_of(o[2]), ACK_CANCELLED, "cancel of a middle order");
+  expect_code(send_cancel_of(o[4]), ACK_CANCELLED, "cancel of the tail");
+  expect_code(send_cancel_of(o[0]), ACK_CANCELLED, "cancel of the head");
+  expect_code(send_cancel_of(o[0]), ACK_CANCEL_UNKNOWN, "second cancel of the head");
+  tag = send_cancel_of(o[1]);
+  expect_code(send_cancel_of(o[1]), ACK_CANCEL_UNKNOWN, "cancel right after a cancel of the same order");
+  expect_code(tag, ACK_CANCELLED, "first of two back-to-back cancels");
+  expect_code(send_cancel(o[3].index, o[3].client_id ^ 32'h8000, instrument, 0, BASE_PRICE + 100),
+              ACK_CANCEL_UNKNOWN, "cancel with a wrong client id");
+  expect_code(send_cancel(o[3].index, o[3].client_id, instrument, 0, BASE_PRICE + 110), ACK_CANCEL_UNKNOWN,
+              "cancel with a wrong trigger");
+  expect_code(send_cancel(o[3].index, o[3].client_id, instrument, 1, BASE_PRICE + 100), ACK_CANCEL_UNKNOWN,
+              "cancel with a wrong direction");
+  expect_code(send_cancel(o[3].index, o[3].client_id, instrument + 1, 0, BASE_PRICE + 100), ACK_CANCEL_UNKNOWN,
+              "cancel with a wrong instrument");
+  expect_code(send_cancel(o[3].index ^ 1, o[3].client_id, instrument, 0, BASE_PRICE + 100), ACK_CANCEL_UNKNOWN,
+              "cancel with a wrong index");
+  t.push_back(send_mit(instrument, 0, BASE_PRICE + 100));
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE + 100);
+  wait_quiet();
+  expect_count(prior, 2, "crossing a level with a dead head");
+  expect_released(t[3], 1, "last live order of the level");
+  expect_released(t[5], 1, "order appended behind a dead head");
+  expect_code(send_cancel_of(o[3]), ACK_CANCEL_UNKNOWN, "cancel of a crossed order");
+
+  // neighbour cancels two cycles apart: A-B-C-D loses B then C, so the chain must become A-D
+  instrument = 12;
+  open_instrument(instrument);
+  t.delete();
+  for (int i = 0; i < 4; i++)
+    t.push_back(send_mit(instrument, 1, BASE_PRICE - 60));
+  o.delete();
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  tag = send_cancel_of(o[1]);
+  expect_code(send_cancel_of(o[2]), ACK_CANCELLED, "cancel of C right after B");
+  expect_code(tag, ACK_CANCELLED, "cancel of B");
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 60));
+  expect_code(t[4], ACK_RESTING, "append behind A-D");
+  tag = send_cancel_of(o[3]);
+  expect_code(tag, ACK_CANCELLED, "cancel of the tail D after the unlink");
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE - 60);
+  wait_quiet();
+  expect_count(prior, 2, "A and E of the neighbour cancel level");
+
+  // repeated cancel of head A of {A, B} must leave B live
+  t.delete();
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 100));
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 100));
+  o.delete();
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  tag = send_cancel_of(o[0]);
+  void'(send_cancel_of(o[0]));
+  expect_code(tag, ACK_CANCELLED, "cancel of head A");
+  expect_code(tag + 1, ACK_CANCEL_UNKNOWN, "repeated cancel of head A");
+  expect_code(send_cancel_of(o[1]), ACK_CANCELLED, "cancel of B after A");
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 100));
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE - 200);
+  wait_quiet();
+  expect_count(prior, 1, "new level at the price of a deleted one");
+  expect_released(t[2], 1, "order of the new level");
+
+  // R4: a crossed level's head must stay allocated until its tail is walked
+  r4_sequence(13, 0);
+  r4_sequence(14, 1);
+
+  compare_sweep();
+endtask
+
+// Levels and prints that first differ from each other at every bit position, on both ladders.
+task automatic compare_sweep();
+  logic [31:0] price;
+  logic [31:0] levels[$];
+  longint prior;
+  int instrument;
+  for (int group = 0; group < 4; group++) begin
+    for (int direction = 0; direction < 2; direction++) begin
+      instrument = 16 + 2 * group + direction;
+      open_instrument(instrument, direction ? 32'hFFFF_FFFF : 32'h0000_0001);
+      levels.delete();
+      for (int k = 8 * group; k < 8 * group + 8; k++) begin
+        price = {1'b1, 31'(rng.next())};
+        if (direction)
+          price = {1'b0, 31'(rng.next())} | 32'h100;
+        if (k == 31)
+          price[30:0] = 31'(rng.next()) | 31'h100;
+        levels.push_back(price);
+        levels.push_back(price ^ (32'h1 << k));
+      end
+      foreach (levels[i])
+        void'(send_entry(instrument, direction, rng.below(2), rng.below(2), random_quantity(), rng.next(),
+                         levels[i]));
+      foreach (levels[i])
+        if (i % 3 == 0)
+          void'(send_mit(instrument, direction, levels[i]));
+      wait_quiet();
+      prior = model.released_count;
+      levels.sort();
+      if (direction)
+        levels.reverse();
+      for (int i = 0; i < levels.size(); i += 3) begin
+        send_print(instrument, levels[i] ^ (32'h1 << rng.below(32)));
+        send_print(instrument, levels[i]);
+      end
+      send_print(instrument, direction ? 32'h0 : 32'hFFFF_FFFF);
+      wait_quiet();
+      if (model.released_count - prior < 16)
+        fail($sformatf("compare sweep on instrument %0d released %0d orders", instrument,
+                       model.released_count - prior));
+    end
+  end
+endtask
+
+task automatic r4_sequence(int instrument, bit halted);
+  int t[$];
+  int tag;
+  tob_order o[$];
+  tob_order order;
+  longint prior;
+  open_instrument(instrument);
+  for (int i = 0; i < 10; i++)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE + 20));
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  wait_quiet();
+  prior = model.released_count;
+  if (halted)
+    send_state(MD_STATE_HALT, instrument);
+  else
+    release_ready_pct = 0;
+  wait_sent();
+  send_print(instrument, BASE_PRICE + 30);
+  send_print(instrument, BASE_PRICE + 10);
+  wait_sent();
+  tag = send_mit(instrument, 0, BASE_PRICE + 20);
+  expect_code(tag, ACK_RESTING, "R4 entry at the crossed price");
+  for (int i = 1; i < 10; i++)
+    expect_code(send_cancel_of(o[i]), ACK_CANCEL_UNKNOWN, "R4 cancel of an order of the crossed level");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 20), ACK_RESTING, "R4 append to the new level");
+  tick(50);
+  if (halted)
+    send_state(MD_STATE_RESUME, instrument);
+  release_ready_pct = 100;
+  wait_quiet();
+  expect_count(prior, 10, "R4 crossed level");
+  send_print(instrument, BASE_PRICE + 25);
+  wait_quiet();
+  expect_count(prior, 12, "R4 new level");
+  expect_released(tag, 1, "R4 head of the new level");
+endtask
+
+// FULL LADDER AND FULL STORE
+task automatic test_ladder();
+  int t[$];
+  int tag;
+  int instrument;
+  int needed;
+  longint prior;
+  tob_order order;
+  tob_order victim;
+  tob_order head;
+  tob_order filler[$];
+  int free_index;
+  int duplicates;
+
+  // R7 on the rising ladder: fill 16 levels, odd ones first so that later ones land inside
+  instrument = 20;
+  open_instrument(instrument);
+  for (int i = 1; i <= LEVELS; i += 2)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE + 10 * i));
+  for (int i = LEVELS; i >= 2; i -= 2)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE + 10 * i));
+  for (int i = 1; i <= LEVELS; i += 3)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE + 10 * i));
+  foreach (t[i])
+    expect_code(t[i], ACK_RESTING, "filling the rising ladder");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 10 * LEVELS + 10), ACK_LADDER_FULL, "R7 insert above");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 15), ACK_LADDER_FULL, "R7 insert inside");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 5), ACK_LADDER_FULL, "R7 insert below");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 10 * LEVELS), ACK_RESTING, "R7 append to the top level");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 10), ACK_RESTING, "R7 append to the bottom level");
+  expect_code(send_mit(instrument, 0, BASE_PRICE), ACK_TRIGGERED, "touched entry with a full ladder");
+  expect_code(send_mit(instrument, 1, BASE_PRICE - 10), ACK_RESTING, "other ladder of a full one");
+  wait_quiet();
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE + 10 * LEVELS + 100);
+  wait_quiet();
+  expect_count(prior, t.size() + 2, "R7 crossing the whole full ladder");
+
+  // R7 on the falling ladder, then a partial cross frees room
+  t.delete();
+  for (int i = LEVELS; i >= 1; i--)
+    t.push_back(send_mit(instrument, 1, BASE_PRICE - 10 * i));
+  foreach (t[i])
+    expect_code(t[i], ACK_RESTING, "filling the falling ladder");
+  expect_code(send_mit(instrument, 1, BASE_PRICE - 5), ACK_LADDER_FULL, "R7 falling insert above");
+  expect_code(send_mit(instrument, 1, BASE_PRICE - 55), ACK_LADDER_FULL, "R7 falling insert inside");
+  expect_code(send_mit(instrument, 1, BASE_PRICE - 10 * LEVELS - 5), ACK_LADDER_FULL, "R7 falling insert below");
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE - 45);
+  wait_quiet();
+  expect_count(prior, 5, "partial cross of the falling ladder");
+  expect_code(send_mit(instrument, 1, BASE_PRICE - 55), ACK_RESTING, "insert after a partial cross");
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE - 10 * LEVELS - 100);
+  wait_quiet();
+  expect_count(prior, LEVELS - 3, "crossing the rest of the falling ladder");
+
+  // store full: fill every record with resting orders on four instruments
+  for (int i = 30; i < 34; i++)
+    send_print(i, BASE_PRICE);
+  wait_quiet();
+  needed = RECORDS - model.held_firm;
+  filler.delete();
+  t.delete();
+  for (int i = 0; i < needed; i++) begin
+    if (i == needed - STORE_SLACK) begin
+      foreach (t[j])
+        expect_code(t[j], ACK_RESTING, "filling the store");
+      wait_quiet();
+      t.delete();
+    end
+    tag = send_mit(30 + (i / LEVELS) % 4, 0, BASE_PRICE + 10 + 10 * (i % LEVELS));
+    if (i >= needed - STORE_SLACK) begin
+      expect_code(tag, ACK_RESTING, "last records of the store");
+      tick(300);
+    end else begin
+      t.push_back(tag);
+    end
+  end
+  wait_quiet();
+  if (model.held_firm != RECORDS)
+    fail($sformatf("store fill left %0d records held", model.held_firm));
+  expect_code(send_mit(31, 0, BASE_PRICE + 5), ACK_STORE_FULL, "entry into a new level, store full");
+  expect_code(send_mit(31, 0, BASE_PRICE + 10), ACK_STORE_FULL, "append, store full");
+  expect_code(send_mit(31, 0, BASE_PRICE), ACK_STORE_FULL, "touched entry, store full");
+  expect_code(send_mit(40, 0, BASE_PRICE + 10), ACK_NO_PRINT, "no print comes prior store full");
+  expect_code(send_entry(31, 0, 0, 0, 0, 0, BASE_PRICE + 10), ACK_BAD_QUANTITY,
+              "bad quantity comes prior store full");
+  expect_code(send_mit(30, 0, BASE_PRICE + 10 * LEVELS + 50), ACK_STORE_FULL,
+              "store full comes prior ladder full");
+
+  // R3: the only free record goes to the next entry, and the old cancel must not touch it
+  victim = null;
+  foreach (cancel_pool[i]) begin
+    if (victim == null && cancel_pool[i].state == ORDER_RESTING && cancel_pool[i].instrument == 32 &&
+        !cancel_pool[i].is_head)
+      victim = cancel_pool[i];
+  end
+  expect_code(send_cancel_of(victim), ACK_CANCELLED, "cancel in a full store");
+  free_index = victim.index;
+  tick(300);
+  tag = send_mit(33, 0, BASE_PRICE + 10);
+  wait_tag(tag, order);
+  if (order.ack_code != ACK_RESTING || order.index != free_index)
+    fail($sformatf("entry after one cancel in a full store got code %0d index %0d, expected index %0d",
+                   order.ack_code, order.index, free_index));
+  expect_code(send_cancel_of(victim), ACK_CANCEL_UNKNOWN, "R3 cancel of a reused index");
+  expect_code(send_mit(33, 0, BASE_PRICE + 10), ACK_STORE_FULL, "store full again");
+
+  // a cancelled head keeps its record, a cancelled follower frees one
+  head = null;
+  foreach (cancel_pool[i]) begin
+    if (head == null && cancel_pool[i].state == ORDER_RESTING && cancel_pool[i].instrument == 31 &&
+        cancel_pool[i].is_head)
+      head = cancel_pool[i];
+  end
+  expect_code(send_cancel_of(head), ACK_CANCELLED, "cancel of a level head in a full store");
+  tick(300);
+  expect_code(send_mit(33, 0, BASE_PRICE + 20), ACK_STORE_FULL, "dead head still holds its record");
+  expect_code(send_cancel_of(order), ACK_CANCELLED, "cancel of the reused record");
+  tick(300);
+  expect_code(send_mit(31, 0, head.trigger), ACK_RESTING, "append behind a dead head");
+  t.delete();
+
+  // back-to-back cancels of one order over the whole index range, upper half included
+  wait_quiet();
+  duplicates = 0;
+  foreach (cancel_pool[i]) begin
+    if (cancel_pool[i].state == ORDER_RESTING && duplicates < 24 && rng.chance(10) &&
+        (cancel_pool[i].index >= RECORDS / 2) == (duplicates % 2 == 0)) begin
+      tag = send_cancel_of(cancel_pool[i]);
+      void'(send_cancel_of(cancel_pool[i]));
+      t.push_back(tag);
+      duplicates++;
+    end
+  end
+  foreach (t[i]) begin
+    expect_code(t[i], ACK_CANCELLED, "first of two back-to-back cancels");
+    expect_code(t[i] + 1, ACK_CANCEL_UNKNOWN, "second of two back-to-back cancels");
+  end
+
+  // cross everything and count
+  wait_quiet();
+  prior = model.released_count;
+  for (int i = 30; i < 34; i++)
+    send_print(i, BASE_PRICE + 10 * LEVELS + 10);
+  wait_quiet(24, 60000);
+  if (model.released_count - prior != RECORDS - 1 - duplicates)
+    fail($sformatf("full store crossing released %0d orders, expected %0d", model.released_count - prior,
+                   RECORDS - 1 - duplicates));
+  for (int i = 34; i < 38; i++)
+    send_print(i, BASE_PRICE);
+  wait_quiet();
+  t.delete();
+  for (int i = 0; i < 64; i++)
+    t.push_back(send_mit(34 + i % 4, 0, BASE_PRICE + 10 + 10 * (i % 8)));
+  foreach (t[i])
+    expect_code(t[i], ACK_RESTING, "entries after the store drained");
+endtask
+
+// HALT, PARK, RESUME AND BANDS
+task automatic test_halt();
+  int t[$];
+  int tag;
+  int touched;
+  int instrument;
+  longint prior;
+  tob_order order;
+  tob_order o[$];
+
+  instrument = 4;
+  send_print(instrument, BASE_PRICE);
+  open_instrument(5);
+  for (int level = 1; level <= 4; level++)
+    for (int i = 0; i < 3; i++)
+      t.push_back(send_entry(instrument, 0, i % 2, i != 1, 10 + i, BASE_PRICE + 5 * level + i,
+                             BASE_PRICE + 10 * level));
+  t.push_back(send_mit(5, 0, BASE_PRICE + 10));
+  o.delete();
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  check_pending(instrument, "prior the halt");
+
+  // park two prints and a touched entry, cancels of parked orders are too late
+  expect_code(send_cancel_of(o[3]), ACK_CANCELLED, "cancel of a head prior the halt");
+  wait_quiet();
+  prior = model.released_count;
+  send_state(MD_STATE_HALT, instrument);
+  wait_sent();
+  send_print(instrument, BASE_PRICE + 25);
+  wait_sent();
+  touched = send_entry(instrument, 0, 0, 1, 99, BASE_PRICE + 12, BASE_PRICE + 20);
+  wait_sent();
+  send_print(instrument, BASE_PRICE + 35);
+  wait_sent();
+  expect_code(touched, ACK_TRIGGERED, "touched entry while halted");
+  expect_code(send_cancel_of(o[0]), ACK_CANCEL_UNKNOWN, "cancel of a parked order");
+  expect_code(send_cancel_of(o[4]), ACK_CANCEL_UNKNOWN, "cancel of a parked order behind a dead head");
+  expect_code(send_mit(instrument, 0, BASE_PRICE + 60), ACK_RESTING, "entry while halted");
+  send_print(5, BASE_PRICE + 10);
+  wait_quiet();
+  expect_count(prior, 1, "only the instrument that is not halted releases");
+  check_pending(instrument, "parked levels");
+  check_counters("while parked");
+
+  // band update while halted, then resume followed at once by more crossings
+  send_state(MD_STATE_BAND, instrument, BASE_PRICE + 6, BASE_PRICE + 16);
+  send_state(MD_STATE_RESUME, instrument);
+  wait_sent();
+  send_print(instrument, BASE_PRICE + 70);
+  void'(send_mit(instrument, 0, BASE_PRICE + 70));
+  wait_quiet();
+  expect_count(prior, 1 + 11, "replay and the later crossing");
+  check_pending(instrument, "after resume");
+  check_bands(instrument, "after band update");
+
+  // halt with nothing parked, halt twice, resume twice
+  send_state(MD_STATE_HALT, instrument);
+  send_state(MD_STATE_HALT, instrument);
+  wait_quiet();
+  check_pending(instrument, "halted, nothing parked");
+  send_state(MD_STATE_RESUME, instrument);
+  send_state(MD_STATE_RESUME, instrument);
+  wait_quiet();
+  check_pending(instrument, "resumed twice");
+
+  // band rejects at and beyond both band edges
+  instrument = 6;
+  open_instrument(instrument);
+  send_state(MD_STATE_BAND, instrument, BASE_PRICE - 100, BASE_PRICE + 100);
+  t.delete();
+  t.push_back(send_entry(instrument, 0, 0, 1, 1, BASE_PRICE + 100, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 0, 1, 2, BASE_PRICE + 101, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 1, 1, 3, BASE_PRICE - 100, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 1, 1, 4, BASE_PRICE - 101, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 0, 0, 5, 32'hFFFF_FFFF, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 1, 0, 6, 32'h0, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 1, 1, 7, BASE_PRICE + 1000, BASE_PRICE + 10));
+  t.push_back(send_entry(instrument, 0, 0, 1, 8, BASE_PRICE - 1000, BASE_PRICE + 10));
+  wait_quiet();
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE + 10);
+  tag = send_entry(instrument, 1, 0, 1, 9, BASE_PRICE + 200, BASE_PRICE + 10);
+  wait_quiet();
+  expect_count(prior, 6, "band check");
+  foreach (t[i])
+    expect_released(t[i], !(i == 1 || i == 3), "band check");
+  if (!order_of(tag).rejected)
+    fail("touched LIT above the band was not rejected");
+
+  // replay of several levels over several prints with a halted neighbour instrument
+  instrument = 7;
+  send_print(instrument, BASE_PRICE);
+  open_instrument(8);
+  t.delete();
+  for (int i = 0; i < 6; i++) begin
+    t.push_back(send_mit(instrument, 1, BASE_PRICE - 10 - 10 * i));
+    t.push_back(send_mit(instrument, 1, BASE_PRICE - 10 - 10 * i));
+    t.push_back(send_mit(8, 1, BASE_PRICE - 10 - 10 * i));
+  end
+  wait_quiet();
+  prior = model.released_count;
+  send_state(MD_STATE_HALT, instrument);
+  send_state(MD_STATE_HALT, 8);
+  wait_sent();
+  for (int i = 0; i < 3; i++) begin
+    send_print(instrument, BASE_PRICE - 15 - 20 * i);
+    send_print(8, BASE_PRICE - 15 - 20 * i);
+  end
+  wait_quiet();
+  expect_count(prior, 0, "two halted instruments");
+  check_pending(instrument, "three parked prints");
+  send_state(MD_STATE_RESUME, 8);
+  send_print(instrument, BASE_PRICE - 200);
+  send_state(MD_STATE_RESUME, instrument);
+  send_print(8, BASE_PRICE - 200);
+  wait_quiet();
+  expect_count(prior, 18, "replay of two instruments");
+  check_counters("after replays");
+endtask
+
+// BACK-TO-BACK EVENTS ON ONE ROW, RELEASE BACKPRESSURE
+task automatic test_spacing();
+  int t[$];
+  int instrument;
+  int other;
+  logic [31:0] base;
+  tob_order p[$];
+  tob_order order;
+
+  instrument = 3;
+  other = 9;
+  for (int gap = 2; gap <= 4; gap++) begin
+    base = BASE_PRICE + 1000 * gap;
+    send_print(instrument, base);
+    open_instrument(other, base);
+    t.delete();
+    t.push_back(send_mit(instrument, 0, base + 50));
+    t.push_back(send_mit(instrument, 0, base + 60));
+    t.push_back(send_mit(instrument, 0, base + 70));
+    t.push_back(send_mit(instrument, 1, base - 50));
+    p.delete();
+    foreach (t[i]) begin
+      wait_tag(t[i], order);
+      p.push_back(order);
+    end
+    wait_quiet();
+
+    // one row, each event offered gap cycles after the last was accepted
+    space(gap);
+    void'(send_mit(instrument, 0, base + 30));
+    space(gap);
+    void'(send_cancel_of(p[1]));
+    space(gap);
+    void'(send_mit(instrument, 0, base + 60));
+    space(gap);
+    void'(send_mit(instrument, 0, base + 30));
+    space(gap);
+    send_print(instrument, base + 35);
+    space(gap);
+    void'(send_mit(instrument, 0, base + 40));
+    space(gap);
+    void'(send_cancel_of(p[0]));
+    space(gap);
+    send_print(instrument, base + 55);
+    space(gap);
+    void'(send_mit(instrument, 0, base + 70));
+    space(gap);
+    send_state(MD_STATE_BAND, instrument, base - 10, base + 10);
+    space(gap);
+    send_print(instrument, base + 100);
+    space(gap);
+    void'(send_mit(instrument, 0, base + 120));
+    space(gap);
+    send_print(instrument, base + 130);
+
+    // A-B-A over the two ladders of one instrument and over two instruments
+    space(gap);
+    void'(send_mit(instrument, 0, base + 200));
+    space(gap);
+    void'(send_mit(instrument, 1, base + 90));
+    space(gap);
+    void'(send_mit(instrument, 0, base + 200));
+    space(gap);
+    send_print(instrument, base + 80);
+    space(gap);
+    void'(send_mit(instrument, 0, base + 190));
+    space(gap);
+    void'(send_mit(other, 0, base + 190));
+    space(gap);
+    send_print(instrument, base + 195);
+    space(gap);
+    send_print(other, base + 195);
+    space(gap);
+    send_print(instrument, base + 300);
+    space(gap);
+    send_state(MD_STATE_HALT, instrument);
+    space(gap);
+    void'(send_mit(instrument, 1, base + 250));
+    space(gap);
+    send_print(instrument, base + 240);
+    space(gap);
+    send_state(MD_STATE_RESUME, instrument);
+    space(gap);
+    send_print(instrument, base + 100);
+    wait_quiet();
+  end
+
+  // same row from all three ports at once
+  for (int i = 0; i < 40; i++) begin
+    void'(send_mit(instrument, i % 2, BASE_PRICE + 5000 + (i % 2 ? -10 : 10) * (1 + i % 5)));
+    send_print(instrument, BASE_PRICE + 5000 + 10 * ((i * 7) % 11) - 50);
+    send_state(MD_STATE_BAND, instrument, BASE_PRICE, BASE_PRICE + 10000);
+  end
+  wait_quiet();
+
+  // release backpressure, first random then held low long enough to fill every queue
+  traffic_defaults(40, 4);
+  gen_touched_pct = 20;
+  gen_enable = 1;
+  release_ready_pct = 30;
+  ack_ready_pct = 60;
+  tick(3000);
+  release_ready_pct = 0;
+  tick(600);
+  release_ready_pct = 100;
+  ack_ready_pct = 0;
+  tick(400);
+  ack_ready_pct = 100;
+  tick(1000);
+  gen_enable = 0;
+  wait_quiet();
+
+  // many levels crossed while the east port stalls
+  open_instrument(50);
+  for (int i = 0; i < 120; i++)
+    void'(send_mit(50, 0, BASE_PRICE + 10 * (1 + i % LEVELS)));
+  wait_quiet();
+  release_ready_pct = 40;
+  send_print(50, BASE_PRICE + 10 * LEVELS);
+  wait_quiet();
+  release_ready_pct = 100;
+
+  // state port conflicts: saturated stream on two instruments
+  traffic_defaults(60, 2);
+  gen_halt_pct = 10;
+  gen_resume_pct = 20;
+  gen_enable = 1;
+  tick(3000);
+  gen_enable = 0;
+endtask
+
+// RANDOM TRAFFIC
+task automatic test_random();
+  traffic_defaults(0, 12);
+  if (stall) begin
+    input_gap_pct = 30;
+    ack_ready_pct = 70;
+    release_ready_pct = 60;
+  end
+  gen_enable = 1;
+  for (int round = 0; round < 6; round++) begin
+    tick(2500);
+    if (round == 1) begin
+      gen_first = 0;
+      gen_count = INSTRUMENTS;
+    end
+    if (round == 3) begin
+      gen_first = rng.below(INSTRUMENTS - 8);
+      gen_count = 8;
+    end
+    if (stall && round == 3)
+      release_ready_pct = 20;
+  end
+  gen_enable = 0;
+  input_gap_pct = 0;
+  ack_ready_pct = 100;
+  release_ready_pct = 100;
+  wait_quiet();
+  check_counters("after random traffic");
+endtask
+
+// REGISTER PORT
+task automatic test_regs();
+  logic [31:0] data;
+  logic [31:0] value;
+  logic [31:0] prior;
+  logic [31:0] after;
+  logic [31:0] patterns[5];
+  logic [15:0] unmapped[7];
+  int instruments[5];
+  int t[$];
+
+  patterns = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0, 32'h0000_0001, 32'h8000_0000};
+  unmapped = '{16'h001C, 16'h0019, 16'h001A, 16'h0FFC, 16'h1800, 16'h1001, 16'hFFFC};
+  instruments = '{0, 1, 63, 64, 127};
+
+  check_reg(REG_ID, ID_VALUE, "ID");
+  reg_read(REG_STATUS, data);
+  if (data[0] !== 1'b1)
+    fail($sformatf("status read %h, init not done", data));
+  check_counters("after reset");
+  check_scratch("scratch after reset");
+
+  // scratch and read-only registers
+  foreach (patterns[i]) begin
+    value = patterns[i];
+    reg_write(REG_SCRATCH, value);
+    check_reg(REG_SCRATCH, value, "scratch");
+  end
+  for (int i = 0; i < 4; i++) begin
+    value = rng.next();
+    reg_write(REG_SCRATCH, value);
+    check_reg(REG_SCRATCH, value, "scratch");
+  end
+  reg_write(REG_ID, 32'h0);
+  check_reg(REG_ID, ID_VALUE, "ID after a write");
+  reg_write(REG_STATUS, 32'h0);
+  reg_write(REG_SEQUENCE, 32'h55);
+  reg_write(REG_EVENTS, 32'h55);
+  reg_write(REG_RELEASES, 32'h55);
+  reg_write(REG_LIVE, 32'h55);
+  check_counters("after writes to read-only registers");
+  check_reg(REG_SCRATCH, value, "scratch after other writes");
+  foreach (unmapped[i]) begin
+    reg_write(unmapped[i], 32'hDEAD_BEEF);
+    check_reg(unmapped[i], 32'h0, "unmapped address");
+  end
+  check_reg(REG_SCRATCH, value, "scratch after unmapped writes");
+
+  // state words after reset
+  foreach (instruments[i]) begin
+    check_bands(instruments[i], "bands after reset");
+    check_pending(instruments[i], "word 1 after reset");
+    check_reg(state_address(instruments[i], 1, 1), 32'h0, "upper half of word 1");
+  end
+
+  // counters follow traffic
+  send_print(7, BASE_PRICE);
+  open_instrument(9);
+  for (int i = 0; i < 12; i++)
+    t.push_back(send_mit(7 + 2 * (i % 2), i % 3 == 0, i % 3 == 0 ? BASE_PRICE - 10 * (1 + i % 4) :
+                         BASE_PRICE + 10 * (1 + i % 4)));
+  void'(send_mit(7, 0, BASE_PRICE));
+  wait_quiet();
+  check_counters("after entries");
+  send_print(7, BASE_PRICE + 25);
+  send_print(9, BASE_PRICE - 100);
+  wait_quiet();
+  check_counters("after crossings");
+
+  // bands and word 1 through halt, park and resume
+  send_state(MD_STATE_BAND, 7, BASE_PRICE - 500, BASE_PRICE + 500);
+  send_state(MD_STATE_BAND, 127, 32'h1234_5678, 32'h9ABC_DEF0);
+  wait_quiet();
+  check_bands(7, "band update");
+  check_bands(127, "band update of the last instrument");
+  send_state(MD_STATE_HALT, 7);
+  wait_sent();
+  void'(send_mit(7, 0, BASE_PRICE + 60));
+  void'(send_mit(7, 0, BASE_PRICE + 60));
+  wait_quiet();
+  check_pending(7, "halted");
+  open_instrument(7, BASE_PRICE + 100);
+  void'(send_mit(7, 1, BASE_PRICE + 200));
+  wait_quiet();
+  check_pending(7, "halted with parked levels");
+  check_counters("parked");
+  send_state(MD_STATE_RESUME, 7);
+  wait_quiet();
+  check_pending(7, "resumed");
+  check_counters("replayed");
+
+  // state word read against a band update in flight: either value, then the new one
+  for (int delay = 0; delay < 24; delay++) begin
+    prior = model.instruments[9].upper;
+    after = BASE_PRICE + 1000 + delay;
+    fork
+      begin
+        tick(delay);
+        send_state(MD_STATE_BAND, 9, BASE_PRICE - 1000 - delay, after);
+      end
+      begin
+        reg_read(state_address(9, 0, 0), data);
+      end
+    join
+    if (data !== prior && data !== after)
+      fail($sformatf("upper band read %h during an update from %h to %h", data, prior, after));
+    wait_quiet();
+    check_bands(9, "after a band update raced by a read");
+  end
+
+  // reads of a quiet instrument's words while traffic keeps the state port busy
+  traffic_defaults(20, 8);
+  gen_enable = 1;
+  for (int i = 0; i < 12; i++) begin
+    check_bands(127, "under traffic");
+    check_pending(64, "under traffic");
+    reg_write(REG_SCRATCH, rng.next());
+    check_scratch("scratch under traffic");
+  end
+  gen_enable = 0;
+  wait_quiet();
+  check_counters("after traffic");
+endtask
+
+// RESETS
+task automatic reset_sequence_core(int rounds);
+  for (int round = 0; round < rounds; round++) begin
+    traffic_defaults(0, 16);
+    stall = rng.chance(50);
+    input_gap_pct = stall ? 20 : 0;
+    release_ready_pct = stall ? 50 : 100;
+    gen_enable = 1;
+    tick(300 + rng.below(2000));
+    pulse_core_reset(4);
+    release_ready_pct = 100;
+    input_gap_pct = 0;
+    first_access_after_reset();
+  end
+endtask
+
+// Present an event on every input while the init sweep runs, so the first ready cycle takes one.
+task automatic first_access_after_reset();
+  logic [31:0] data;
+  int tag;
+  while (core_phase != PHASE_INIT)
+    tick();
+  send_print(1, BASE_PRICE);
+  tag = send_mit(1, 0, BASE_PRICE + 10);
+  send_state(MD_STATE_BAND, 1, 0, BASE_PRICE + 10);
+  fork
+    wait_run();
+    begin
+      @(posedge cfg_clk);
+      reg_read(REG_ID, data);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read %h right after a core reset", data));
+    end
+  join
+  if (first_cycle_accepts == 0)
+    fail("no event accepted in the first ready cycle after reset");
+  wait_quiet();
+  check_counters("after reset");
+  check_scratch("scratch after reset");
+endtask
+
+// A register write cut by a reset that starts in every cycle of its transfer.
+task automatic reset_sweep(bit core, bit cfg);
+  logic [31:0] data;
+  logic [31:0] value;
+  longint length;
+  int steps;
+  bit done;
+  value = rng.next();
+  reg_write(REG_SCRATCH, value);
+  length = cycle;
+  check_reg(REG_SCRATCH, value, "scratch prior the sweep");
+  steps = cfg ? int'(real'(cycle - length) * period_ns / cfg_period_ns) + 3 : int'(cycle - length) + 4;
+  $display("reset sweep core=%0d cfg=%0d over %0d steps", core, cfg, steps);
+  for (int step = 0; step < steps; step++) begin
+    value = rng.next();
+    fork
+      reg_access(1'b1, REG_SCRATCH, value, data, done);
+      begin
+        while (!req_raised)
+          @(posedge clk);
+        if (cfg)
+          repeat (step) @(posedge cfg_clk);
+        else
+          repeat (step) @(posedge clk);
+        if (core && cfg)
+          pulse_both_resets();
+        else if (core)
+          pulse_core_reset(4);
+        else
+          pulse_cfg_reset(4);
+      end
+    join
+    if (core)
+      wait_run();
+    check_reg(REG_ID, ID_VALUE, "ID after a reset in a transfer");
+    check_scratch($sformatf("scratch written across a reset %0d cycles into the transfer", step));
+    if (core) begin
+      traffic_defaults(0, 8);
+      gen_enable = 1;
+      tick(100 + rng.below(200));
+      gen_enable = 0;
+    end
+  end
+  gen_enable = 0;
+endtask
+
+task automatic test_reset_core();
+  reset_sequence_core(3);
+  reset_sweep(1, 0);
+  traffic_defaults(0, 16);
+  gen_enable = 1;
+  tick(1000);
+  gen_enable = 0;
+endtask
+
+task automatic test_reset_cfg();
+  logic [31:0] data;
+  traffic_defaults(0, 16);
+  gen_enable = 1;
+  for (int round = 0; round < 4; round++) begin
+    reg_write(REG_SCRATCH, rng.next());
+    fork
+      pulse_cfg_reset(4);
+      begin
+        while (cfg_rst_n === 1'b1)
+          @(posedge cfg_clk);
+        while (cfg_rst_n !== 1'b1)
+          @(posedge cfg_clk);
+        reg_read(REG_ID, data);
+        if (data !== ID_VALUE)
+          fail($sformatf("ID read %h right after a cfg reset", data));
+      end
+    join
+    check_scratch("scratch after a cfg reset");
+    tick(200 + rng.below(500));
+  end
+  reset_sweep(0, 1);
+  gen_enable = 0;
+  wait_quiet();
+  check_counters("after cfg resets");
+endtask
+
+task automatic test_reset_both();
+  logic [31:0] data;
+  for (int round = 0; round < 3; round++) begin
+    traffic_defaults(0, 16);
+    gen_enable = 1;
+    reg_write(REG_SCRATCH, rng.next());
+    tick(300 + rng.below(1500));
+    pulse_both_resets();
+    first_access_after_reset();
+  end
+  reset_sweep(1, 1);
+  traffic_defaults(0, 16);
+  gen_enable = 1;
+  tick(1000);
+  gen_enable = 0;
+endtask
+
+// SUSTAINED WORKLOAD
+task automatic test_workload();
+  int t[$];
+  int tag;
+  tob_order order;
+  tob_order o[$];
+  longint start;
+  int orders;
+
+  // release burst right after reset
+  orders = 320;
+  open_instrument(1);
+  for (int i = 0; i < orders; i++)
+    t.push_back(send_entry(1, 0, i % 2, i % 3 == 0, 100 + i, BASE_PRICE + i, BASE_PRICE + 10 * (1 + i % 8)));
+  wait_quiet();
+  burst_measure = 1;
+  burst_count = 0;
+  send_print(1, BASE_PRICE + 100);
+  wait_quiet();
+  burst_measure = 0;
+  if (burst_count != orders)
+    fail($sformatf("burst released %0d of %0d orders", burst_count, orders));
+  $display("FIGURE releases_per_kcycle %0d", burst_count * 1000 / (burst_last - burst_first + 1));
+  if (burst_last - burst_first + 1 != burst_count)
+    fail($sformatf("burst of %0d releases took %0d cycles, one a cycle expected", burst_count,
+                   burst_last - burst_first + 1));
+
+  // sustained phase on many instruments with every input offered in every cycle
+  traffic_defaults(0, 100);
+  for (int i = 0; i < 100; i++)
+    send_print(i, home_price[i]);
+  wait_quiet();
+  gen_halt_pct = 2;
+  gen_resume_pct = 8;
+  gen_enable = 1;
+  tick(1000);
+  start = cycle;
+  measured_events = 0;
+  measure_events = 1;
+  tick(6000);
+  measure_events = 0;
+  $display("FIGURE events_per_kcycle %0d", measured_events * 1000 / (cycle - start));
+  if (measured_events * 2 < cycle - start)
+    fail($sformatf("sustained phase lost slots: %0d events in %0d cycles with all outputs ready", measured_events,
+                   cycle - start));
+  gen_enable = 0;
+  wait_quiet();
+  for (int i = 0; i < 100; i++)
+    if (model.instruments[i].halted)
+      send_state(MD_STATE_RESUME, i);
+  wait_quiet();
+
+  // uncontended crossings, one at a time
+  for (int trial = 0; trial < 12; trial++) begin
+    int instrument;
+    bit direction;
+    instrument = 100 + trial;
+    direction = trial % 2;
+    open_instrument(instrument);
+    t.delete();
+    for (int i = 0; i < 1 + trial % 4; i++)
+      t.push_back(send_entry(instrument, direction, i % 2, trial % 3 == 1, 50, BASE_PRICE,
+                             direction ? BASE_PRICE - 10 * (1 + i % 2) : BASE_PRICE + 10 * (1 + i % 2)));
+
+    // a dead head in front of the first level costs the walk one record, unlinked records cost nothing
+    if (trial >= 8) begin
+      for (int i = 0; i < 3; i++)
+        t.push_back(send_mit(instrument, direction, direction ? BASE_PRICE - 10 : BASE_PRICE + 10));
+      for (int i = 0; i < t.size(); i++) begin
+        wait_tag(t[i], order);
+        if (order.trigger == (direction ? BASE_PRICE - 10 : BASE_PRICE + 10) && i < t.size() - 1)
+          void'(send_cancel_of(order));
+      end
+    end
+    wait_quiet();
+    latency_armed = 1;
+    send_print(instrument, direction ? BASE_PRICE - 100 : BASE_PRICE + 100);
+    wait_quiet();
+    if (latency_armed || latency_wait)
+      fail($sformatf("latency trial %0d released nothing", trial));
+    if (latency_max > 10)
+      fail($sformatf("latency trial %0d: first release %0d cycles after the print", trial, latency_max));
+  end
+  $display("FIGURE print_to_release_cycles %0d", latency_max);
+  check_counters("after the workload");
+endtask
+
+// ORDER STORE UNDER LOAD
+task automatic test_store();
+  int t[$];
+  int tag;
+  tob_order order;
+  tob_order level[$];
+  tob_order window[$];
+  logic [31:0] price;
+  longint prior;
+
+  // long levels on four instruments, then cancel runs of neighbours at full rate
+  for (int i = 0; i < 4; i++)
+    send_print(i, home_price[i]);
+  wait_sent();
+  for (int round = 0; round < 6; round++) begin
+    for (int i = 0; i < 4; i++) begin
+      price = home_price[i] + tick_size[i] * (1 + (round + i) % 5);
+      t.delete();
+      for (int k = 0; k < 24; k++)
+        t.push_back(send_entry(i, 0, k % 2, k % 3 == 0, random_quantity(), rng.next(), price));
+      level.delete();
+      foreach (t[k]) begin
+        wait_tag(t[k], order);
+        level.push_back(order);
+      end
+      for (int k = 1; k + 3 < 24; k += 5) begin
+        void'(send_cancel_of(level[k]));
+        void'(send_cancel_of(level[k + 1]));
+        void'(send_cancel_of(level[k + 2]));
+        void'(send_entry(i, 0, 0, 1, random_quantity(), rng.next(), price));
+      end
+      void'(send_cancel_of(level[23]));
+      void'(send_cancel_of(level[22]));
+      void'(send_cancel_of(level[0]));
+      void'(send_cancel_of(level[21]));
+      void'(send_entry(i, 0, 1, 0, random_quantity(), rng.next(), price));
+    end
+    wait_sent();
+
+    // walks of two instruments while cancels and appends hit the other two
+    send_print(round % 2, home_price[round % 2] + 100 * tick_size[round % 2]);
+    send_print(round % 2, home_price[round % 2]);
+    for (int k = 0; k < 8; k++) begin
+      foreach (cancel_pool[j]) begin
+        if (cancel_pool[j].state == ORDER_RESTING && cancel_pool[j].instrument == 2 + round % 2 && rng.chance(30))
+          begin
+          void'(send_cancel_of(cancel_pool[j]));
+          break;
+        end
+      end
+      void'(send_mit(2 + round % 2, 0, home_price[2 + round % 2] + tick_size[2 + round % 2] * (1 + k % 5)));
+    end
+    wait_quiet();
+  end
+  for (int i = 0; i < 4; i++)
+    send_print(i, home_price[i] + 100 * tick_size[i]);
+  wait_quiet();
+
+  // a long walk while the gateway enters and cancels at full rate on other instruments
+  for (int pass = 0; pass < 2; pass++) begin
+    open_instrument(6, home_price[6]);
+    for (int i = 8; i < 12; i++)
+      send_print(i, home_price[i]);
+    for (int k = 0; k < 320; k++)
+      void'(send_entry(6, 0, k % 2, 1, random_quantity(), rng.next(), home_price[6] + tick_size[6] * (1 + k % LEVELS)));
+    wait_quiet();
+    release_ready_pct = pass ? 50 : 100;
+    send_print(6, home_price[6] + tick_size[6] * (LEVELS + 1));
+    for (int k = 0; k < 200; k++) begin
+      int instrument;
+      instrument = 8 + k % 4;
+      if (k % 3 == 2 && cancel_pool.size() > 0) begin
+        order = cancel_pool[cancel_pool.size() - 1 - rng.below(cancel_pool.size() < 8 ? cancel_pool.size() : 8)];
+        void'(send_cancel_of(order));
+      end else begin
+        void'(send_entry(instrument, k % 2, rng.below(2), 1, random_quantity(), rng.next() | 32'h1000_0000,
+                         k % 2 ? home_price[instrument] - tick_size[instrument] * (1 + rng.below(6)) :
+                                 home_price[instrument] + tick_size[instrument] * (1 + rng.below(6))));
+      end
+    end
+    wait_quiet();
+    release_ready_pct = 100;
+    for (int i = 8; i < 12; i++) begin
+      send_print(i, home_price[i] + tick_size[i] * 10);
+      send_print(i, home_price[i] - tick_size[i] * 10);
+    end
+    wait_quiet();
+  end
+
+  // enter-and-cancel stream at one price beside a live head, past the store's size
+  open_instrument(5, home_price[5]);
+  price = home_price[5] + tick_size[5];
+  tag = send_mit(5, 0, price);
+  expect_code(tag, ACK_RESTING, "live head of the stream");
+  window.delete();
+  for (int k = 0; k < RECORDS + 100; k++) begin
+    tag = send_mit(5, 0, price);
+    wait_tag(tag, order);
+    if (order.ack_code != ACK_RESTING)
+      fail($sformatf("entry %0d of the enter-and-cancel stream got code %0d", k, order.ack_code));
+    window.push_back(order);
+    if (window.size() > 3)
+      void'(send_cancel_of(window.pop_front()));
+  end
+  wait_sent();
+  prior = model.released_count;
+  send_print(5, price);
+  wait_quiet();
+  expect_count(prior, 4, "end of the enter-and-cancel stream");
+
+  // cancel-heavy random traffic on deep ladders
+  traffic_defaults(8, 4);
+  gen_entry_pct = 45;
+  gen_cancel_pct = 50;
+  gen_spread = 4;
+  gen_enable = 1;
+  tick(6000);
+  release_ready_pct = 50;
+  tick(2000);
+  release_ready_pct = 100;
+  gen_enable = 0;
+  wait_quiet();
+  check_counters("after the store test");
+endtask
