@@ -105,6 +105,7 @@ module tob_ladder
   // C3 STAGE
   logic                  c3_valid;
   logic                  c3_read;
+  logic [LEVELS-1:0]     c3_bypass;           // one copy per level
   ev_op_t                c3_op;
   logic [ROW_ADDR_W-1:0] c3_row;
   logic [PRICE_W-1:0]    c3_price;
@@ -128,7 +129,17 @@ module tob_ladder
   end
 
   // READ-ROW REGISTER
+  // The event one slot ahead writes its row at the end of this event's C3, after this event's macro read, so a
+  // read of the same row loads the write-back register, which holds that row during C3, instead of the macro data.
+  level_t [LEVELS-1:0] macro_row;
+  level_t [LEVELS-1:0] load_row;
   level_t [LEVELS-1:0] read_row;
+
+  assign macro_row = macro_rdata;
+
+  for (genvar j = 0; j < LEVELS; j++) begin : g_bypass
+    assign load_row[j] = c3_bypass[j] ? back_row[j] : macro_row[j];
+  end
 
   for (genvar m = 0; m < LADDER_MACROS; m++) begin : g_read_bank
     logic               bank_clk;
@@ -142,7 +153,7 @@ module tob_ladder
     );
 
     always_ff @(posedge bank_clk) begin
-      bank <= macro_rdata[m];
+      bank <= load_row[2*m+1:2*m];
     end
 
     assign read_row[2*m+1:2*m] = bank;
@@ -161,7 +172,6 @@ module tob_ladder
   logic [ROW_ADDR_W-1:0]                 c4_row;
   logic [LEVELS-1:0][PRICE_W-1:0]        c4_price;
   logic [LEVELS-1:0]                     c4_falling;
-  logic [LEVELS-1:0]                     c4_bypass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,10 +200,17 @@ module tob_ladder
     end
   end
 
-  // The event one slot ahead writes its row during this event's C3, after this event's macro read, so a read of
-  // the same row takes the write-back register instead.
+  // BYPASS SELECT
+  // Registered at the end of C2 from the row of the event then in C4, which is the one slot ahead.
   always_ff @(posedge clk) begin
-    c4_bypass <= {LEVELS{c3_read & c5_read & (c3_row == c5_row)}};
+    c3_bypass <= {LEVELS{row_read & c4_read & (ev_row == c4_row)}};
+  end
+
+  // Bypass only onto the row of the event one slot ahead
+  always_ff @(posedge clk) begin
+    if (!rst && c3_read) begin
+      assert (!(|c3_bypass) || (c5_read && (c3_row == c5_row)));
+    end
   end
 
   // COMPARE AND SHIFT
@@ -221,9 +238,7 @@ module tob_ladder
   assign clear_row = rst | init_busy;
 
   tob_ladder_engine u_engine (
-    .read_row          (read_row),
-    .back_row          (back_row),
-    .bypass            (c4_bypass),
+    .row               (read_row),
     .price             (c4_price),
     .falling           (c4_falling),
     .is_entry          (c4_entry),

@@ -2,9 +2,7 @@
 module tob_ladder_engine
   import tob_pkg::*;
 (
-  input  level_t [LEVELS-1:0]                    read_row,
-  input  level_t [LEVELS-1:0]                    back_row,
-  input  logic [LEVELS-1:0]                      bypass,             // one copy per level
+  input  level_t [LEVELS-1:0]                    row,
   input  logic [LEVELS-1:0][PRICE_W-1:0]         price,              // one copy per level
   input  logic [LEVELS-1:0]                      falling,            // one copy per level
   input  logic                                   is_entry,
@@ -63,13 +61,6 @@ module tob_ladder_engine
       end
     end
   endfunction
-
-  // ROW AFTER THE BYPASS
-  level_t [LEVELS-1:0] row;
-
-  for (genvar j = 0; j < LEVELS; j++) begin : g_bypass
-    assign row[j] = bypass[j] ? back_row[j] : read_row[j];
-  end
 
   // LEVEL COMPARES
   logic [LEVELS-1:0] used;
