@@ -3,8 +3,9 @@ source flow/load.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The trunk and the tree above the leaves run on M6 and M7, where the wire has about half the resistance of M4 and M5.
-set_routing_layers -signal $signal_layers -clock M6-M7
+# The trunk and the tree above the leaves run on M6 and M7, where the wire has about half the resistance of M4 and
+# M5. The router takes the same layers from the settings, so routed delays match the tree's estimate.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Leaf nets route mostly on M3 and M4 (upright and across); the trunk and upper levels are priced by their own layers.
 set_wire_rc -clock -layers {M4 M3}
@@ -104,9 +105,7 @@ foreach {from to fixed axis} [list $port_y $hub_y $port_x y $port_x $hub_x $hub_
 }
 
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set tree_root_buffer BUFx16f_ASAP7_75t_L
-set tree_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set trunk_master [$db findMaster $tree_root_buffer]
+set trunk_master [$db findMaster $cts_root_buffer]
 set sinks [$clk_net getITerms]
 set input_net $clk_net
 set index 0
@@ -136,12 +135,36 @@ puts [format "cts: trunk of %d buffers from (%.1f %.1f) to the hub at (%.1f %.1f
 # The gates' trees and cfg_clk's are built first. The hub's tree then sees the delay behind each gate and
 # balances the gated registers with the rest; built in one call, each net got a tree of its own, unbalanced.
 set gate_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+# The tree builder sizes its leaf buffers from every library it has, so SLVT is barred while it runs.
+set slvt_clock_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL}
+set_dont_use $slvt_clock_cells
 set cfg_net [[[$block findBTerm cfg_clk] getNet] getName]
 # A gate drives at most a few dozen registers close by, so its clusters are wider than the main tree's.
-clock_tree_synthesis -clk_nets [concat $gate_nets [list $cfg_net]] -buf_list $tree_buffers \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 60 -apply_ndr none -no_tree_balance
-clock_tree_synthesis -clk_nets [list [$hub_net getName]] -root_buf $tree_root_buffer -buf_list $tree_buffers \
-  -max_skew $cts_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only
+clock_tree_synthesis -clk_nets [concat $gate_nets [list $cfg_net]] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_size 40 -sink_clustering_max_diameter 60 -apply_ndr none \
+  -no_tree_balance
+# Leaf clusters of 32 registers keep the hub's tree to five to seven levels, where 24 gave six to eight and 360 ps.
+clock_tree_synthesis -clk_nets [list [$hub_net getName]] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_buffer $cts_leaf_buffer -max_skew $cts_max_skew -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 50 -apply_ndr root_only
+unset_dont_use $slvt_clock_cells
+
+# CLOCK CELLS
+# Timing repair would size the tree's buffers and gates and swap them to SLVT. The tree stays LVT as built.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    [$iterm getInst] setDoNotTouch 1
+    incr clock_cells
+  }
+}
+foreach gate $gates {
+  $gate setDoNotTouch 1
+}
+puts "cts: $clock_cells clock cells and [llength $gates] gates kept as built"
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
@@ -156,9 +179,11 @@ report_worst_slack -min
 report_tns
 
 # SETUP AND HOLD
-# The scan inputs keep their hold checks with scan_en held low, so shift paths are padded here as well.
+# The scan inputs keep an unconditional hold check in the cell library, so shift paths are timed and padded in
+# the functional mode as well, with the same clock tree and the same result as in shift mode.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+puts "cts: [llength [get_cells -quiet hold*]] hold buffers"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -5,9 +5,17 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # FILL
+# Only filler cells go in after routing: decap cells carry metal that can break spacing to the routed wires.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# SAVE LAYOUT
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+file mkdir $build/finish
+write_db $build/finish/finish.odb
+write_def $build/route/final.def
+write_verilog $build/finish/snipefly_tob.v
 
 # EXTRACTION
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -17,11 +25,7 @@ report_worst_slack -min
 report_tns
 report_clock_min_period -scale_port_delays
 
-# SAVE
-file mkdir $build/finish
-write_db $build/finish/finish.odb
-write_def $build/finish/snipefly_tob.def
-write_verilog $build/finish/snipefly_tob.v
+# HAND-OFF VIEWS
 write_spef $build/finish/snipefly_tob.spef
 write_sdc $build/finish/snipefly_tob.sdc
 write_abstract_lef -bloat_occupied_layers $build/finish/snipefly_tob.lef

@@ -9,15 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over cells and macros alike, and a mesh on M8 and M9 that the
-# package feeds. M7 gets one pair of straps under each M9 pair to carry the M6 straps up to the mesh.
+# package feeds. Each M8 and M9 pair is centred on a row or column of bumps, so every bump lands on a strap
+# of its own rail. M7 gets one pair of straps under each M9 pair to carry the M6 straps up to the mesh.
+# An offset places the centre line of the pair's first strap, VSS.
+set mesh_offset [expr {$bump_first - ($mesh_width + $mesh_spacing) / 2.0}]
+set m7_offset [expr {$bump_first - ($m7_strap_width + $m7_strap_spacing) / 2.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.8 -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $bump_pitch \
+  -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -62,6 +62,12 @@ if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "global"}
   exit 0
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to the pin. Clock inputs and scan_en, which is held by
+# case analysis and has its own tree, are left out.
+buffer_ports -inputs -outputs
+puts "place: [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
+
 # DETAILED PLACEMENT AND REPAIR
 estimate_parasitics -placement
 repair_design

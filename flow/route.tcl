@@ -15,8 +15,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+puts "route: [llength [get_cells -quiet hold*]] hold buffers"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # DETAILED ROUTE
 set_thread_count $threads

@@ -76,6 +76,32 @@ proc serpentine {flops} {
   return [lmap flop $order { lindex $flop 2 }]
 }
 
+# Flops under one clock gate are stitched in a row, so a chain passes from one gate's tree to another's once per
+# gate. The gates' trees are built one by one and differ by up to 45 ps at the fast corner, far more than the
+# delay of a short hop, and chains that crossed them at random needed a hold buffer on every third hop.
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[lindex $flop 2] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net]
+  }
+  set order {}
+  foreach net [serpentine $centres] {
+    lappend order {*}[serpentine [dict get $groups $net]]
+  }
+  return $order
+}
+
 # A chain never ends on a synchronizer's first stage, whose output would then reach a port untimed.
 proc first_sync_stage {inst} { string match *_sync.stage1* [$inst getName] }
 
@@ -112,12 +138,12 @@ proc stitch {chain flops} {
   puts "scan: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
-set core_flops [serpentine [dict get $domains clk]]
+set core_flops [gate_order [dict get $domains clk]]
 set length [expr {([llength $core_flops] + $scan_chains_clk - 1) / $scan_chains_clk}]
 for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
   stitch $chain [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
-stitch $scan_chain_cfg [serpentine [dict get $domains cfg_clk]]
+stitch $scan_chain_cfg [gate_order [dict get $domains cfg_clk]]
 
 # SCAN ENABLE TREE
 # The enable reaches every flop and clock gate, so it gets a tree of buffers by location, 24 loads a buffer.

@@ -30,8 +30,11 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
+set m7_strap_spacing 0.8
 set mesh_width 1.6                           ;# M8 and M9
-set mesh_pitch 20.0
+set mesh_spacing 1.0
+set bump_pitch 40.0                          ;# VDD/VSS checkerboard over the block
+set bump_first 20.0                          ;# first bump row and column, from the core edges
 
 # SCAN
 set scan_chains_clk 7                        ;# chains 0 to 6
@@ -39,20 +42,18 @@ set scan_chain_cfg 7                         ;# the single cfg_clk chain
 
 # PLACEMENT
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7                       ;# tree above the leaves; leaf nets take the signal layers
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*_ASAP7_75t_SL
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
 # CLOCK TREE
-set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_leaf_buffer BUFx16f_ASAP7_75t_L      ;# the tree builder's own pick is SLVT
 set cts_max_skew 50                          ;# ps, under the 80 ps limit
-set hold_margin 20                           ;# ps
+set hold_margin 6                            ;# ps, over the 8 ps of hold uncertainty
 
 # ROUTING
 set route_layer_adjustment 0.25
-set fill_cells {}
-foreach vt {L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
-}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -18,6 +18,8 @@ CLOCK_CORNER_UM = 12.0
 CHAINS = 8
 CFG_CHAIN = 7
 REPEATERS = ("BUF", "INV", "CKINV", "HB")   # placement may rebuffer with these, inverters in pairs
+STORE_MACROS = 4
+STATE_MACROS = 1
 
 
 # DEF READING
@@ -86,6 +88,13 @@ def read_sizes(platform):
     return sizes
 
 
+def read_levels(path):
+    match = re.search(r"localparam\s+int\s+LEVELS\s*=\s*(\d+)", open(path).read())
+    if not match:
+        raise KeyError(f"LEVELS in {path}")
+    return int(match.group(1))
+
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -119,11 +128,12 @@ def check_floorplan(floorplan, sizes, faults):
     return core
 
 
-def check_macros(placed, sizes, core, settings, faults):
+def check_macros(placed, sizes, core, settings, levels, faults):
     halo = float(settings["macro_halo"])
     macros = {n: c for n, c in placed["components"].items() if c["master"].startswith("fakeram")}
-    if len(macros) != 13:
-        faults.append(f"{len(macros)} macros, not 13")
+    expected = levels // 2 + STORE_MACROS + STATE_MACROS
+    if len(macros) != expected:
+        faults.append(f"{len(macros)} macros, not {expected}")
     boxes = {}
     for name, macro in macros.items():
         if macro["status"] != "FIXED":
@@ -133,6 +143,8 @@ def check_macros(placed, sizes, core, settings, faults):
         if macro["orient"] not in ("S", "FS"):
             faults.append(f"macro {name} is turned {macro['orient']}: its clock pin must face south")
     ladder = sorted((n for n in boxes if n.startswith("u_ladder")), key=lambda n: boxes[n][0])
+    if len(ladder) != levels // 2:
+        faults.append(f"{len(ladder)} ladder macros, not {levels // 2} for LEVELS {levels}")
     store = sorted((n for n in boxes if n.startswith("u_store")), key=lambda n: boxes[n][0])
     state = [n for n in boxes if n.startswith("u_state")]
     mid_x, mid_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
@@ -298,9 +310,10 @@ def check_chains(placed, faults):
     scan_en_loads = len(nets.get(by_pin.get(("PIN", "scan_en")), []))
     if scan_en_loads > 33:
         faults.append(f"scan_en drives {scan_en_loads - 1} pins without buffers")
+    # Timing-driven placement may replace the tree by a string of buffers, so the trace allows many.
     for flop in flops:
         net = by_pin.get((flop, "SE"))
-        for _ in range(16):
+        for _ in range(64):
             source = driver(net)
             if source is None or source[0] == "PIN" or not components[source[0]]["master"].startswith(REPEATERS):
                 break
@@ -327,6 +340,7 @@ def main():
     parser.add_argument("floorplan_def")
     parser.add_argument("placed_def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--package", default="rtl/tob_pkg.sv")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     try:
@@ -334,12 +348,13 @@ def main():
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed_def)
         settings = read_settings(args.settings)
+        levels = read_levels(args.package)
     except (OSError, AttributeError, KeyError) as error:
         print(f"check_floorplan: can't read the inputs: {error}")
         return 2
     faults = []
     core = check_floorplan(floorplan, sizes, faults)
-    check_macros(placed, sizes, core, settings, faults)
+    check_macros(placed, sizes, core, settings, levels, faults)
     check_pins(placed, faults)
     check_chains(placed, faults)
     check_layers(placed, settings, faults)
