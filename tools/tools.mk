@@ -21,7 +21,7 @@ EQ_LIBS      := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: synth floorplan place-ci place cts route finish gds views eq-synth eq-place eq clock-check vt-check
+.PHONY: synth floorplan place-ci place cts route finish gds views picture eq-synth eq-place eq clock-check vt-check
 
 # SYNTHESIS
 $(BUILD)/synth/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc
@@ -68,65 +68,42 @@ finish: $(BUILD)/finish/finish.odb
 
 # CLOCK AND VT CHECKS
 # The clock tree is measured on the routed design with its SPEF, or on the tree stage's database (CLOCK_STAGE=cts).
+FINAL_DEF    := $(BUILD)/route/final.def
 CLOCK_STAGE ?= finish
-CLOCK_INPUT = $(if $(filter cts,$(CLOCK_STAGE)),CLOCK_DESIGN=$(BUILD)/cts/cts.odb,CLOCK_DESIGN=$(BUILD)/finish/$(TOP).def CLOCK_SPEF=$(BUILD)/finish/$(TOP).spef)
+CLOCK_INPUT = $(if $(filter cts,$(CLOCK_STAGE)),CLOCK_DESIGN=$(BUILD)/cts/cts.odb,CLOCK_DESIGN=$(FINAL_DEF) CLOCK_SPEF=$(BUILD)/finish/$(TOP).spef)
 clock-check:
 	$(CLOCK_INPUT) $(LAYPNR) -exit scripts/clock_report.tcl
 vt-check:
-	python3 scripts/slvt_share.py $(BUILD)/finish/$(TOP).def
+	python3 scripts/slvt_share.py $(FINAL_DEF)
 
 # GDS MERGE
 # KLayout streams the final DEF with the cells' layouts; the fakeram macros have no layout in the kit.
-$(BUILD)/finish/$(TOP).gds: $(BUILD)/finish/finish.odb flow/merge_gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/finish/finish.odb flow/merge_gds.py
+	mkdir -p $(BUILD)/final
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
-	  -rd def_file=$(BUILD)/finish/$(TOP).def -rd out=$@ > $(BUILD)/finish/gds.log 2>&1 || { tail -20 $(BUILD)/finish/gds.log; exit 1; }
-gds: $(BUILD)/finish/$(TOP).gds
+	  -rd def_file=$(FINAL_DEF) -rd out=$@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+gds: $(BUILD)/final/$(TOP).gds
 
 # VIEWS
-# One session a corner, so each Liberty view holds only its own corner's delays.
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/finish/finish.odb flow/views.tcl
+# One session a corner, so each Liberty view holds only its own corner's delays. The finish stage writes the
+# routed netlist, SPEF, SDC and LEF beside the database.
+# The views are timed without the SDC's input drivers, which the timing model would count into every arc.
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/finish/finish.odb flow/views.tcl constraints/func.sdc
 	mkdir -p $(BUILD)/views
-	$(LAYOUT_ENV) VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }
-views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib $(BUILD)/finish/$(TOP).gds
+	grep -v '^set_driving_cell' constraints/func.sdc > $(BUILD)/views/func_$*.sdc
+	$(LAYOUT_ENV) FLOW_SDC=$(BUILD)/views/func_$*.sdc VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl \
+	  > $(BUILD)/views/$*.log 2>&1 || { tail -20 $(BUILD)/views/$*.log; exit 1; }
+views: $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_fast.lib $(BUILD)/final/$(TOP).gds
+	cp $(BUILD)/finish/$(TOP).v $(BUILD)/finish/$(TOP).spef $(BUILD)/finish/$(TOP).lef $(BUILD)/views/
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+
+# LAYOUT PICTURE
+# OpenROAD draws the routed DEF; the layout tool has no drawing of its own.
+OPENROAD     ?= openroad
+doc/layout.png: $(BUILD)/finish/finish.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+picture: doc/layout.png
 
 # EQUIVALENCE
-# The reference is the RTL without its scan outputs, and each netlist is compared with scan_en held at 0 and
-# scan_out cut off a copy. Job folders are resolved past the build link, with the inputs one folder below.
-EQ_ROOT = $(realpath $(BUILD))/eq
-
-define eq_job
-$(EQ_ROOT)/$(1)/pass: $(2) $(RTL_FILES)
-	rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES) > $(EQ_ROOT)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_ROOT)/$(1)/ref.log; exit 1; }
-	python3 tools/cut_scan_out.py $(2) $(EQ_ROOT)/$(1)/in/net.v
-	cp -r $(realpath $(BUILD))/synth/stages $(EQ_ROOT)/$(1)/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: [clk, cfg_clk]" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1800" \
-	  "report_json: report.json" > $(EQ_ROOT)/$(1)/job.yaml
-	cd $(EQ_ROOT)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
-	tail -5 $(EQ_ROOT)/$(1)/eqcheck.log
-	touch $$@
-endef
-
-space := $(subst ,, )
-comma := ,
-$(eval $(call eq_job,synth,$(BUILD)/synth/$(TOP).v))
-$(eval $(call eq_job,place,$(BUILD)/place/3_gpl.v))
-
-eq-synth: $(EQ_ROOT)/synth/pass
-eq-place: $(EQ_ROOT)/place/pass
-eq: eq-synth eq-place
+include tools/eq.mk
