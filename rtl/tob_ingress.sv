@@ -133,7 +133,8 @@ module tob_ingress
   // ROOM FOR ANOTHER GATEWAY EVENT
   // Readies are registered, so room is judged in the second cycle of a slot. Every gateway event
   // not yet in C5 may still put two operations into any one queue, and every gateway event in
-  // flight still owes an ack.
+  // flight still owes an ack. A waiting link adds two, so that it still fits in the next cycle
+  // beside the new event; the gateway is held back only when both would not fit.
   logic                         s1_may_op;           // can still create store operations
   logic                         s2_may_op;
   logic                         s3_may_op;
@@ -158,12 +159,12 @@ module tob_ingress
     acks_pending = acks_pending + 3'(s5.valid & (s5.source == SRC_GW));
     queue_room = 1'b1;
     for (int m = 0; m < STORE_MACROS; m++) begin
-      if (5'(st_queue_free[m]) < 5'(ops_now[m]) + 5'(ops_pending) + 5'd2) begin
+      if (5'(st_queue_free[m]) < 5'(ops_now[m]) + 5'(ops_pending) + 5'd2 + {3'd0, st_link_waiting, 1'b0}) begin
         queue_room = 1'b0;
       end
     end
     ack_room = 4'(ack_free) >= 4'(acks_pending) + 4'd1;
-    gw_room = queue_room & ack_room & ~st_link_waiting;
+    gw_room = queue_room & ack_room;
   end
 
   // A link from the sequencer may enter a queue in the first cycle of a slot, when no results
@@ -270,18 +271,41 @@ module tob_ingress
     end
   end
 
-  logic [ID_W-1:0]   payload_id [3];
-  logic [BODY_W-1:0] payload_body [3];
+  localparam int PAYLOAD_SLOTS = 3;
+
+  logic [ID_W-1:0]   payload_id [PAYLOAD_SLOTS];
+  logic [BODY_W-1:0] payload_body [PAYLOAD_SLOTS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot <= '0;
     end else if (accept) begin
-      write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+      write_slot <= (write_slot == 2'(PAYLOAD_SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
     end
     if (accept) begin
       payload_id[write_slot] <= c0_id;
       payload_body[write_slot] <= c0_body;
+    end
+  end
+
+  // PAYLOAD READS
+  // Three slots are indexed by two bits, so the reads pick by compare and never pass the last slot.
+  logic [ID_W-1:0]   s3_id;
+  logic [ID_W-1:0]   s5_id;
+  logic [BODY_W-1:0] s5_body;
+
+  always_comb begin
+    s3_id = '0;
+    s5_id = '0;
+    s5_body = '0;
+    for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+      if (s3.slot == 2'(k)) begin
+        s3_id = payload_id[k];
+      end
+      if (s5.slot == 2'(k)) begin
+        s5_id = payload_id[k];
+        s5_body = payload_body[k];
+      end
     end
   end
 
@@ -411,7 +435,7 @@ module tob_ingress
     .read_live         (cancel_rd_live),
     .check_valid       (s3.valid & (s3.op == EV_CANCEL)),
     .check_idx         (s3.cancel_idx),
-    .check_id          (payload_id[s3.slot]),
+    .check_id          (s3_id),
     .check_instr       (s3.instr),
     .check_dir         (s3.dir),
     .wr_valid          (st_wr_valid),
@@ -453,8 +477,6 @@ module tob_ingress
   end
 
   // C5: RESULTS
-  logic [ID_W-1:0]      s5_id;
-  logic [BODY_W-1:0]    s5_body;
   logic                 c5_gw;
   logic                 c5_entry;
   logic                 c5_cancel;
@@ -467,8 +489,6 @@ module tob_ingress
   logic                 head_free;
   logic [IDX_W-1:0]     head_free_idx;
 
-  assign s5_id = payload_id[s5.slot];
-  assign s5_body = payload_body[s5.slot];
   assign c5_gw = s5.valid & (s5.source == SRC_GW) & (s5.reject == '0);
   assign c5_entry = c5_gw & ((s5.op == EV_ENTRY) | (s5.op == EV_TOUCHED));
   assign c5_cancel = c5_gw & (s5.op == EV_CANCEL);

@@ -24,6 +24,20 @@ module tob_ingress_ack
   logic [POINTER_W-1:0]   tail;
   logic [FREE_W-1:0]      count;
 
+  // HEAD ENTRY
+  // The depth need not be a power of two, so the head is picked by compare and never reads past
+  // the last entry.
+  logic [53:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (head == POINTER_W'(e)) begin
+        head_entry = entry[e];
+      end
+    end
+  end
+
   // OUTPUT REGISTER AND MERGE
   logic load;
   logic queue_ready;
@@ -54,7 +68,7 @@ module tob_ingress_ack
     if (take_gate) begin
       gw_ack_data <= gate_ack_data;
     end else if (take_queue) begin
-      gw_ack_data <= {entry[head], 10'd0};
+      gw_ack_data <= {head_entry, 10'd0};
     end
   end
 

@@ -2,7 +2,7 @@
 module tob_order_store
   import tob_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8,
+  parameter int QUEUE_DEPTH = 12,
   localparam int FREE_W = $clog2(QUEUE_DEPTH + 1)
 ) (
   input  logic                                clk,
@@ -97,7 +97,8 @@ module tob_order_store
   // Every queued change of a record sits in exactly one entry: a patch for a record that waits
   // here is applied to it, and a new record drops the patches queued for its index.
   localparam int RECORD_SLOTS = 4;
-  localparam int PATCH_SLOTS = 10;
+  localparam int PATCH_SLOTS = 12;
+  localparam int PATCH_FREE_W = $clog2(PATCH_SLOTS + 1);
 
   logic [1:0]                              record_taken;
   logic [1:0]                              record_hit;
@@ -132,70 +133,85 @@ module tob_order_store
     .free_count   (record_free)
   );
 
-  // POINTER PATCHES
-  logic [1:0]                          fwd_next_valid;
-  logic [1:0][IDX_W-1:0]               fwd_next;
-  logic [1:0]                          fwd_prev_valid;
-  logic [1:0][IDX_W-1:0]               fwd_prev;
-  logic                                rmw_read_valid;
-  logic [IDX_W-1:0]                    rmw_read_idx;
-  logic [STORE_MACROS-1:0]             rmw_read_done;
-  logic                                rmw_write_valid;
-  logic [1:0]                          rmw_write_macro;
-  logic                                rmw_next_valid;
-  logic [IDX_W-1:0]                    rmw_next;
-  logic                                rmw_prev_valid;
-  logic [IDX_W-1:0]                    rmw_prev;
-  logic [STORE_MACROS-1:0]             rmw_write_done;
-  logic [$clog2(PATCH_SLOTS + 1)-1:0]  patch_free;
+  // POINTER PATCHES, ONE QUEUE PER MACRO
+  // Each macro runs its own read-modify-write, so up to four patches are under way at once.
+  logic [STORE_MACROS-1:0][1:0]             fwd_next_valid;
+  logic [STORE_MACROS-1:0][1:0][IDX_W-1:0]  fwd_next;
+  logic [STORE_MACROS-1:0][1:0]             fwd_prev_valid;
+  logic [STORE_MACROS-1:0][1:0][IDX_W-1:0]  fwd_prev;
+  logic [STORE_MACROS-1:0]                  rmw_read_valid;
+  logic [STORE_MACROS-1:0][7:0]             rmw_read_addr;
+  logic [STORE_MACROS-1:0]                  rmw_read_done;
+  logic [STORE_MACROS-1:0]                  rmw_write_valid;
+  logic [STORE_MACROS-1:0]                  rmw_next_valid;
+  logic [STORE_MACROS-1:0][IDX_W-1:0]       rmw_next;
+  logic [STORE_MACROS-1:0]                  rmw_prev_valid;
+  logic [STORE_MACROS-1:0][IDX_W-1:0]       rmw_prev;
+  logic [STORE_MACROS-1:0]                  rmw_write_done;
+  logic [STORE_MACROS-1:0][PATCH_FREE_W-1:0] patch_free;
 
-  tob_store_patches #(
-    .DEPTH (PATCH_SLOTS)
-  ) u_patches (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .patch_valid     (lane_valid & ~record_taken),
-    .patch_idx       (lane_idx),
-    .patch_prev      (lane_prev),
-    .patch_ptr       (lane_ptr),
-    .drop_valid      (st_wr_valid),
-    .drop_idx        (st_wr_idx),
-    .read_idx        ({cancel_idx_q, walk_idx_q}),
-    .fwd_next_valid  (fwd_next_valid),
-    .fwd_next        (fwd_next),
-    .fwd_prev_valid  (fwd_prev_valid),
-    .fwd_prev        (fwd_prev),
-    .rmw_read_valid  (rmw_read_valid),
-    .rmw_read_idx    (rmw_read_idx),
-    .rmw_read_done   (|rmw_read_done),
-    .rmw_write_valid (rmw_write_valid),
-    .rmw_write_macro (rmw_write_macro),
-    .rmw_next_valid  (rmw_next_valid),
-    .rmw_next        (rmw_next),
-    .rmw_prev_valid  (rmw_prev_valid),
-    .rmw_prev        (rmw_prev),
-    .rmw_write_done  (|rmw_write_done),
-    .free_count      (patch_free)
-  );
+  for (genvar m = 0; m < STORE_MACROS; m++) begin : g_patches
+    logic [1:0]      queue_lane_valid;
+    logic [1:0][7:0] queue_lane_addr;
+    logic [1:0]      queue_read_valid;
+
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        queue_lane_valid[l] = lane_valid[l] & ~record_taken[l] & (lane_idx[l][1:0] == 2'(m));
+        queue_lane_addr[l] = lane_idx[l][IDX_W-1:2];
+      end
+      queue_read_valid[0] = walk_macro_q == 2'(m);
+      queue_read_valid[1] = cancel_macro_q == 2'(m);
+    end
+
+    tob_store_patches #(
+      .DEPTH (PATCH_SLOTS)
+    ) u_patches (
+      .clk             (clk),
+      .rst             (rst),
+      .scan_en         (scan_en),
+      .patch_valid     (queue_lane_valid),
+      .patch_addr      (queue_lane_addr),
+      .patch_prev      (lane_prev),
+      .patch_ptr       (lane_ptr),
+      .drop_valid      (st_wr_valid & (st_wr_idx[1:0] == 2'(m))),
+      .drop_addr       (st_wr_idx[IDX_W-1:2]),
+      .read_valid      (queue_read_valid),
+      .read_addr       ({cancel_idx_q[IDX_W-1:2], walk_idx_q[IDX_W-1:2]}),
+      .fwd_next_valid  (fwd_next_valid[m]),
+      .fwd_next        (fwd_next[m]),
+      .fwd_prev_valid  (fwd_prev_valid[m]),
+      .fwd_prev        (fwd_prev[m]),
+      .rmw_read_valid  (rmw_read_valid[m]),
+      .rmw_read_addr   (rmw_read_addr[m]),
+      .rmw_read_done   (rmw_read_done[m]),
+      .rmw_write_valid (rmw_write_valid[m]),
+      .rmw_next_valid  (rmw_next_valid[m]),
+      .rmw_next        (rmw_next[m]),
+      .rmw_prev_valid  (rmw_prev_valid[m]),
+      .rmw_prev        (rmw_prev[m]),
+      .rmw_write_done  (rmw_write_done[m]),
+      .free_count      (patch_free[m])
+    );
+  end
 
   // ROOM REPORTED TO THE INGRESS
-  // The ingress reserves two operations for each event in flight, and an event brings at most
-  // one new record, so a record slot counts for two. One patch slot is held back because the
-  // two patches of one cancel may go to two macros, each of which sees only its own.
+  // The ingress reserves two operations in every macro for each event in flight, and an event
+  // brings at most one new record, so a record slot counts for two. Each macro reports the room
+  // of its own patch queue.
   logic [4:0] record_room;
-  logic [4:0] patch_room;
-  logic [4:0] room;
+  logic [STORE_MACROS-1:0][4:0] room;
 
   always_comb begin
     record_room = 5'(record_free) * 5'd2;
-    patch_room = (patch_free == '0) ? 5'd0 : 5'(patch_free) - 5'd1;
-    room = 5'(QUEUE_DEPTH);
-    if (record_room < room) begin
-      room = record_room;
-    end
-    if (patch_room < room) begin
-      room = patch_room;
+    for (int m = 0; m < STORE_MACROS; m++) begin
+      room[m] = 5'(QUEUE_DEPTH);
+      if (record_room < room[m]) begin
+        room[m] = record_room;
+      end
+      if (5'(patch_free[m]) < room[m]) begin
+        room[m] = 5'(patch_free[m]);
+      end
     end
   end
 
@@ -214,18 +230,18 @@ module tob_order_store
       .cancel_addr    (cancel_rd_idx[IDX_W-1:2]),
       .walk_req       (walk_rd_grant & (walk_macro == 2'(m))),
       .walk_addr      (walk_rd_idx[IDX_W-1:2]),
-      .rmw_write_req  (rmw_write_valid & (rmw_write_macro == 2'(m))),
-      .rmw_next_valid (rmw_next_valid),
-      .rmw_next       (rmw_next),
-      .rmw_prev_valid (rmw_prev_valid),
-      .rmw_prev       (rmw_prev),
+      .rmw_write_req  (rmw_write_valid[m]),
+      .rmw_next_valid (rmw_next_valid[m]),
+      .rmw_next       (rmw_next[m]),
+      .rmw_prev_valid (rmw_prev_valid[m]),
+      .rmw_prev       (rmw_prev[m]),
       .rmw_write_done (rmw_write_done[m]),
       .write_req      (drain_valid & (drain_idx[1:0] == 2'(m))),
       .write_addr     (drain_idx[IDX_W-1:2]),
       .write_record   (drain_record),
       .write_done     (drain_done[m]),
-      .rmw_read_req   (rmw_read_valid & (rmw_read_idx[1:0] == 2'(m))),
-      .rmw_read_addr  (rmw_read_idx[IDX_W-1:2]),
+      .rmw_read_req   (rmw_read_valid[m]),
+      .rmw_read_addr  (rmw_read_addr[m]),
       .rmw_read_done  (rmw_read_done[m]),
       .read_addr      (bank_read_addr[m]),
       .read_data      (bank_data[m])
@@ -253,29 +269,47 @@ module tob_order_store
     );
 
     assign cand_idx[m] = {cand_addr, 2'(m)};
-    assign st_queue_free[m] = FREE_W'(room);
+    assign st_queue_free[m] = FREE_W'(room[m]);
   end
 
   // READ DATA
   // A whole record waiting in the queue replaces the word from the macro, else queued pointer
-  // patches are merged into it.
+  // patches are merged into it. Only the queue of the macro read can hit.
+  logic [1:0]            any_next_valid;
+  logic [1:0][IDX_W-1:0] any_next;
+  logic [1:0]            any_prev_valid;
+  logic [1:0][IDX_W-1:0] any_prev;
+
+  always_comb begin
+    any_next_valid = '0;
+    any_next = '0;
+    any_prev_valid = '0;
+    any_prev = '0;
+    for (int m = 0; m < STORE_MACROS; m++) begin
+      any_next_valid = any_next_valid | fwd_next_valid[m];
+      any_next = any_next | fwd_next[m];
+      any_prev_valid = any_prev_valid | fwd_prev_valid[m];
+      any_prev = any_prev | fwd_prev[m];
+    end
+  end
+
   always_comb begin
     walk_rd_data = bank_data[walk_macro_q];
-    if (fwd_next_valid[0]) begin
-      walk_rd_data.next = fwd_next[0];
+    if (any_next_valid[0]) begin
+      walk_rd_data.next = any_next[0];
     end
-    if (fwd_prev_valid[0]) begin
-      walk_rd_data.prev = fwd_prev[0];
+    if (any_prev_valid[0]) begin
+      walk_rd_data.prev = any_prev[0];
     end
     if (record_hit[0]) begin
       walk_rd_data = record_data[0];
     end
     cancel_rd_data = bank_data[cancel_macro_q];
-    if (fwd_next_valid[1]) begin
-      cancel_rd_data.next = fwd_next[1];
+    if (any_next_valid[1]) begin
+      cancel_rd_data.next = any_next[1];
     end
-    if (fwd_prev_valid[1]) begin
-      cancel_rd_data.prev = fwd_prev[1];
+    if (any_prev_valid[1]) begin
+      cancel_rd_data.prev = any_prev[1];
     end
     if (record_hit[1]) begin
       cancel_rd_data = record_data[1];

@@ -1,50 +1,50 @@
-// Pointer patches waiting for their read-modify-write, shared by the four record macros.
+// Pointer patches of one record macro waiting for their read-modify-write.
 module tob_store_patches
   import tob_pkg::*;
 #(
-  parameter int DEPTH = 12,
+  parameter int DEPTH = 8,
   localparam int SLOT_W = $clog2(DEPTH),
   localparam int FREE_W = $clog2(DEPTH + 1)
 ) (
-  input  logic                                 clk,
-  input  logic                                 rst,
-  input  logic                                 scan_en,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
 
-  // PATCH LANES AND NEW RECORDS
-  input  logic [1:0]                           patch_valid,
-  input  logic [1:0][IDX_W-1:0]                patch_idx,
-  input  logic [1:0]                           patch_prev,
-  input  logic [1:0][IDX_W-1:0]                patch_ptr,
-  input  logic                                 drop_valid,     // a whole record replaces this one
-  input  logic [IDX_W-1:0]                     drop_idx,
+  // PATCH LANES AND NEW RECORDS OF THIS MACRO
+  input  logic [1:0]            patch_valid,
+  input  logic [1:0][7:0]       patch_addr,
+  input  logic [1:0]            patch_prev,
+  input  logic [1:0][IDX_W-1:0] patch_ptr,
+  input  logic                  drop_valid,           // a whole record replaces this one
+  input  logic [7:0]            drop_addr,
 
   // FORWARDING TO THE WALK AND CANCEL READS
-  input  logic [1:0][IDX_W-1:0]                read_idx,
-  output logic [1:0]                           fwd_next_valid,
-  output logic [1:0][IDX_W-1:0]                fwd_next,
-  output logic [1:0]                           fwd_prev_valid,
-  output logic [1:0][IDX_W-1:0]                fwd_prev,
+  input  logic [1:0]            read_valid,           // the read went to this macro
+  input  logic [1:0][7:0]       read_addr,
+  output logic [1:0]            fwd_next_valid,
+  output logic [1:0][IDX_W-1:0] fwd_next,
+  output logic [1:0]            fwd_prev_valid,
+  output logic [1:0][IDX_W-1:0] fwd_prev,
 
-  // READ-MODIFY-WRITE, ONE RECORD AT A TIME
-  output logic                                 rmw_read_valid,
-  output logic [IDX_W-1:0]                     rmw_read_idx,
-  input  logic                                 rmw_read_done,
-  output logic                                 rmw_write_valid,
-  output logic [1:0]                           rmw_write_macro,
-  output logic                                 rmw_next_valid,
-  output logic [IDX_W-1:0]                     rmw_next,
-  output logic                                 rmw_prev_valid,
-  output logic [IDX_W-1:0]                     rmw_prev,
-  input  logic                                 rmw_write_done,
+  // READ-MODIFY-WRITE, ONE AT A TIME
+  output logic                  rmw_read_valid,
+  output logic [7:0]            rmw_read_addr,
+  input  logic                  rmw_read_done,
+  output logic                  rmw_write_valid,
+  output logic                  rmw_next_valid,
+  output logic [IDX_W-1:0]      rmw_next,
+  output logic                  rmw_prev_valid,
+  output logic [IDX_W-1:0]      rmw_prev,
+  input  logic                  rmw_write_done,
 
-  output logic [FREE_W-1:0]                    free_count
+  output logic [FREE_W-1:0]     free_count
 );
 
   // ENTRIES
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0]            entry_next_valid;
   logic [DEPTH-1:0]            entry_prev_valid;
-  logic [DEPTH-1:0][IDX_W-1:0] entry_idx;
+  logic [DEPTH-1:0][7:0]       entry_addr;
   logic [DEPTH-1:0][IDX_W-1:0] entry_next;
   logic [DEPTH-1:0][IDX_W-1:0] entry_prev;
 
@@ -57,7 +57,7 @@ module tob_store_patches
       fwd_prev_valid[r] = 1'b0;
       fwd_prev[r] = '0;
       for (int e = 0; e < DEPTH; e++) begin
-        if (entry_valid[e] && (entry_idx[e] == read_idx[r])) begin
+        if (read_valid[r] && entry_valid[e] && (entry_addr[e] == read_addr[r])) begin
           fwd_next_valid[r] = fwd_next_valid[r] | entry_next_valid[e];
           fwd_next[r] = fwd_next[r] | entry_next[e];
           fwd_prev_valid[r] = fwd_prev_valid[r] | entry_prev_valid[e];
@@ -67,49 +67,39 @@ module tob_store_patches
     end
   end
 
-  // READ PICK, ROTATING
-  // The macro that writes back this cycle is passed over, and the pick moves on every cycle, so
-  // a record whose macro stays busy does not hold up the others.
-  logic                  rmw_pending;
-  logic [SLOT_W-1:0]     rmw_slot;
-  logic [SLOT_W-1:0]     pick_pointer;
-  logic [SLOT_W-1:0]     pick_slot;
+  // READ PICK
+  // The write-back of the previous read takes the port, so no read is offered in that cycle.
+  logic              rmw_pending;
+  logic [SLOT_W-1:0] rmw_slot;
+  logic [SLOT_W-1:0] pick_slot;
 
   always_comb begin
-    pick_slot = pick_pointer;
-    rmw_read_valid = 1'b0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      logic [SLOT_W-1:0] slot;
-      slot = SLOT_W'((32'(pick_pointer) + k) % DEPTH);
-      if (entry_valid[slot] && !(rmw_pending && (entry_idx[slot][1:0] == rmw_write_macro))) begin
-        pick_slot = slot;
-        rmw_read_valid = 1'b1;
+    pick_slot = '0;
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (entry_valid[e]) begin
+        pick_slot = SLOT_W'(e);
       end
     end
+    rmw_read_valid = |entry_valid & ~rmw_pending;
   end
 
   always_comb begin
-    rmw_read_idx = '0;
+    rmw_read_addr = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (pick_slot == SLOT_W'(e)) begin
-        rmw_read_idx = entry_idx[e];
+        rmw_read_addr = entry_addr[e];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick_pointer <= '0;
       rmw_pending <= 1'b0;
     end else begin
-      if (rmw_read_valid) begin
-        pick_pointer <= SLOT_W'((32'(pick_slot) + 1) % DEPTH);
-      end
       rmw_pending <= rmw_read_done;
     end
     if (rmw_read_done) begin
       rmw_slot <= pick_slot;
-      rmw_write_macro <= rmw_read_idx[1:0];
     end
   end
 
@@ -143,7 +133,7 @@ module tob_store_patches
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        lane_hit[l][e] = patch_valid[l] & entry_valid[e] & (entry_idx[e] == patch_idx[l]);
+        lane_hit[l][e] = patch_valid[l] & entry_valid[e] & (entry_addr[e] == patch_addr[l]);
       end
       lane_new[l] = patch_valid[l] & ~|lane_hit[l];
     end
@@ -168,10 +158,10 @@ module tob_store_patches
   logic [DEPTH-1:0]            valid_next;
   logic [DEPTH-1:0]            next_valid_next;
   logic [DEPTH-1:0]            prev_valid_next;
-  logic [DEPTH-1:0]            idx_take;
+  logic [DEPTH-1:0]            addr_take;
   logic [DEPTH-1:0]            next_take;
   logic [DEPTH-1:0]            prev_take;
-  logic [DEPTH-1:0][IDX_W-1:0] idx_value;
+  logic [DEPTH-1:0][7:0]       addr_value;
   logic [DEPTH-1:0][IDX_W-1:0] next_value;
   logic [DEPTH-1:0][IDX_W-1:0] prev_value;
 
@@ -181,12 +171,12 @@ module tob_store_patches
       logic drop;
       logic touched;
       retire = rmw_write_done & (rmw_slot == SLOT_W'(e));
-      drop = drop_valid & entry_valid[e] & (entry_idx[e] == drop_idx);
+      drop = drop_valid & entry_valid[e] & (entry_addr[e] == drop_addr);
       touched = 1'b0;
-      idx_take[e] = 1'b0;
+      addr_take[e] = 1'b0;
       next_take[e] = 1'b0;
       prev_take[e] = 1'b0;
-      idx_value[e] = patch_idx[0];
+      addr_value[e] = patch_addr[0];
       next_value[e] = patch_ptr[0];
       prev_value[e] = patch_ptr[0];
       next_valid_next[e] = entry_next_valid[e];
@@ -195,8 +185,8 @@ module tob_store_patches
         logic alloc;
         alloc = lane_new[l] & (alloc_slot[l] == SLOT_W'(e));
         if (alloc) begin
-          idx_take[e] = 1'b1;
-          idx_value[e] = patch_idx[l];
+          addr_take[e] = 1'b1;
+          addr_value[e] = patch_addr[l];
           next_valid_next[e] = 1'b0;
           prev_valid_next[e] = 1'b0;
         end
@@ -228,18 +218,18 @@ module tob_store_patches
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic idx_clk;
+    logic addr_clk;
     logic next_clk;
     logic prev_clk;
-    logic [IDX_W-1:0] idx;
+    logic [7:0]       addr;
     logic [IDX_W-1:0] next;
     logic [IDX_W-1:0] prev;
 
-    tob_clock_gate u_idx_gate (
+    tob_clock_gate u_addr_gate (
       .clk     (clk),
-      .enable  (idx_take[e]),
+      .enable  (addr_take[e]),
       .scan_en (scan_en),
-      .gclk    (idx_clk)
+      .gclk    (addr_clk)
     );
 
     tob_clock_gate u_next_gate (
@@ -256,8 +246,8 @@ module tob_store_patches
       .gclk    (prev_clk)
     );
 
-    always_ff @(posedge idx_clk) begin
-      idx <= idx_value[e];
+    always_ff @(posedge addr_clk) begin
+      addr <= addr_value[e];
     end
 
     always_ff @(posedge next_clk) begin
@@ -268,7 +258,7 @@ module tob_store_patches
       prev <= prev_value[e];
     end
 
-    assign entry_idx[e] = idx;
+    assign entry_addr[e] = addr;
     assign entry_next[e] = next;
     assign entry_prev[e] = prev;
   end
