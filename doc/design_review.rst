@@ -4,8 +4,12 @@ Snipefly-TOB design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it
 and recomputing its budgets. Only faults shown with a failing case are listed. R findings concern ordinary
 operation, limits and modes, B findings the budgets, and S findings the cycle-level event pipeline that
-replaced parts of the plan. The design was changed as the fix column says, and the specification describes
-the result.
+replaced parts of the plan. T findings were found later by the testbench on the RTL. The design was changed as
+the fix column says, and the specification describes the result.
+
+The last column names the testbench runs (``test=`` with the seeds and options of the design description), the
+protocol-model runs and the run records that cover each fix. Every bench run checks each ack, release and
+sequence number against the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +26,7 @@ the result.
      - high
      - The ingress no longer uses the state port (B1). Events run on a fixed two-cycle slot with reads on even
        and writes on odd cycles (S2).
-     - test=rows, test=workload
+     - test=spacing, test=workload, the ladder's assertion that a row read and write never share a cycle
    * - R2
      - Allocation below a high-water mark put records 0 to 255 in macro 0, which bits [9:8] selected. A burst
        of 256 releases took about 512 cycles.
@@ -37,27 +41,27 @@ the result.
      - A cancel carries index, client id, instrument, direction and trigger. It needs the live bit (with the
        previous event's clear), matching id, instrument and direction, and a level at its price with the
        record's level head.
-     - test=cancels
+     - test=basic, test=ladder
    * - R4
      - Level {H, Z} crossed with ``mc_release_ready`` low and H freed at once. A lower print and a new entry at
        the same price opened a level with head H, and a cancel of Z deleted it and freed a live order.
      - high
      - A level head stays allocated until the walk leaves its level. A parked level moves to the pending list
        whole.
-     - test=cancels, test=halt
+     - test=basic, test=halt
    * - R5
      - The kit's macro models OR each write into the word and return X after an idle cycle. The init sweep
        left X in every row and a cancel's record data was gone when used.
      - high
      - Own behavioural models of both macros, named in the sign-off configuration. Wrappers register read data
        that is used later than the next cycle.
-     - every bench run on RTL and netlist, test=resets
+     - every bench run, test=reset_core, test=reset_cfg, test=reset_both, the four-state reset bench
    * - R6
      - Word 1 needed 65 bits (last print, valid, halted, pending head, tail and count).
      - medium
      - Pending count dropped, since the replay walks from head to tail, and a pending-valid bit added. With B1
        word 1 holds 22 bits.
-     - test=halt
+     - test=halt, test=regs
    * - R7
      - An insert into a full ladder shifted the top level out of the row, and its orders were never released
        or freed.
@@ -69,55 +73,66 @@ the result.
        entries and crossing prints ran at 400 events per 1,000 cycles, below 500.
      - high
      - Last print moved to a 128 x 33 flip-flop table in the ingress (about 2,000 um2).
-     - test=workload, test=directed
+     - test=workload (500 events per 1,000 cycles)
    * - B2
      - Cancelled records stayed linked. In level {A, B, C, D} with A to C cancelled, D left in cycle 11. A
        level with a live head through which 1,023 orders joined and cancelled filled the store.
      - high
      - Records got a previous pointer (quantity narrowed to 24 bits). A cancelled record other than the head
        is unlinked and freed at once, so a level holds at most one dead record.
-     - test=cancels
+     - test=basic, test=store
    * - B3
      - At ``LEVELS`` 18 nine ladder macros need a 240 to 250 um row, wider than a 238 um square.
      - medium
      - An odd macro goes at the row's end with its own channel, and the outline is worked out again for the
        chosen ``LEVELS`` (about 260 x 235 um at 18).
-     - floorplan check in CI
+     - floorplan check in CI (``LEVELS`` 12 has no odd macro, so that case is not run)
    * - B4
      - An entry needed a new-record write, an old-tail read and write and a free-list read. With one release a
        cycle that took 8 of the 8 macro slots per event, and recycled records could share a macro.
      - medium
      - Free list held in flip-flops with a free-index queue per macro (S3). Patches wait in per-macro queues,
        the walk comes before them, and the ingress stops before a queue fills.
-     - test=workload
+     - test=workload, test=store
    * - B5
      - Compare and shift started at the macro outputs and came to about 1,259 ps with OCV, against 1,244 ps at
        770 MHz (estimate, typical-only macro view). Closing it in SLVT needed about 11,000 cells.
      - high
-     - A 1,024-bit read-row register beside the engine starts the path at a flip-flop, about 165 ps sooner.
-       Latency rises to 9 cycles, within 10.
-     - placed timing of the path at the slow corner at 1.298 ns and 1.25 ns, with its SLVT count
+     - A read-row register beside the engine starts the path at a flip-flop, about 165 ps sooner. Latency
+       rises to 9 cycles, within 10. Trial synthesis then showed the bypass multiplexer at the start of the
+       path, so the bypass moved in front of the read-row register.
+     - run record 001, run record 003 at 1.298 ns before the bypass move (+172 ps, 1.84% SLVT), 1.25 ns
+       not yet run
    * - S1
      - A cancel read its record in C0 while the previous event's unlink was not yet queued. In level
        A-B-C-D, cancels of B and then of C one slot later left A.next pointing at C.
      - high
      - The cancel's record copy is merged with the queued operations and patched with the previous event's
        operations up to its compare cycle.
-     - test=cancels
+     - test=basic, test=store, pipeline models (``pipeline_preload``, mutant ``no_copy_patch``)
    * - S2
      - At full rate a row write four cycles after its read came too late, so a row sequence A-B-A lost the
        first update.
      - high
-     - Events on a fixed two-cycle slot. The row is written three cycles after its read, in the odd cycle, and
-       the event two cycles later takes the write-back register.
-     - test=rows
+     - Events on a fixed two-cycle slot. The row is written three cycles after its read, in the odd cycle. The
+       event one slot later loads the write-back register instead of the macro data into its read-row register
+       in C3.
+     - test=spacing, pipeline model (mutant ``no_bypass``)
    * - S3
      - Records allocated in sequence put one instrument's orders in one macro. A walk held that macro for 128
        cycles and blocked a cancel's record read and the ingress.
      - high
      - Allocation state in flip-flops with a free-index queue per macro, and each record placed in the macro
        after its level's old tail. The cancel read comes before the walk.
-     - test=workload, test=cancels
+     - test=workload, test=store
+   * - T1
+     - Cancel-heavy traffic on deep ladders (test=store, seed 6). A gateway entry with valid held high waited
+       six slots against the bound of four. The single patch queue of the store ran one read-modify-write at a
+       time, while every cancel makes two patches.
+     - high
+     - A 12-entry patch queue per macro with its own read-modify-write in flight, forwarding from the queue of
+       the macro read. A waiting link reserves room in the gateway's check instead of blocking the slot.
+     - test=store
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

@@ -1,18 +1,19 @@
 Snipefly-TOB integration notes
 ==============================
 
-Snipefly-TOB is one of four slices of the matching ASIC and is delivered as a hard block of about
-240 x 240 um core, with signal pins on all four edges, signals on M1 to M7 and its own power mesh on M8 and M9.
+Snipefly-TOB is one of four slices of the matching ASIC and is delivered as a hard block with a core of
+228.15 x 228.15 um and a die of 232.47 x 232.47 um, fixed at RTL freeze (specification, RTL freeze). It has
+signal pins on all four edges, signals on M2 to M7 and its own power mesh on M8 and M9.
 The top routes no signal over the block. These notes give what the top needs: pin order, clocks and resets,
 port budgets, the power feed and the views handed over.
 
 Pin order
 ---------
 
-Pins on the west and east edges are on M4 and those on the north and south edges on M5, all on a 0.48 um
-pitch (ten tracks). Buses run from their highest bit in the direction given, except the scan ports, which run
-from bit 0. Distances are from the
-core's south-west corner and are rounded. The floorplan script places the pins by port name in this order.
+Pins on the west and east edges are on M4 and those on the north and south edges on M5, at least two tracks
+apart. Buses run from their highest bit. The pin script places each group in this order within a region of its
+edge, and the spans are those of the pins as placed on the frozen outline, rounded, from the die's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -23,29 +24,30 @@ core's south-west corner and are rounded. The floorplan script places the pins b
      - Order
      - Span (um)
    * - west
-     - north to south
-     - ``gw_order_valid``, ``gw_order_ready``, ``gw_order_data[159:0]``, a 4 um gap, ``gw_ack_valid``,
-       ``gw_ack_ready``, ``gw_ack_data[63:0]``
-     - y 148 to 35
+     - south to north
+     - ``gw_order_valid``, ``gw_order_ready``, ``gw_order_data[159:0]``, ``gw_ack_valid``, ``gw_ack_ready``,
+       ``gw_ack_data[63:0]``
+     - y 97 to 119
    * - north
      - west to east
-     - ``md_print_valid``, ``md_print_ready``, ``md_print_data[63:0]``, a 4 um gap, ``md_state_valid``,
+     - ``md_print_valid``, ``md_print_ready``, ``md_print_data[63:0]``, ``md_state_valid``,
        ``md_state_ready``, ``md_state_data[95:0]``
-     - x 10 to 93
+     - x 80 to 96
    * - east
-     - north to south
+     - south to north
      - ``mc_release_valid``, ``mc_release_ready``, ``mc_release_data[159:0]``
-     - y 95 to 17
+     - y 57 to 73
    * - south
      - west to east
-     - ``clk``, ``rst_n``, ``cfg_rst_n``, ``cfg_clk``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``,
-       ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
-     - x 5 to 60
+     - ``clk`` alone, then ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - ``clk`` at x 5, the rest x 75 to 85
 
-The gateway pins face the ingress in the west centre and stay below the ladder macro row. The market-data pins
-sit above the western ladder macros and route south over them on M5. ``clk`` is the first pin at the
-south-west corner, and ``clk`` and ``cfg_clk`` each have 2 um of free edge on both sides. Edge counts are 228
-(west), 164 (north), 162 (east) and 104 (south).
+The regions are 40 um either side of the west edge's middle, 10 um to 45% of the die width on the north edge,
+15% to 55% of the die height on the east edge, and 12 um to 40% of the die width on the south edge. The gateway
+pins face the ingress in the west centre, below the ladder macro row, and the market-data pins lie over the
+ladder row. Edge counts are 228 (west), 164 (north), 162 (east) and 104 (south).
 
 Clocks and resets
 -----------------
@@ -78,8 +80,9 @@ stay not ready for about 260 ``clk`` cycles while the block initializes its memo
 ready. The agent that drives ``rst_n`` or ``cfg_rst_n`` must follow the register-port rules for resets in the
 interface document.
 
-The block's Liberty view carries its clock insertion delay, so the top can balance the clocks of the gateway and
-the matching core against it.
+Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the south-west corner to a hub at the
+centre of its sinks (specification, Clock tree). The block's Liberty view carries its clock insertion delay, so
+the top can balance the clocks of the gateway and the matching core against it.
 
 Port budgets
 ------------
@@ -121,28 +124,30 @@ Scan
 ----
 
 The block has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``cfg_clk``, and each chain runs from
-``scan_in[i]`` to ``scan_out[i]``. The chain lengths are fixed after stitching and are reported with the
-hand-off. The top connects the chains to its test controller and shifts at 100 MHz with both clocks at 10 ns.
+``scan_in[i]`` to ``scan_out[i]``. Chains are stitched one clock gate at a time (specification, Scan), and the
+``clk`` chains differ in length by at most six flip-flops. The lengths are reported with the hand-off. The top
+connects the chains to its test controller and shifts at 100 MHz with both clocks at 10 ns.
 
 Power
 -----
 
 We assume that power and ground bumps sit directly over the block on a 40 um square grid, with VDD and VSS in
-a checkerboard. Over a 240 um core that is 6 x 6 = 36 sites, 18 per rail, with the first row and column 20 um
-in from the core edges. We chose this pitch for four reasons:
+a checkerboard. The first row and column lie 20 um in from the core edges, so the core holds 5 x 5 = 25 sites
+from 20 to 180 um, 13 for VDD (the south-west corner site among them) and 12 for VSS. We chose this pitch for
+three reasons:
 
 - It is a usual pitch for fine-pitch flip-chip bumps. A coarse grid of 150 um or more would give the block
   one or two bumps per rail.
-- Every point of the block lies within about 45 um of a bump of each rail. The M8/M9 mesh then adds little drop, and
-  most of the budget is left for the M5/M6 straps and the M1/M2 rails, where the macros make the current
-  uneven.
-- With the macros' 25.2 mW and about as much again for the cells (an estimate until the power run on the
-  routed netlist), each bump carries about 4 mA at 0.70 V, far below any bump's limit.
-- 240 um is a whole number of pitches, so all four slices get the same mesh and bump pattern.
+- With the macros' 21.2 mW and about as much again for the cells (an estimate until the power run on the
+  routed netlist), 42 mW at 0.70 V is about 61 mA, or about 5 mA per bump, far below any bump's limit.
+- All four slices get the same mesh and bump pattern.
+
+The farthest points from a bump lie at the north-east corner, about 68 um from the nearest VDD bump and 100 um
+from the nearest VSS bump, so the mesh carries more current there than in the middle of the block.
 
 The M9 (vertical) and M8 (horizontal) meshes each have a VDD/VSS strap pair every 40 um, centred on the bump
-columns and rows, so that each bump lands on a strap of its own rail. The grid script sets the strap widths for
-the block's design target below. The sign-off configuration feeds each rail at its bump sites on M9.
+columns and rows, so that each bump lands on a strap of its own rail. The sign-off configuration feeds each
+bump on its M9 strap at three points 6 um apart.
 
 The static IR drop limit is 3% per rail (21 mV at 0.70 V). The drops of the block and of the top add, so the
 limit is shared:

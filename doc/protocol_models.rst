@@ -58,16 +58,18 @@ is one clock cycle. An event is offered only on the slot cycle, and only while t
 room for every event in flight.
 
 - C1 reads the last print and, for a cancel, the record (priority over the walk). C2 writes the last
-  print, merges the cancel copy with the queue and reads the row. C3 patches the copy with the ops of
-  the event in C5 and registers the live check. C4 compares from the read-row register, or from the
-  write-back register when the event two cycles earlier used the same row, and takes a candidate
-  index. C5 writes the row from the write-back register, queues the record ops, sets live bits, frees
-  and pushes the work item.
-- Each macro serves the cancel read, then the walk read, then its oldest queue entry. A full write
-  replaces any entry of its record, an RMW in flight included. A patch reads the macro and writes the
-  merged word at the next free slot. Walk and cancel reads see the macro word merged with the entry.
-  With coalescing a queue never holds more entries than its macro has records, so queue backpressure
-  is not needed at this size.
+  print, merges the cancel copy with the queue and reads the row. C3 patches the copy with the ops
+  of the event in C5 and registers the live check. C4 compares from the read-row register, or from
+  the write-back register when the event two cycles earlier used the same row, and takes a candidate
+  index. The design makes the same choice a cycle earlier, when it loads the read-row register in
+  C3, and the write-back register holds the same row in both cycles. C5 writes the row from the
+  write-back register, queues the record ops, sets live bits, frees and pushes the work item.
+- Each macro serves the cancel read, then the walk read, then its oldest queue entry. The model's
+  queue per macro stands for the design's whole-record buffer together with that macro's patch
+  queue. A full write replaces any entry of its record, an RMW in flight included. A patch reads the
+  macro and writes the merged word at the next free slot. Walk and cancel reads see the macro word
+  merged with the entry. With coalescing a queue never holds more entries than its macro has
+  records, so queue backpressure is not needed at this size.
 - The walk requests one record a cycle, takes the merged data a cycle later, skips dead records,
   frees as the contract states and checks each release against the reference.
 
@@ -143,10 +145,10 @@ Decisions for the specification
 
 - A cancel accepted in the slot right after the entry that allocated its index is acked "cancel
   unknown or too late". A cancel two or more slots later sees the order.
-- Every event that uses a row (entry, cancel, crossing print) loads the write-back register and
-  writes the row in C5, changed or not, because the next event takes the bypass whenever the
-  previous event used the same row. A slot without such an event clears the register's row-used
-  flag.
+- Every event that uses a row (entry, cancel, crossing print) loads the write-back register, changed
+  or not, because the next event takes the bypass whenever the previous event used the same row. The
+  row is written in C5 only when it changed. A slot without such an event clears the register's
+  row-used flag.
 - A halt of a halted instrument changes nothing. A resume of a running instrument changes nothing,
   and its pending list is then empty.
 - A replay reads word 0 at its start, so parked LIT orders are checked against the band in force

@@ -3,15 +3,16 @@ Snipefly-TOB specification
 
 Snipefly-TOB holds the conditional orders of one slice of 128 instruments and releases them when trade
 prints touch their trigger prices. Market-if-touched (MIT) and limit-if-touched (LIT) orders wait on two sorted
-ladders per instrument, a rising one and a falling one. Each ladder holds 16 trigger-price levels, with time
+ladders per instrument, a rising one and a falling one. Each ladder holds 12 trigger-price levels, with time
 priority inside a level. A released order passes a gate that parks it while its instrument is halted, rejects a
 limit price outside the instrument's band, turns MIT into a market order and LIT into a limit order, and stamps
 a sequence number.
 
-The block is one flat level in ASAP7, with about 46,000 cells and 13 SRAM macros. The first stepping is signed
-off at 770 MHz and the second is raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given
-in the interface document (``doc/interface.rst``), and chip-level assumptions in the integration notes
-(``doc/integration.rst``).
+The block is one flat level in ASAP7 with 11 SRAM macros. It is planned at about 53,500 cells, the count of the
+first synthesis at 12 levels (run record 001 gives 53,488). The frozen RTL, which adds a patch queue per record
+macro, synthesizes to 60,897 cells (RTL freeze). The first stepping is signed off at 770 MHz and the second is
+raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given in the interface document
+(``doc/interface.rst``), and chip-level assumptions in the integration notes (``doc/integration.rst``).
 
 Units
 -----
@@ -32,11 +33,12 @@ Units
        and checks, ack queue with the merge of band rejects, handling of results in C5
    * - Ladder engine
      - ``tob_ladder``
-     - ladder macros and their init sweep, read-row and write-back registers, compare and shift with bypass,
-       choice of the new record index
+     - ladder macros and their init sweep, row bypass into the read-row register, compare and shift,
+       write-back register, choice of the new record index
    * - Order store
      - ``tob_order_store``
-     - record macros, allocated bitmap, free-index queues, live bits, per-macro operation queues, walk read port
+     - record macros, allocation bitmaps and free-index queues, live bits, whole-record buffer, a patch queue
+       per macro, walk and cancel reads, room reported to the ingress
    * - Release sequencer
      - ``tob_release``
      - work queue, walk of crossed levels, park and replay, markers
@@ -54,8 +56,8 @@ Units
      - the only modules that name kit cells or macros
 
 Sizes, field positions and codes live in the package ``tob_pkg``. The sizing parameter is ``LEVELS``, the
-number of levels per ladder (16 by default, even, 12 to 18), with ``LEVELS/2`` ladder macros. Figures below are
-for 16.
+number of levels per ladder (even, 12 to 18), with ``LEVELS/2`` ladder macros. Trial synthesis at 12, 14, 16 and
+18 levels (run record 001) set it to 12, and figures below are for 12.
 
 Memories
 --------
@@ -72,7 +74,7 @@ after the access (undefined in any other cycle).
      - Address
      - Word
    * - Ladder rows
-     - 8 x 256x128
+     - 6 x 256x128
      - {instrument, direction}
      - two levels
    * - Order records
@@ -94,7 +96,7 @@ Ladder row
 ~~~~~~~~~~
 
 A row holds ``LEVELS`` levels of 64 bits. Level *i* lies in macro *i*/2, in bits [63:0] for an even *i* and
-[127:64] for an odd one, and in bits [64\ *i*\ +63:64\ *i*] of the read-row and write-back registers.
+[127:64] for an odd one, and in bits [64\ *i*\ +63:64\ *i*] of the 768-bit read-row and write-back registers.
 
 .. list-table::
    :header-rows: 1
@@ -246,30 +248,35 @@ registered at its end.
      - cancel record read, ahead of the walk
    * - C2
      - last print written (prints)
-     - ``ev_*`` valid, row read from all ``LEVELS/2`` macros
-     - cancel record data, merged with the operation queues
+     - ``ev_*`` valid, row read from all ``LEVELS/2`` macros, bypass select registered
+     - cancel record data, merged with the queued changes of the record
    * - C3
      - cancel copy patched with the previous event's operations, cancel checks registered
-     - macro data into the 1,024-bit read-row register
+     - macro data, or the write-back register on a bypass, into the read-row register
      -
    * - C4
      -
-     - compare and shift, ``cand_*`` and ``cancel_*`` valid
+     - compare and shift from the read-row register, ``cand_*`` and ``cancel_*`` valid
      - live bit of a cancelled record cleared at the end of the cycle
    * - C5
      - acks, order-store operations and work-queue push from ``res_*``
-     - write-back register valid, row written, ``res_*`` valid
-     - new record and patches queued, ``res_new_idx`` popped at the end of the cycle
+     - write-back register valid, row written if changed, ``res_*`` valid
+     - new record into the record buffer, patches into their macros' queues, ``res_new_idx`` popped at the end
+       of the cycle
 
 Compare and shift runs in one cycle from the read-row register to the write-back register. Event k+1 reads its
 row in C2, which is event k's C4, so before event k writes in C5. When the two events use the same row, event
-k+1 takes event k's write-back register instead of the read-row register in its C4. This is the only bypass. Event
-k+2 reads in event k's C6, after the write. A row read and a row write never meet on one macro.
+k+1 loads event k's write-back register into its read-row register at the end of its C3, which is event k's C5,
+instead of the macro data. The select is registered at the end of C2, one copy per level, so the bypass
+multiplexer sits in front of the read-row register and the compare starts straight from flip-flops. This is the
+only bypass. Every event that reads a row loads the write-back register, so the bypass holds whether or not the
+row changed, and the row is written in C5 only when it changed. Event k+2 reads in event k's C6, after the
+write. A row read and a row write never meet on one macro.
 
 Events that need no row (touched entries, markers, prints that cross nothing, rejected entries) still pass
 through C2 to C5, so that results and markers leave in acceptance order. No stage ever stalls. The ingress takes
-an event only when the ack queue, the work queue and each order-store operation queue have room for it and for
-every event already in flight.
+an event only when the work queue has room for it. A gateway event also needs room in the ack queue and in the
+order store for itself and for every gateway event already in flight (Order store).
 
 Ladder operations
 ~~~~~~~~~~~~~~~~~
@@ -293,9 +300,9 @@ duplicated select drivers. Insert and delete shift by one place at the found lev
 Allocation
 ~~~~~~~~~~
 
-The allocated bitmap and, per record macro, a short queue of free indices are flip-flops. A pipelined search of
-each macro's 256 bitmap bits refills its queue, and an index in a queue is already marked allocated. The head of
-each queue is shown to the engine as a candidate (``cand_idx``, ``cand_valid``).
+The allocation bitmap and, per record macro, a two-entry queue of free indices are flip-flops. A search over
+the macro's 256 bitmap bits, in 16 groups of 16, refills its queue, and an index in a queue is already marked
+allocated. The head of each queue is shown to the engine as a candidate (``cand_idx``, ``cand_valid``).
 
 - An append takes the candidate of macro (old tail[1:0] + 1) mod 4, or else the next one available in
   rotation. A level's records then lie in successive macros, so a walk visits each macro once in four cycles.
@@ -303,27 +310,48 @@ each queue is shown to the engine as a candidate (``cand_idx``, ``cand_valid``).
 - The candidate of each level slot is worked out from its own tail in parallel with the compares, to keep the
   index off the compare-to-shift path.
 
-Freeing clears the bitmap bit. The search finds a freed index within 64 cycles, so an entry is refused as
-store full only when no record has been free for that long.
+Freeing clears the bitmap bit. Each bitmap has two clear ports, and a third free in the same cycle waits one
+cycle in a held slot. The search finds a freed index within 64 cycles, so an entry is refused as store full only
+when no record has been free for that long.
 
-Order-store operations
-~~~~~~~~~~~~~~~~~~~~~~
+Order store
+~~~~~~~~~~~
 
-Each record macro has a queue of operations that holds at most one entry per record. An operation is a full
-write of a new record or a patch of the next or prev pointer. A patch is a read-modify-write (read, then write
-in the next free cycle). Every read (walk, cancel, patch) returns the macro word merged with that record's queue
-entry, including one whose read-modify-write is under way. Each macro serves, in this order: the cancel record
-read, the walk read, the queue.
+The store changes a record in two ways, by a full write of a new record or by a patch of its next or prev
+pointer. A patch is a read-modify-write, in which the macro word is read and written back with the pointer
+replaced in the cycle the read data returns.
+
+- New records wait in a 4-entry whole-record buffer shared by the four macros, which drains to them in rotation.
+- Patches wait in a 12-entry patch queue per macro. Each queue has its own read-modify-write in flight, so up to
+  four patches are under way at once.
+- Each record has at most one queued entry. A patch of a record in the record buffer is applied there, a second
+  patch of a record joins its entry in the patch queue, and a new record drops the patches queued for its index.
+- A walk or cancel read returns the macro word merged with the record's queued change. A whole record in the
+  buffer replaces the word, and otherwise only the patch queue of the macro read can supply pointers, an entry
+  whose read-modify-write is under way included.
+
+Each macro serves, in this order: the cancel record read, the walk read, a patch write-back, a whole record, a
+patch read. When a read takes the port in the cycle a patch's data returns, the patch stays queued and is read
+again later.
 
 - Accepted entry: full write of the new record (next 0, prev = old tail, level head from the engine), and for
   an append the patch old tail.next = new. The live bit is set in C5.
 - Cancel of a record that is not its level's head: prev.next = record.next, and unless it was the tail,
   next.prev = record.prev. The record is freed.
 - Cancel that deletes a level: the record is freed, and so is the dead head if it is another record.
+- Park: the sequencer's next-pointer links (Release and gate).
 
-A cancel reads its record in C1 and gets the data in C2, merged with the queues. In C3 the copy is patched with
-the operations that the previous event's results create in that same cycle, and the checks (live bit with the
-previous event's clear included, client id, instrument and direction) are registered for C4.
+A cancel reads its record in C1, ahead of the walk, and gets the data in C2, merged as above. In C3 the copy is
+patched with the operations that the previous event's results create in that same cycle, and the checks (live
+bit with the previous event's clear included, client id, instrument and direction) are registered for C4.
+
+Each macro reports its room to the ingress, which is the smallest of the free entries of its patch queue, twice
+the free entries of the record buffer (an event brings at most one new record) and 12. In the second cycle of a
+slot the ingress offers the gateway a slot only when every macro has room for the operations entering in that
+cycle, two for each gateway event in flight that has not reached C5, and two for the new event. A sequencer link
+enters in the first cycle of a slot, when no results are out, and only if it leaves that room. A link that is
+waiting reserves two more entries in the gateway's check, so the gateway is held back only when the event and
+the link would not both fit.
 
 Release and gate
 ----------------
@@ -338,10 +366,12 @@ work item of one level and one record, and a halt, resume or band update a marke
 - Freeing. Every walked record is freed except level heads. The current level head (from the record's
   level-head field) is held and freed when the walk reaches a record of another level head or ends. A head
   therefore stays allocated while any order of its level is unreleased, and no new level can take its index.
-- Bands. Word 0 is read when a work item starts, beside its first record read.
+- Bands. Word 0 is read when a work item starts, beside its first record read. A replay reads it when it
+  starts, so parked LIT orders are checked against the bands in force at the resume.
 - Park. When the instrument is halted at the start of a work item, its levels are not walked. Each level's tail
   is linked to the next level's head, the existing pending tail is linked to the first head, and word 1 gets
-  the new pending head and tail (read-modify-write). The links are next-pointer patches through the order store.
+  the new pending head and tail (read-modify-write). The links are next-pointer patches that enter the order
+  store's patch queues as described under Order store.
 - Markers are applied in queue order once the gate has drained. A halt sets the gate's flag and word 1. A band
   update writes word 0. A resume reads words 1 and 0, clears the flag, walks the pending list from head to tail
   as one level ahead of any later work item, and then writes word 1 empty.
@@ -374,6 +404,10 @@ Ordering rules
   as unknown or too late.
 - A cancel is too late once any print accepted before it has crossed the order's level, even when the order has
   not yet left the block. Parked orders are in that case and cannot be cancelled.
+- A cancel accepted in the slot right after the entry that allocated its index is acked as unknown (9), and the
+  order stays. Its C3 live check falls in the entry's C5, before the live bit is set. A client learns the index
+  only from the entry's ack, so only a stale or guessed index meets this case. A cancel two or more slots later
+  sees the order.
 - Markers take effect in acceptance order. Work items of events accepted before a halt are walked, and later
   ones for that instrument are parked. A band update applies to work items accepted after it.
 - A resume replays the pending list in trigger order, with time priority inside each level, ahead of any work
@@ -495,15 +529,20 @@ arrival.
 No port output depends combinationally on a port input. Outputs come from registers, and the readies are
 gated only by the synchronized reset.
 
-The longest paths are planning estimates. The last two start at a macro output and rest on its typical-only
-view.
+The longest paths were estimated in the plan. The last two start at a macro output and rest on its
+typical-only view.
 
-- Compare and shift, from the read-row register through the bypass, the 32-bit compares gathered across the
-  214 um row, the encoder and the select tree, to the write-back register: about 1,100 to 1,150 ps with OCV.
-  Started directly from the macro outputs it came to about 1,259 ps, so the read-row register was added.
+- Compare and shift, from the read-row register through the 32-bit compares gathered across the 160 um row, the
+  encoder and the select tree, to the write-back register. The plan put it at about 1,100 to 1,150 ps with OCV,
+  still with the bypass multiplexer in C4. Started directly from the macro outputs it came to about 1,259 ps,
+  so the read-row register was added. Trial synthesis (run record 001) then found the worst path running from a
+  bypass-select copy through that multiplexer, so the bypass moved in front of the read-row register.
 - Walk pointer chase, from a record macro's output through the queue merge and the next-index select to the
   address of another record macro: about 650 to 900 ps.
-- Row read data (240 ps) into the read-row register across the pin channels.
+- Row read data (240 ps) through the bypass multiplexer into the read-row register across the pin channels.
+
+The first full layout pass (run record 003, on the RTL before the bypass move and the patch queues) met
+1.298 ns with +172 ps of setup slack and +5.9 ps of hold slack in its run 7.
 
 Vt plan
 ~~~~~~~
@@ -513,49 +552,31 @@ Vt plan
 - SLVT only on paths that placed timing shows to need it. At 770 MHz we aim to keep SLVT below 15% of cells,
   which leaves the ECO 13 points under the 28% cap.
 
-The SLVT share is measured after every stage and every ECO round.
+The SLVT share is measured after every stage and every ECO round. Run 7 of the first full pass ended at 1.84%.
 
 Floorplan
 ---------
 
-The core is sized at 46% utilization, counted as cells plus macros over the core area.
+The core outline is derived from the synthesized netlist and fixed at RTL freeze (see RTL freeze). Macros are
+placed by the macro script, and every macro is turned R180 or MX.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Area (um2)
-   * - 12 macros 256x128, 16.72 x 84 um
-     - 16,854
-   * - 1 macro 256x64, 16.72 x 42 um
-     - 702
-   * - Macros
-     - 17,556
-   * - Standard cells, first estimate including the last-print table
-     - 8,600
-   * - Total
-     - 26,156
-   * - Core at 46% (26,156 / 0.46)
-     - 56,860, about 238.5 x 238.5 um
-
-We take a core of about 240 x 240 um (45.4% with the estimate above), rounded to the row and track grid by the
-floorplan script. The cell area is corrected after the first synthesis, and the outline is fixed at RTL freeze
-with an aspect ratio of at most 1.2.
-
-- Ladder macros run along the north edge in four facing pairs. The left macro of a pair has its pins to the
-  east and the right one to the west, with a 20 um pin channel between them. Both are flipped so that their
-  clock pins lie at the south end, next to the engine. A pair is 2 x 16.72 + 20 = 53.4 um wide and the pairs
-  abut back to back, so the row is 213.8 um long and leaves about 13 um at each end.
+- The six ladder macros run along the north edge, 2.16 um below the core's top, in three facing pairs centred on
+  the core. The left macro of a pair has its pins to the east and the right one to the west, with a 20 um pin
+  channel between them, and both have their clock pins at the south end, next to the engine. A pair is
+  2 x 16.72 + 20 = 53.4 um wide and the pairs abut back to back, so the row is 160.3 um long and leaves about
+  34 um at each end.
 - The ladder engine is bit-sliced directly south of the row, with level slices in the west-to-east order of
   their macros.
-- The order store is two facing pairs, built like the ladder pairs, in the south-east (106.9 x 84 um).
-- The release sequencer and gate sit between the order store and the east edge, where releases leave.
-- The ingress, the last-print table and the state macro sit in the west centre, next to the gateway pins.
+- The order store is two facing pairs, built like the ladder pairs, 2.16 um above the core's bottom and 40 um
+  from its east edge (106.9 x 84 um).
+- The release sequencer and gate sit in the 40 um between the order store and the east edge, where releases
+  leave.
+- The ingress, the last-print table and the state macro sit in the west centre, next to the gateway pins. The
+  state macro is 12 um from the west edge at mid-height, with its pins to the east.
 - The register port, reset synchronizers and the south pins (register port, resets, scan, ``cfg_clk``) sit on
   the west part of the south edge. ``clk`` enters at the south-west corner.
-- Channels between macros get soft placement blockages. Signals route on M1 to M7, and M8 and M9 carry only
-  the power mesh.
+- Each pin channel gets a soft placement blockage. Rows are cut 2 um around every macro, with taps at every row
+  end and every 25 um. Signals route on M2 to M7, and M8 and M9 carry only the power mesh.
 
 Each macro has its signal and clock pins on M4 along one long side, with the clock at one end, and obstructs M1
 to M4 only.
@@ -567,46 +588,54 @@ to M4 only.
    * - Macro
      - Orientation
      - Pins
-   * - ladder, left of a pair
+   * - ladder or order store, left of a pair
      - R180
      - east side, clock at the south end
-   * - ladder, right of a pair
+   * - ladder or order store, right of a pair
      - MX
      - west side, clock at the south end
-   * - order store, left of a pair
-     - MY
-     - east side, clock at the north end
-   * - order store, right of a pair
-     - R0
-     - west side, clock at the north end
    * - state
-     - MY
-     - east side, toward the ingress
+     - R180
+     - east side, toward the ingress, clock at the south end
 
 Each ladder pin channel carries 534 signals (2 x 267 macro pins). Across 20 um there are 416 M5 tracks and 312
-M7 tracks, so the channel takes about 73% of M5 and M7. Market-data pins on the west part of the north edge
-route south over the macros on M5.
+M7 tracks, so the channel takes about 73% of M5 and M7. Market-data pins on the north edge lie over the ladder
+row.
 
-If trial synthesis picks an odd number of ladder macros, the odd one goes at the row's end with its own
-channel, and the row and outline are worked out again (about 260 x 235 um at ``LEVELS`` 18).
+The macro script also places an odd ladder macro at the row's end with its own channel, which ``LEVELS`` 12
+does not need.
 
 Clock tree
 ~~~~~~~~~~
 
-Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins included. The trunk runs on M7 and M6
-with a double-width rule from the south-west corner to a hub at the centre of the sink mass, which lies in the
-engine band below the ladder row. From there a balanced tree reaches all sinks. The farthest sinks are the
-north-east ladder macros, about 230 um from the pin to the hub and 140 um beyond. We estimate 280 to 320 ps of
-insertion, which leaves little margin. The project's own script measures both figures.
+Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins included.
+
+- Each clock gate is moved to the centre of its registers, and each macro clock pin gets a buffer of its own
+  beside it.
+- A trunk with double width and spacing runs from the ``clk`` pin at the south-west corner north on M7 and east
+  on M6 to a hub at the mean location of the sinks, with a buffer at the pin, one every 130 um and one at the
+  hub.
+- The gated branches and ``cfg_clk`` are built first and the hub's tree second, so the hub's tree sees the delay
+  behind each gate. Tree levels above the leaves route on M6 and M7.
+- SLVT clock cells are barred while the tree is built, and clock nets and cells are held after it, so the tree
+  stays LVT through timing repair.
+
+Run 7 of the first full pass (run record 003) gave 335.8 ps of insertion and 62.9 ps of skew at SS. The same
+scripts gave 330 to 360 ps depending on placement, and run 6 missed the limit at 359.8 ps, so insertion has
+little margin. The ladder macros are clocked 25 to 35 ps ahead of the registers, which is most of the skew.
+The project's clock report measures both figures at SS, TT and FF.
 
 Power grid
 ~~~~~~~~~~
 
 - M1 and M2 rails on the standard-cell rows.
-- M5 and M6 straps over the core and over the macros, which take their supply from M4 pins under them.
-- An M8/M9 mesh of VDD/VSS strap pairs aligned with the assumed bumps (integration notes).
+- M5 and M6 straps at a 5.4 um pitch over the core and over the macros, which take their supply from M4 pins
+  under the M5 straps.
+- A pair of M7 straps under each M9 pair, which carries the M6 straps up to the mesh.
+- An M8/M9 mesh of VDD/VSS strap pairs every 40 um, centred on the rows and columns of the bump grid
+  (integration notes, Power).
 
-Static IR drop is at most 3% per rail. The macros draw 2.0 mW per 256x128 and 1.2 mW per 256x64, 25.2 mW in
+Static IR drop is at most 3% per rail. The macros draw 2.0 mW per 256x128 and 1.2 mW per 256x64, 21.2 mW in
 all (an estimate, since the macros have no power view). Cell power comes from the workload's activity on the
 final netlist.
 
@@ -614,9 +643,55 @@ Scan
 ~~~~
 
 There are 8 chains, 7 on ``clk`` and 1 on ``cfg_clk``, so that no chain crosses a domain. Flip-flops are
-replaced by scan flip-flops after the floorplan, and the chains are stitched by location after a first global
-placement. The seven ``clk`` chains are balanced to within one flip-flop. Macros are not on chains. ``scan_en``
-drives the test enable of every ``tob_clock_gate`` and gets its own buffer tree. Shift runs at 100 MHz.
+replaced by scan flip-flops of the same drive after the power grid, and the chains are stitched after a first
+global placement. The flip-flops under one clock gate are stitched in a row, in a serpentine over 10 um bands,
+and the gates follow one another in the same serpentine order. The ``clk`` flip-flops are then cut into seven
+chains of equal length, except the last, which is at most six flip-flops shorter. A chain never ends on the
+first stage of a synchronizer. Macros are not on chains. ``scan_en`` drives the test enable of every
+``tob_clock_gate`` and gets its own buffer tree. Shift runs at 100 MHz.
+
+Chains are stitched by clock gate to limit hold repair. The scan input of the kit's scan flip-flop keeps its
+hold check in every mode, so hops between two gates' trees, which differ by up to 43 ps at FF, are repaired in
+``func`` as well. Stitched by location, 5,456 of 13,730 hops crossed between gate trees, and repair with a
+20 ps margin stopped at its cap of 13,307 buffers (run record 003, run 1). Stitched by gate and repaired with a
+6 ps margin over the 8 ps of hold uncertainty, run 7 needed 1,933 hold buffers and ended at +5.9 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at the design that this document describes (commit 8bd4c16). Synthesis of the frozen RTL gives
+60,897 cells, 15,172 of them registers, and 23,640 um2 including the macros.
+
+The outline is fixed at freeze. The floorplan script takes the core area as cell area plus macro area over 0.46,
+with an aspect ratio of 1.0, and rounds width and height up to whole sites (0.054 um) and rows (0.270 um). The
+die adds 2.16 um on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area (um2)
+   * - 10 macros 256x128, 16.72 x 84 um
+     - 14,044.8
+   * - 1 macro 256x64, 16.72 x 42 um
+     - 702.2
+   * - Macros
+     - 14,747.0
+   * - Standard cells of the frozen netlist, as the floorplan script counts them
+     - 9,192.5
+   * - Total
+     - 23,939.5
+   * - Core at 46% (23,939.5 / 0.46)
+     - 52,042, rounded to 228.15 x 228.15 um (46.0%)
+   * - Die
+     - 232.47 x 232.47 um
+
+The first full pass (run record 003) was made on the RTL before the bypass move and the patch queues, with a
+core of 223.6 x 223.8 um at 45.9%, and its cells took 50.0% after layout.
+
+After freeze an RTL change needs a reason from a report, a review or a failing test, and the commit message of
+the change gives that reason.
 
 Sign-off and the clock raise
 ----------------------------
@@ -633,7 +708,7 @@ The 800 MHz margin is found on the routed 770 MHz database, without rebuilding i
 2. Run ECO rounds on the routed database: sizing first, then LVT to SLVT swaps on the worst paths, then
    buffering. Each round is routed incrementally, extracted, proved equivalent to the frozen netlist and
    signed off.
-3. Record per round the instances added, moved, resized and swapped, and the SLVT share. At most 4% of
-   instances (about 1,840) may be added or moved, and SLVT stays below 28%.
+3. Record per round the instances added, moved, resized and swapped, and the SLVT share. At most 4% of the
+   frozen database's instances may be added or moved, and SLVT stays below 28%.
 
 Macros, pins, outline, power grid and clock-tree levels stay fixed during the ECO.

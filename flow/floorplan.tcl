@@ -18,8 +18,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set sized_height [expr {ceil($sized_width * $core_aspect / $row_height) * $row_height}]
+puts [format "floorplan: sized from this netlist %.2f x %.2f um" $sized_width $sized_height]
+
+# The outline was fixed at RTL freeze from the first synthesis of the frozen RTL (9,192.5 um2 of cells and
+# 14,747.0 um2 of macros at 46%), so later netlists keep it and only their utilization moves.
+set core_width 228.15
+set core_height 228.15
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

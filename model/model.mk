@@ -20,7 +20,7 @@ pipeline_SED := -e 's/^  EMAX: [0-9]*;/  EMAX: 4;/'
 pipeline_preload_SRC := tob_pipeline.m
 pipeline_preload_SED := -e 's/^  EMAX: [0-9]*;/  EMAX: 3;/' -e 's/^  PRELOAD: false;/  PRELOAD: true;/'
 
-# Mutants must fail: no cancel-copy patch in C3, no write-back bypass in C4.
+# Mutants must fail: no cancel-copy patch in C3, no row bypass from the write-back register.
 MODEL_MUTANTS := no_copy_patch no_bypass
 no_copy_patch_SRC := tob_pipeline.m
 no_copy_patch_SED := $(pipeline_preload_SED) -e 's/^        patch_copy(s3.copy, s3.idx, s5);/        s3.copy := s3.copy;/'

@@ -571,7 +571,9 @@ ruleset e: env_t; ep: price_t; ex: rec_t; er: row_t; cand: rec_t do
       endif;
     endif;
 
-    -- C4: compare and shift, from the read-row register or the write-back register
+    -- C4: compare and shift
+    -- The model picks the write-back register here. The design picks it when it loads the read-row
+    -- register in C3, and the write-back register holds the same row in both cycles.
     if phase = 0 then
       wbn.used := false;
       undefine wbn.row;
