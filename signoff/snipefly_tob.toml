@@ -20,6 +20,17 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# RESERVED FIELDS
+[[allow]]
+what = "constant_output"
+names = ["mc_release_data[0]", "mc_release_data[1]", "mc_release_data[2]", "mc_release_data[3]", "mc_release_data[4]", "mc_release_data[5]", "mc_release_data[6]", "mc_release_data[7]", "mc_release_data[8]", "mc_release_data[9]", "mc_release_data[10]", "mc_release_data[11]", "mc_release_data[12]", "mc_release_data[13]", "mc_release_data[14]", "mc_release_data[15]", "mc_release_data[16]", "mc_release_data[17]", "mc_release_data[18]", "mc_release_data[19]"]
+reason = "bits 19 to 0 of a release are reserved and sent as zero (interface, release fields)"
+
+[[allow]]
+what = "unread_input"
+names = ["gw_order_data[0]", "gw_order_data[1]", "gw_order_data[2]", "gw_order_data[3]", "gw_order_data[4]", "gw_order_data[5]", "gw_order_data[6]", "gw_order_data[7]", "gw_order_data[8]", "gw_order_data[9]", "md_print_data[39]", "md_print_data[40]", "md_print_data[41]", "md_print_data[42]", "md_print_data[43]", "md_print_data[44]", "md_print_data[45]", "md_print_data[46]", "md_print_data[47]", "md_print_data[48]", "md_print_data[49]", "md_print_data[50]", "md_print_data[51]", "md_print_data[52]", "md_print_data[53]", "md_print_data[54]", "md_print_data[55]", "md_print_data[56]", "md_print_data[57]", "md_print_data[58]", "md_print_data[59]", "md_print_data[60]", "md_print_data[61]", "md_print_data[62]", "md_print_data[63]", "md_state_data[64]", "md_state_data[65]", "md_state_data[66]", "md_state_data[67]", "md_state_data[68]", "md_state_data[69]", "md_state_data[70]", "md_state_data[71]", "md_state_data[72]", "md_state_data[73]", "md_state_data[74]", "md_state_data[75]", "md_state_data[76]", "md_state_data[77]", "md_state_data[78]", "md_state_data[79]", "md_state_data[80]", "md_state_data[81]", "md_state_data[82]", "md_state_data[83]", "md_state_data[84]", "md_state_data[85]", "md_state_data[86]"]
+reason = "reserved fields of the order, print and state formats, which the block ignores (interface, port fields)"
+
 # MACROS
 # Our own models overwrite on a write; the kit's models OR the data into the stored word.
 [[macro]]
