@@ -1,0 +1,11 @@
+# SCAN SHIFT CHECK
+# Shifts a pattern through every chain of the routed netlist in Poppy (tools/scan_check.sh).
+TOP            ?= snipefly_tob
+BUILD          ?= build
+SCAN_NETLIST   ?= $(BUILD)/finish/$(TOP).v
+SCAN_CHECK_DIR ?= $(BUILD)/scan_check
+
+.PHONY: scan-check
+
+scan-check:
+	tools/scan_check.sh $(SCAN_NETLIST) $(SCAN_CHECK_DIR)
