@@ -107,3 +107,6 @@ picture: doc/layout.png
 
 # EQUIVALENCE
 include tools/eq.mk
+
+# SCAN SHIFT CHECK
+include tools/scan.mk
