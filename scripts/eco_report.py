@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import re
+import sys
+
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
+PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SLVT = re.compile(r"_ASAP7_75t_SL$")
+
+
+def components(path):
+    """Instance name to (master, place) for every cell but taps and fill."""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section is None:
+        raise ValueError("no COMPONENTS section")
+    cells = {}
+    for entry in section.group(1).split(";"):
+        match = COMPONENT.search(entry)
+        if match is None:
+            continue
+        name, master, rest = match.groups()
+        if PHYSICAL.match(master):
+            continue
+        place = PLACEMENT.search(rest)
+        cells[name] = (master, place.groups()[1:] if place else None)
+    if not cells:
+        raise ValueError("no cells")
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("frozen", help="DEF of the frozen layout")
+    parser.add_argument("design", help="DEF after an ECO round")
+    parser.add_argument("--touch-limit", type=float, default=4.0, help="largest share of touched cells in percent")
+    parser.add_argument("--slvt-limit", type=float, default=28.0, help="largest SLVT share in percent")
+    parser.add_argument("--remaining", action="store_true", help="print only the cells that may still change")
+    args = parser.parse_args()
+
+    try:
+        frozen = components(args.frozen)
+        design = components(args.design)
+    except (OSError, ValueError) as error:
+        print(f"eco_report: cannot read the layouts: {error}", file=sys.stderr)
+        return 2
+
+    added = [name for name in design if name not in frozen]
+    removed = [name for name in frozen if name not in design]
+    resized = []
+    moved = []
+    for name, (master, place) in design.items():
+        if name not in frozen:
+            continue
+        if frozen[name][0] != master:
+            resized.append(name)
+        elif frozen[name][1] != place:
+            moved.append(name)
+    touched = len(added) + len(removed) + len(resized) + len(moved)
+    allowed = math.floor(args.touch_limit / 100.0 * len(frozen))
+
+    if args.remaining:
+        print(max(0, allowed - touched))
+        return 0
+
+    cells = [master for master, _ in design.values() if not master.startswith("fakeram")]
+    slvt = sum(1 for master in cells if SLVT.search(master))
+    slvt_share = 100.0 * slvt / len(cells)
+    touched_share = 100.0 * touched / len(frozen)
+
+    print(f"frozen cells {len(frozen)}, cells now {len(design)} (taps and fill aside)")
+    print(f"{'change':<10}{'cells':>8}{'share':>9}")
+    for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+        print(f"{label:<10}{len(names):>8}{100.0 * len(names) / len(frozen):>8.2f}%")
+    print(f"{'touched':<10}{touched:>8}{touched_share:>8.2f}%  (limit {args.touch_limit:.2f}%, {allowed} cells)")
+    print(f"SLVT {slvt} of {len(cells)} standard cells, {slvt_share:.2f}% (limit {args.slvt_limit:.2f}%)")
+
+    faults = []
+    if touched_share > args.touch_limit:
+        faults.append(f"{touched_share:.2f}% of cells touched")
+    if slvt_share > args.slvt_limit:
+        faults.append(f"SLVT share {slvt_share:.2f}%")
+    if faults:
+        print("eco_report: FAIL, " + ", ".join(faults))
+        return 1
+    print("eco_report: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
