@@ -110,3 +110,6 @@ include tools/eq.mk
 
 # SCAN SHIFT CHECK
 include tools/scan.mk
+
+# 800 MHZ ECO ROUNDS
+include tools/eco.mk
