@@ -6,7 +6,7 @@ CONFIG   := signoff/$(TOP).toml
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS   := $(wildcard models/*.v)
 
-.PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock \
+.PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks config-800 \
         ci-bench ci-early floorplan-check design-files
 
 all: check
@@ -58,8 +58,17 @@ xcheck:
 lock:
 	signoff lock
 
-signoff: final
-	signoff run $(CONFIG) -j $(THREADS)
+# The whole sign-off: both steppings through the command, then the project's own checks of what it doesn't measure.
+signoff: final views picture eco
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP)_800.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_800
+	$(MAKE) own-checks
+
+own-checks: floorplan-check clock-check vt-check scan-check xcheck eco-report
+
+config-800:
+	python3 scripts/make_800_config.py
+	git diff --exit-code signoff/$(TOP)_800.toml designs/$(TOP)_800.json
 
 early: $(BUILD)/place/3_gpl.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place/3_gpl.def
@@ -74,11 +83,11 @@ check: lint lock xcheck
 
 # CONTINUOUS INTEGRATION
 # Each step passes or fails on its own, and a step whose target does not exist fails.
-CI_STEPS := lint lock ci-bench xcheck place-ci ci-early eq-place floorplan-check
+CI_STEPS := lint lock config-800 ci-bench xcheck place-ci ci-early eq-place floorplan-check
 CI_RESULTS := $(BUILD)/ci/results
 
 ci-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench
 
 ci-early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
