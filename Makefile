@@ -40,8 +40,7 @@ design-files:
 
 lint: design-files
 	@mkdir -p $(BUILD)/lint
-	@printf '`verilator_config\nlint_off -file "*/models/*"\n' > $(BUILD)/lint/models.vlt
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) $(BUILD)/lint/models.vlt $(MODELS) $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) scripts/lint_waivers.vlt $(MODELS) $(RTL)
 	yosys -q -l $(BUILD)/lint/yosys.log -p "read_verilog -lib $(MODELS); read_slang $(RTL) --top $(TOP); hierarchy -check -top $(TOP); check -assert"
 
 # SIMULATION
