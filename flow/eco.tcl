@@ -172,6 +172,9 @@ check_placement -verbose
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $out/$stage.odb
 write_def $out/snipefly_tob.def
+# The router ends M4 wires on the fakeram signal pins 24 nm from the macro's supply stripes; the DEF gets
+# those ends pulled back to the pin's outer half (see the script).
+exec python3 scripts/trim_pin_tips.py $out/snipefly_tob.def $out/snipefly_tob.def
 write_verilog $out/snipefly_tob.v
 
 # TIMING AFTER THE ROUND

@@ -15,6 +15,9 @@ check_placement -verbose
 file mkdir $build/finish
 write_db $build/finish/finish.odb
 write_def $build/route/final.def
+# The router ends M4 wires on the fakeram signal pins 24 nm from the macro's supply stripes; the DEF gets
+# those ends pulled back to the pin's outer half (see the script).
+exec python3 scripts/trim_pin_tips.py $build/route/final.def $build/route/final.def
 write_verilog $build/finish/snipefly_tob.v
 
 # EXTRACTION

@@ -31,6 +31,13 @@ for gds in glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LS]*_220121a
         target.clear()
         target.copy_tree(cell)
 
+# The fakeram abstracts are not layout: each puts its M4 supply stripes 24 nm from its signal pins, which the
+# deck reads as an M4 end-of-line fault inside the macro. The macro cells stay in place and empty, as the kit's
+# own flow streams them.
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram"):
+        cell.clear()
+
 missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
 if missing:
     raise SystemExit(f"merge_gds: no layout for {len(missing)} cells, such as {missing[0]}")
