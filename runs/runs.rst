@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something; the records beside this table give the paths, causes and fixes.
+WNS and hold are at SS and FF at 1.298 ns unless a period is named; area is standard-cell area without macros.
+
+=========================== ============= ========= ===== ========= ========== ========= =========== ===============
+run                         stage reached WNS (ps)  TNS   hold (ps) overflow   DRC       area (um2)  record
+=========================== ============= ========= ===== ========= ========== ========= =========== ===============
+first synthesis, 16 levels  synthesis     est. +9   -     -         -          -         11,846      001
+trial synthesis, 12 levels  synthesis     est. +2   -     -         -          -         7,949       001
+clock r0 (16 levels)        CTS           -1.3      -3.2  +2.4      -          -         -           002
+clock r4 (16 levels)        CTS           +47.4     0     +16.5     -          -         -           002
+pass 1                      CTS           +150      -     +16.7     -          -         -           003
+pass 3                      finish        +169      0     +5.4      0          0         -           003
+pass 6                      views         +151      0     +0.8      0          0         -           003
+pass 7                      views         +172      0     +5.9      0          0         10,271      003
+full1                       sign-off      +162.7    0     +0.9      0          102 (M4)  11,616      004
+=========================== ============= ========= ===== ========= ========== ========= =========== ===============
