@@ -176,7 +176,9 @@ checks the sum.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of each stepping (770 MHz and 800 MHz).
+The Makefile builds these views from the routed database of each stepping (770 MHz and 800 MHz). The router's
+M4 wire ends on the fakeram signal pins are pulled 16 nm outwards in the DEF, so that each lies 40 nm from the
+macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +187,8 @@ The Makefile builds these views from the routed database of each stepping (770 M
    * - View
      - Contents
    * - GDS
-     - full layout, macros included
+     - standard cells and wiring; the eleven fakeram cells are placed but empty, since the kit ships no layout
+       for them, and the chip's own macro layout is merged in at the top
    * - LEF
      - outline, signal pins as in this note, power pins on the M9 straps, obstructions on M1 to M9
    * - Liberty
@@ -194,6 +197,6 @@ The Makefile builds these views from the routed database of each stepping (770 M
    * - Netlist
      - routed Verilog netlist with the macros as instances
    * - SPEF
-     - extracted parasitics for each corner
+     - extracted parasitics; ASAP7 has one set of extraction rules, so one SPEF serves every corner
    * - SDC
      - the block's constraints for ``func`` and ``shift``
