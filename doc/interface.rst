@@ -400,9 +400,9 @@ A cancel takes effect (ack 8) when all of these hold at its turn in acceptance o
 
 Any other cancel gets ack 9. Quantity, limit, side and kind of a cancel are ignored.
 
-A cancel accepted in the slot right after the entry that took its index gets ack 9, and the order stays. The
-index is known only from the entry's ack, so a client meets this case only with a stale or guessed index. From
-the second slot after the entry on, a cancel sees the order.
+A cancel accepted in the slot right after the entry that took its index sees the order like any later cancel,
+and gets ack 8 when its fields match. The index is known only from the entry's ack, so a client meets this case
+only with a stale or guessed index.
 
 Halt, resume and bands
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +528,7 @@ Where requests meet
    * - A cancel of a parked order
      - Ack 9. The order is released at the resume.
    * - A cancel in the slot right after the entry that took its index
-     - Ack 9, and the order rests (Cancels).
+     - The cancel sees the order: ack 8 when its fields match (Cancels).
    * - Two events on one instrument in successive slots, or at any spacing
      - The later event sees the earlier one in full. A print right after an entry crosses the new level when
        it reaches it. An entry right after a print is tested against the new last print. Two entries at one

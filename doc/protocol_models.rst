@@ -106,12 +106,12 @@ Findings
 Cancel right behind its entry. The first pipeline counterexample is a cancel accepted in the slot
 right after the entry that allocated its index. The cancel's C3 live check falls in the entry's C5,
 before the live bit is set, and its record copy was read before the new record's full write was
-queued, so the cancel is acked "cancel unknown or too late" although the order rests. A client
-learns the index only from the ack, which leaves in C5, so a correct client cannot do this, but a
-stale or guessed cancel can. The reference now follows this rule. Bench test: an entry accepted at
-cycle 0 (row 0, trigger 1) that takes index x, then a cancel of x with the same id, instrument,
-direction and trigger accepted at cycle 2 gets ack 9 and the order stays. The same cancel at
-cycle 4 gets ack 8.
+queued, so in the model the cancel is acked "cancel unknown or too late" although the order rests.
+The model patches the cancel's copy with the previous event's pointer changes but not with its new
+record and live bit. The RTL patches all three in C3, so the cancel sees the order and is acked 8,
+as the general rule that each event sees every earlier one asks. A client learns the index only
+from the ack, so only a stale or guessed cancel meets this case. Bench test: with one record free,
+an entry takes that index and a cancel of it in the next slot gets ack 8 (``test=ladder``).
 
 Append behind a cancelled tail (caught when the C3 copy patch is removed). Start with level
 {A, B, C, D} at trigger 1. Cancel C at cycle 0, then an entry at trigger 1 at cycle 6 (it takes C's
@@ -143,8 +143,9 @@ The message model found no fault in the decided protocol at these sizes.
 Decisions for the specification
 -------------------------------
 
-- A cancel accepted in the slot right after the entry that allocated its index is acked "cancel
-  unknown or too late". A cancel two or more slots later sees the order.
+- A cancel accepted in the slot right after the entry that allocated its index sees the order, so the
+  cancel copy is patched with the previous event's new record and live bit too, not only with its
+  pointer changes. The model leaves that patch out and shows what its absence costs.
 - Every event that uses a row (entry, cancel, crossing print) loads the write-back register, changed
   or not, because the next event takes the bypass whenever the previous event used the same row. The
   row is written in C5 only when it changed. A slot without such an event clears the register's

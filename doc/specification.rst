@@ -404,10 +404,10 @@ Ordering rules
   as unknown or too late.
 - A cancel is too late once any print accepted before it has crossed the order's level, even when the order has
   not yet left the block. Parked orders are in that case and cannot be cancelled.
-- A cancel accepted in the slot right after the entry that allocated its index is acked as unknown (9), and the
-  order stays. Its C3 live check falls in the entry's C5, before the live bit is set. A client learns the index
-  only from the entry's ack, so only a stale or guessed index meets this case. A cancel two or more slots later
-  sees the order.
+- A cancel accepted in the slot right after the entry that allocated its index sees the order. Its C3 check
+  falls in the entry's C5, before the live bit and the record are written, so the check takes both from the
+  entry's results as it takes every earlier event's operations. A client learns the index only from the entry's
+  ack, so only a stale or guessed index meets this case.
 - Markers take effect in acceptance order. Work items of events accepted before a halt are walked, and later
   ones for that instrument are parked. A band update applies to work items accepted after it.
 - A resume replays the pending list in trigger order, with time priority inside each level, ahead of any work
