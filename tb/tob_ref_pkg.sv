@@ -518,11 +518,26 @@ package tob_ref_pkg;
           return;
         end
       end
+      if (order.index >= 0 && order.index != index) begin
+        fail($sformatf("%s: %s took index %0d, the only free record was %0d", where, describe(order), index,
+                       order.index));
+        return;
+      end
       order.index = index;
       if (order.seen_index >= 0 && order.seen_index != index)
         fail($sformatf("%s: %s was released with index %0d", where, describe(order), order.seen_index));
       if (order.state inside {ORDER_RESTING, ORDER_DEAD, ORDER_PARKED, ORDER_PARKED_DEAD} ||
           (order.state == ORDER_FLIGHT && order.free_pos >= obs_pos))
+        by_index[index] = order;
+    endfunction
+
+    // The test knows the index when only one record is free, so a cancel may follow the entry at once.
+    function void pin_index(tob_order order, int index);
+      if (by_index.exists(index) && by_index[index] != order)
+        fail($sformatf("bench: index %0d pinned for %s is held by %s", index, describe(order),
+                       describe(by_index[index])));
+      order.index = index;
+      if (order.state == ORDER_RESTING)
         by_index[index] = order;
     endfunction
 

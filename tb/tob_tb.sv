@@ -121,11 +121,15 @@ module tob_tb;
   bit           print_busy;
   bit           state_busy;
   int           next_tag;
+  int           pin_tag;                           // gateway transfer whose record index the test knows
+  int           pin_value;
   int unsigned  next_client;
   tob_order     tag_order[int];
   tob_order     cancel_pool[$];
   longint       accept_count;
   longint       last_accept_cycle;
+  longint       last_print_cycle;
+  int           accept_sources[$];                 // 0 gateway, 1 print, 2 state
 
   // HANDSHAKE HISTORY
   bit           ack_waiting;                       // valid high and not taken at the last edge
@@ -179,6 +183,7 @@ module tob_tb;
   bit           req_raised;
 
   // FAILURE AND END
+  string        late_fault;
   function automatic void fail(string message);
     if (finished)
       return;
@@ -250,13 +255,17 @@ module tob_tb;
     core_resets = 0;
     cfg_resets = 0;
     finished = 0;
+    late_fault = "";
     drop_inputs = 0;
     gw_busy = 0;
     print_busy = 0;
     state_busy = 0;
     next_tag = 0;
+    pin_tag = -1;
+    pin_value = 0;
     accept_count = 0;
     last_accept_cycle = 0;
+    last_print_cycle = 0;
     ack_waiting = 0;
     ack_waiting_data = 0;
     release_waiting = 0;
@@ -477,25 +486,33 @@ module tob_tb;
     order = model.gw_accept(gw_order_data);
     if (gw_current.tag >= 0)
       tag_order[gw_current.tag] = order;
-    note_accept();
+    if (pin_tag >= 0 && gw_current.tag == pin_tag) begin
+      model.pin_index(order, pin_value);
+      pin_tag = -1;
+    end
+    note_accept(0);
   endfunction
 
   function automatic void accept_print();
     model.print_accept(md_print_data);
+    last_print_cycle = cycle;
     if (latency_armed) begin
       latency_armed = 0;
       latency_wait = 1;
       latency_accept = cycle;
     end
-    note_accept();
+    note_accept(1);
   endfunction
 
   function automatic void accept_state();
     model.state_accept(md_state_data);
-    note_accept();
+    note_accept(2);
   endfunction
 
-  function automatic void note_accept();
+  function automatic void note_accept(int source);
+    accept_sources.push_back(source);
+    if (accept_sources.size() > 64)
+      void'(accept_sources.pop_front());
     accept_count++;
     last_accept_cycle = cycle;
     if (cycle == run_start_cycle)
@@ -1032,7 +1049,7 @@ module tob_tb;
   // REGISTER REQUESTER
   // The requester belongs to the cfg_clk domain, so cfg_rst_n drops its request.
   task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                            output bit done);
+                            output bit done, input int hold = 0);
     int guard;
     done = 0;
     rdata = 'x;
@@ -1067,7 +1084,24 @@ module tob_tb;
         fail($sformatf("no reg_ack for the access to %h", address));
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+
+    // a requester may keep its request up after the acknowledge, which must then stay up
+    for (int i = 0; i < hold; i++) begin
+      @(posedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        reg_req <= 1'b0;
+        req_raised = 0;
+        return;
+      end
+      if (reg_ack !== 1'b1 || reg_rdata !== rdata)
+        fail($sformatf("reg_ack fell or reg_rdata changed while the request to %h was held", address));
+    end
+
+    // operands may change once the request drops
     reg_req <= 1'b0;
+    reg_we <= rng.below(2);
+    reg_addr <= 16'(rng.next());
+    reg_wdata <= rng.next();
     req_raised = 0;
     if (write && address == REG_SCRATCH && scratch_write_open) begin
       scratch_allowed.push_back(wdata);

@@ -147,11 +147,83 @@ task automatic test_basic();
   expect_count(prior, 1, "new level at the price of a deleted one");
   expect_released(t[2], 1, "order of the new level");
 
+  // cancel in the slot right after the print that crosses its level: too late, all four leave
+  instrument = 24;
+  open_instrument(instrument);
+  o.delete();
+  t.delete();
+  for (int i = 0; i < 4; i++)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE + 40));
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  wait_quiet();
+  prior = model.released_count;
+  send_state(2'd3, instrument);
+  wait_sent();
+  void'(send_entry(instrument, 0, 0, 0, 1, 0, BASE_PRICE, 2'd2));
+  send_print(instrument, BASE_PRICE + 40);
+  tag = send_cancel_of(o[0]);
+  expect_code(tag, ACK_CANCEL_UNKNOWN, "cancel right after the crossing print");
+  if (order_of(tag).accept_cycle - last_print_cycle != 2)
+    fail($sformatf("cancel accepted %0d cycles after the print", order_of(tag).accept_cycle - last_print_cycle));
+  wait_quiet();
+  expect_count(prior, 4, "level crossed just ahead of a cancel");
+
+  // neighbour cancels C then D: the tail moves back to B, and E joins behind B
+  instrument = 25;
+  open_instrument(instrument);
+  o.delete();
+  t.delete();
+  for (int i = 0; i < 4; i++)
+    t.push_back(send_mit(instrument, 1, BASE_PRICE - 40));
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  tag = send_cancel_of(o[2]);
+  expect_code(send_cancel_of(o[3]), ACK_CANCELLED, "cancel of the tail D right after C");
+  expect_code(tag, ACK_CANCELLED, "cancel of C");
+  t.push_back(send_mit(instrument, 1, BASE_PRICE - 40));
+  expect_code(t[4], ACK_RESTING, "append behind B");
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE - 50);
+  wait_quiet();
+  expect_count(prior, 3, "A, B and E");
+
+  // append behind a record being cancelled: A, B, C, D lose C, then E joins and D goes in the next slot
+  o.delete();
+  t.delete();
+  for (int i = 0; i < 4; i++)
+    t.push_back(send_mit(instrument, 0, BASE_PRICE - 30));
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    o.push_back(order);
+  end
+  expect_code(send_cancel_of(o[2]), ACK_CANCELLED, "cancel of C");
+  for (int gap = 2; gap <= 6; gap += 2) begin
+    tag = send_mit(instrument, 0, BASE_PRICE - 30);
+    if (gap > 2)
+      space(gap - 2);
+    void'(send_cancel_of(o[3]));
+    expect_code(tag, ACK_RESTING, "E behind D");
+    expect_code(tag + 1, ACK_CANCELLED, $sformatf("cancel of D %0d cycles after E", gap));
+    wait_tag(tag, order);
+    o[2] = o[3];
+    o[3] = order;
+  end
+  prior = model.released_count;
+  send_print(instrument, BASE_PRICE - 25);
+  wait_quiet();
+  expect_count(prior, 3, "A, B and the last E");
+
   // R4: a crossed level's head must stay allocated until its tail is walked
   r4_sequence(13, 0);
   r4_sequence(14, 1);
 
   compare_sweep();
+  compare_bits(40);
 endtask
 
 // Levels and prints that first differ from each other at every bit position, on both ladders.
@@ -249,6 +321,8 @@ task automatic test_ladder();
   tob_order victim;
   tob_order head;
   tob_order filler[$];
+  tob_order o[$];
+  tob_level level;
   int free_index;
   int duplicates;
 
@@ -347,6 +421,46 @@ task automatic test_ladder();
   expect_code(send_cancel_of(victim), ACK_CANCEL_UNKNOWN, "R3 cancel of a reused index");
   expect_code(send_mit(33, 0, BASE_PRICE + 10), ACK_STORE_FULL, "store full again");
 
+  // with one record free the test knows the next index, so a cancel can follow its entry in the next slot
+  expect_code(send_cancel_of(order), ACK_CANCELLED, "cancel of the reused record");
+  tick(300);
+  pinned_entry(33, BASE_PRICE + 10, free_index, 2, ACK_CANCELLED, order);
+  tick(300);
+  tag = send_mit(33, 0, BASE_PRICE + 10);
+  wait_tag(tag, order);
+  if (order.ack_code != ACK_RESTING || order.index != free_index)
+    fail($sformatf("entry into the last free record got code %0d index %0d", order.ack_code, order.index));
+
+  // append behind a record being cancelled: A, B, C, D lose C, E takes C's index behind D, D goes
+  level = null;
+  foreach (model.instruments[32].rising[i])
+    if (level == null && model.instruments[32].rising[i].orders.size() >= 6)
+      level = model.instruments[32].rising[i];
+  if (level == null)
+    fail("no level of six orders in the full store");
+  o.delete();
+  for (int i = level.orders.size() - 4; i < level.orders.size(); i++)
+    o.push_back(level.orders[i]);
+  expect_code(send_cancel_of(o[2]), ACK_CANCELLED, "cancel of C");
+  tick(300);
+  pin_tag = send_mit(32, 0, level.price);
+  pin_value = o[2].index;
+  tag = pin_tag;
+  expect_code(send_cancel_of(o[3]), ACK_CANCELLED, "cancel of D right after E joined behind it");
+  if (order_of(tag + 1).accept_cycle - order_of(tag).accept_cycle != 2)
+    fail("cancel of D not in the slot right after E");
+  expect_code(tag, ACK_RESTING, "E behind D");
+  if (level.orders.size() < 3 || level.orders[level.orders.size() - 1] != order_of(tag) ||
+      level.orders[level.orders.size() - 2] != o[1] || level.orders[level.orders.size() - 3] != o[0])
+    fail("level does not end in A, B, E");
+  tick(300);
+  pinned_entry(33, BASE_PRICE + 10, o[3].index, 4, ACK_CANCELLED, order);
+  tick(300);
+  tag = send_mit(33, 0, BASE_PRICE + 10);
+  wait_tag(tag, order);
+  if (order.ack_code != ACK_RESTING || order.index != o[3].index)
+    fail($sformatf("entry into the last free record got code %0d index %0d", order.ack_code, order.index));
+
   // a cancelled head keeps its record, a cancelled follower frees one
   head = null;
   foreach (cancel_pool[i]) begin
@@ -398,6 +512,51 @@ task automatic test_ladder();
     expect_code(t[i], ACK_RESTING, "entries after the store drained");
 endtask
 
+// Band rejects that pile up behind a stalled ack port, the first ones since the core reset.
+task automatic reject_burst(int instrument);
+  int t[$];
+  open_instrument(instrument);
+  send_state(MD_STATE_BAND, instrument, BASE_PRICE - 100, BASE_PRICE + 100);
+  for (int i = 0; i < 9; i++)
+    t.push_back(send_entry(instrument, 0, i % 2, 1, 1 + i, i % 2 ? BASE_PRICE - 101 - i : BASE_PRICE + 101 + i,
+                           BASE_PRICE + 10 * (1 + i % 3)));
+  void'(send_entry(instrument, 0, 0, 0, 77, 0, BASE_PRICE + 10));
+  wait_quiet();
+  ack_ready_pct = 0;
+  send_print(instrument, BASE_PRICE + 50);
+  wait_sent();
+  tick(40);
+  void'(send_entry(instrument, 0, 0, 0, 0, 0, BASE_PRICE + 10));
+  tick(10);
+  ack_ready_pct = 100;
+  wait_quiet();
+  foreach (t[i])
+    if (!order_of(t[i]).rejected)
+      fail($sformatf("band reject burst: %s not rejected", model.describe(order_of(t[i]))));
+endtask
+
+// Entry into the only free record, then a cancel of that index the given number of cycles later.
+task automatic pinned_entry(int instrument, logic [31:0] trigger, int index, int spacing, logic [3:0] code,
+                            output tob_order order);
+  int tag;
+  int cancel;
+  logic [31:0] client;
+  client = rng.next();
+  pin_tag = push_gw(order_word(GW_OP_ENTRY, instrument, 0, 1'b0, 1'b0, 0, client, 5, 0, trigger));
+  pin_value = index;
+  tag = pin_tag;
+  if (spacing > 2)
+    space(spacing - 2);
+  cancel = send_cancel(index, client, instrument, 0, trigger);
+  wait_tag(cancel, order);
+  order = order_of(tag);
+  expect_code(tag, ACK_RESTING, "entry into the only free record");
+  expect_code(cancel, code, $sformatf("cancel %0d cycles after the entry of its record", spacing));
+  if (order_of(cancel).accept_cycle - order.accept_cycle != spacing)
+    fail($sformatf("cancel accepted %0d cycles after its entry, the test wants %0d",
+                   order_of(cancel).accept_cycle - order.accept_cycle, spacing));
+endtask
+
 // HALT, PARK, RESUME AND BANDS
 task automatic test_halt();
   int t[$];
@@ -408,6 +567,7 @@ task automatic test_halt();
   tob_order order;
   tob_order o[$];
 
+  reject_burst(2);
   instrument = 4;
   send_print(instrument, BASE_PRICE);
   open_instrument(5);
@@ -521,18 +681,57 @@ task automatic test_halt();
   check_counters("after replays");
 endtask
 
+// Ports offered together after an idle gap are served in turn from the port served last.
+task automatic round_robin_order();
+  int expected[$];
+  int seen[$];
+  open_instrument(61);
+  for (int gap = 1; gap <= 9; gap += 4) begin
+    void'(send_entry(61, 0, 0, 0, 1, 0, BASE_PRICE, 2'd2));
+    wait_sent();
+    tick(gap);
+    send_print(61, BASE_PRICE);
+    send_state(2'd3, 61);
+    wait_sent();
+    send_state(2'd3, 61);
+    wait_sent();
+    tick(gap);
+    void'(send_entry(61, 0, 0, 0, 1, 0, BASE_PRICE, 2'd3));
+    send_print(61, BASE_PRICE);
+    wait_sent();
+    send_print(61, BASE_PRICE);
+    wait_sent();
+    tick(gap);
+    void'(send_entry(61, 0, 0, 0, 1, 0, BASE_PRICE, 2'd2));
+    send_state(2'd3, 61);
+    wait_sent();
+    expected = '{0, 1, 2, 2, 0, 1, 1, 2, 0};
+    seen = accept_sources[accept_sources.size() - 9:accept_sources.size() - 1];
+    if (seen != expected)
+      fail($sformatf("ports served in the order %p after idle gaps of %0d cycles, round robin gives %p", seen, gap,
+                     expected));
+  end
+  wait_quiet();
+endtask
+
 // BACK-TO-BACK EVENTS ON ONE ROW, RELEASE BACKPRESSURE
 task automatic test_spacing();
   int t[$];
   int instrument;
   int other;
+  int gaps[4];
   logic [31:0] base;
   tob_order p[$];
   tob_order order;
 
+  round_robin_order();
+
   instrument = 3;
   other = 9;
-  for (int gap = 2; gap <= 4; gap++) begin
+  gaps = '{2, 3, 4, 6};
+  foreach (gaps[g]) begin
+    int gap;
+    gap = gaps[g];
     base = BASE_PRICE + 1000 * gap;
     send_print(instrument, base);
     open_instrument(other, base);
@@ -730,6 +929,22 @@ task automatic test_regs();
   end
   check_reg(REG_SCRATCH, value, "scratch after unmapped writes");
 
+  // requests held after the acknowledge, back to back, operands changed once they drop
+  for (int hold = 1; hold <= 8; hold++) begin
+    bit done;
+    value = rng.next();
+    reg_access(1'b1, REG_SCRATCH, value, data, done, hold);
+    if (!done)
+      fail("held scratch write not done");
+    reg_access(1'b0, REG_SCRATCH, 32'h0, data, done, 9 - hold);
+    if (!done || data !== value)
+      fail($sformatf("scratch read %h after a write of %h with the request held %0d cycles", data, value, hold));
+    reg_access(1'b0, REG_ID, 32'h0, data, done, hold % 3);
+    if (!done || data !== ID_VALUE)
+      fail($sformatf("ID read %h after held requests", data));
+  end
+  check_reg(REG_SCRATCH, value, "scratch after held requests");
+
   // state words after reset
   foreach (instruments[i]) begin
     check_bands(instruments[i], "bands after reset");
@@ -843,6 +1058,7 @@ task automatic first_access_after_reset();
   if (first_cycle_accepts == 0)
     fail("no event accepted in the first ready cycle after reset");
   wait_quiet();
+  reject_burst(2);
   check_counters("after reset");
   check_scratch("scratch after reset");
 endtask
@@ -1043,6 +1259,11 @@ task automatic test_store();
   logic [31:0] price;
   longint prior;
 
+  walk_versus_cancel(64);
+  hot_macro_walk();
+  deep_queues(80, 100);
+  deep_queues(88, 60);
+
   // long levels on four instruments, then cancel runs of neighbours at full rate
   for (int i = 0; i < 4; i++)
     send_print(i, home_price[i]);
@@ -1156,4 +1377,219 @@ task automatic test_store();
   gen_enable = 0;
   wait_quiet();
   check_counters("after the store test");
+  walk_versus_cancel(112);
+  if (late_fault != "")
+    fail(late_fault);
+endtask
+// Every record on eight instruments, one level each, then a walk of the first level while the fifth
+// instrument's orders are cancelled at full rate: every cancel is served and no slot is lost. A lost
+// slot fails the run at its end, so that the rest of the run still checks the store.
+task automatic walk_versus_cancel(int first_instrument);
+  int t[$];
+  tob_order members[8][$];
+  tob_order order;
+  longint first;
+  longint last;
+  int lost;
+  int total;
+  longint prior;
+
+  for (int i = 0; i < 8; i++)
+    send_print(first_instrument + i, BASE_PRICE);
+  wait_sent();
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(first_instrument + k % 8, 0, k % 2, k % 3 == 0, random_quantity(), rng.next(),
+                           BASE_PRICE + 10));
+  foreach (t[k]) begin
+    wait_tag(t[k], order);
+    if (order.ack_code != ACK_RESTING)
+      fail($sformatf("entry %0d of the full store got code %0d", k, order.ack_code));
+    members[k % 8].push_back(order);
+  end
+  total = t.size();
+  if (members[4].size() < 64)
+    fail($sformatf("only %0d records free for the walk versus cancel case", total));
+  wait_quiet();
+  expect_code(send_mit(first_instrument + 8, 0, BASE_PRICE + 10), ACK_NO_PRINT, "no print with every record in use");
+  expect_code(send_mit(first_instrument, 0, BASE_PRICE + 10), ACK_STORE_FULL, "append with every record in use");
+
+  prior = model.released_count;
+  send_print(first_instrument, BASE_PRICE + 20);
+  wait_sent();
+  t.delete();
+  foreach (members[4][k])
+    t.push_back(send_cancel_of(members[4][k]));
+  foreach (t[k])
+    expect_code(t[k], ACK_CANCELLED, "cancel while a full level is walked");
+  first = order_of(t[0]).accept_cycle;
+  last = order_of(t[t.size() - 1]).accept_cycle;
+  lost = int'((last - first) / 2) + 1 - t.size();
+  $display("walk versus cancel: %0d cancels in cycles %0d to %0d, %0d slots lost", t.size(), first, last, lost);
+  if (lost != 0)
+    late_fault = $sformatf("walk versus cancel lost %0d slots over %0d cancels in cycles %0d to %0d", lost, t.size(),
+                           first, last);
+  wait_quiet();
+  expect_count(prior, members[0].size(), "walk of the first level");
+  for (int i = 1; i < 8; i++)
+    send_print(first_instrument + i, BASE_PRICE + 20);
+  wait_quiet();
+  expect_count(prior, total - members[4].size(), "the other levels");
+endtask
+
+// Long levels appended to and cancelled from at full rate while a long walk holds the record macros,
+// so that new records and pointer patches pile up in the store's queues.
+task automatic deep_queues(int first, int pace);
+  int t[$];
+  tob_order members[8][$];
+  tob_order order;
+  longint prior;
+  int instrument;
+  int pick;
+
+  for (int i = 0; i < 8; i++)
+    send_print(first + i, BASE_PRICE);
+  wait_sent();
+  for (int k = 0; k < LEVELS * 20; k++)
+    void'(send_entry(first, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10 * (1 + k % LEVELS)));
+  t.delete();
+  for (int k = 0; k < 7 * 24; k++)
+    t.push_back(send_entry(first + 1 + k % 7, k % 7 == 3, k % 2, 1, random_quantity(), rng.next(),
+                           k % 7 == 3 ? BASE_PRICE - 10 : BASE_PRICE + 10));
+  foreach (t[k]) begin
+    wait_tag(t[k], order);
+    members[k % 7].push_back(order);
+  end
+  wait_quiet();
+  prior = model.released_count;
+  release_ready_pct = pace;
+  send_print(first, BASE_PRICE + 10 * LEVELS + 5);
+  wait_sent();
+  for (int k = 0; k < 160; k++) begin
+    instrument = k % 7;
+    case (k % 4)
+      0, 2: begin
+        order = members[instrument][0];
+        t.push_back(send_entry(first + 1 + instrument, order.direction, k % 2, 1, random_quantity(), rng.next(),
+                               order.trigger));
+      end
+      1: begin
+        // neighbour pair, so that one record gets two next patches while both wait
+        if (members[instrument].size() > 4) begin
+          pick = 1 + rng.below(members[instrument].size() - 3);
+          void'(send_cancel_of(members[instrument][pick]));
+          void'(send_cancel_of(members[instrument][pick + 1]));
+          members[instrument].delete(pick + 1);
+          members[instrument].delete(pick);
+        end
+      end
+      default: begin
+        if (members[instrument].size() > 2) begin
+          pick = members[instrument].size() - 1;
+          void'(send_cancel_of(members[instrument][pick]));
+          members[instrument].delete(pick);
+        end
+      end
+    endcase
+  end
+  wait_quiet();
+  release_ready_pct = 100;
+  for (int i = 1; i < 8; i++) begin
+    send_print(first + i, BASE_PRICE + 20);
+    send_print(first + i, BASE_PRICE - 20);
+  end
+  wait_quiet();
+  if (model.live_records() != 0)
+    fail($sformatf("deep queue run left %0d live records", model.live_records()));
+endtask
+
+// Only records of macro 0 are free, so a long level and everything entered while it is walked share
+// that macro. New records and patches then wait in the store's queues until the walk ends.
+task automatic hot_macro_walk();
+  int t[$];
+  int instrument;
+  tob_level level;
+  logic [31:0] price;
+
+  for (int i = 0; i < 9; i++)
+    send_print(96 + i, BASE_PRICE);
+  wait_sent();
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(96 + k % 8, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "filling the store");
+  for (int i = 0; i < 8; i++) begin
+    level = model.instruments[96 + i].rising[0];
+    foreach (level.orders[k])
+      if (k > 0 && level.orders[k].index % STORE_MACROS == 0)
+        void'(send_cancel_of(level.orders[k]));
+  end
+  wait_quiet();
+  tick(300);
+
+  for (int round = 0; round < 4; round++) begin
+    price = BASE_PRICE + 10 * (round + 1);
+    t.delete();
+    for (int k = 0; k < 100; k++)
+      t.push_back(send_entry(104, 0, k % 2, 1, random_quantity(), rng.next(), price));
+    foreach (t[k])
+      expect_code(t[k], ACK_RESTING, "long level in one macro");
+    wait_quiet();
+    send_print(104, price);
+    wait_sent();
+    // odd rounds append and then cancel the old tail, so that the unlink patches a new record that
+    // still waits, even rounds append to eight levels in turn
+    for (int k = 0; k < 32; k++) begin
+      instrument = round % 2 ? 96 + (k / 2) % 8 : 96 + k % 8;
+      level = model.instruments[instrument].rising[0];
+      if ((round % 2 ? k % 2 == 1 : k % 3 == 2) && level.orders.size() > 3)
+        void'(send_cancel_of(level.orders[level.orders.size() - 1 - (k / 16)]));
+      else
+        void'(send_entry(instrument, 0, k % 2, 1, random_quantity(), rng.next() | 32'h1000_0000, BASE_PRICE + 10));
+    end
+    wait_quiet();
+  end
+  for (int i = 0; i < 8; i++)
+    send_print(96 + i, BASE_PRICE + 20);
+  wait_quiet();
+  if (model.live_records() != 0)
+    fail($sformatf("hot macro run left %0d live records", model.live_records()));
+endtask
+
+// Prints that first differ from a level's trigger at each bit, once just beyond it and once just short
+// of it, with the level moved up by up to three nearer levels, so that every merge term of each
+// compare decides once. The reference model judges each crossing, and a final print clears the row.
+task automatic compare_bits(int instrument);
+  logic [31:0] patterns[2];
+  logic [31:0] level;
+  logic [31:0] print;
+  logic [31:0] low_bits;
+  longint prior;
+  int nearer;
+  patterns = '{32'hAAAA_AAAA, 32'h5555_5555};
+  for (int direction = 0; direction < 2; direction++) begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      for (int beyond = 0; beyond < 2; beyond++) begin
+        level = patterns[(bit_index + direction + 1 - beyond) % 2];
+        low_bits = (32'h1 << bit_index) - 32'h1;
+        nearer = bit_index % 4;
+        if ((direction == 0) == (beyond == 1))
+          print = (level | (32'h1 << bit_index)) & ~low_bits;
+        else
+          print = (level & ~(32'h1 << bit_index)) | low_bits;
+        send_print(instrument, direction ? 32'hFFFF_FFFF : 32'h0);
+        wait_sent();
+        for (int k = 0; k < nearer; k++)
+          void'(send_mit(instrument, direction, direction ? level + 1 + k : level - 1 - k));
+        void'(send_mit(instrument, direction, level));
+        wait_quiet(8);
+        prior = model.released_count;
+        send_print(instrument, print);
+        wait_quiet(8, 400);
+        if (beyond)
+          expect_count(prior, nearer + 1, $sformatf("print %h against level %h", print, level));
+        send_print(instrument, direction ? 32'h0 : 32'hFFFF_FFFF);
+        wait_quiet(8, 400);
+      end
+    end
+  end
 endtask
