@@ -1,6 +1,5 @@
 #!/bin/bash
-# Usage: tools/run_bench.sh [verilator|poppy] [plusargs entry ...]
-# Without entries it runs every plusargs entry of design.json, with +period_ns of the first clock added last.
+# Usage: tools/run_bench.sh [verilator|poppy] [plusargs entry ...], by default the entries of design.json
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
