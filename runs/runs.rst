@@ -16,4 +16,9 @@ pass 3                      finish        +169      0     +5.4      0          0
 pass 6                      views         +151      0     +0.8      0          0         -           003
 pass 7                      views         +172      0     +5.9      0          0         10,271      003
 full1                       sign-off      +162.7    0     +0.9      0          102 (M4)  11,616      004
+full2                       sign-off      +162.7    0     +0.9      0          0         11,616      005
+ECO round 1 at 1.25 ns      ECO           +104.3    0     +1.0      0          0         11,616      005
 =========================== ============= ========= ===== ========= ========== ========= =========== ===============
+
+``signoff.csv`` beside this table is written by ``signoff run --record`` (runs ``full2``, ``bench770`` and
+``full800``), and the sign-off command holds later runs to it.

@@ -13,42 +13,49 @@ The picture is drawn from the routed DEF by `flow/picture.tcl` (`make picture`).
 
 ## Status
 
-**Not signed off.** The last whole sign-off of the 770 MHz layout (run `full1` below) ends SIGNOFF FAIL on
-three items, listed in `signoff/pending` with their figures and causes: the mutant draw (23 of 30 caught, bar 26),
-102 M4 end-of-line markers at fakeram signal pins (`drc`), and the run record that a sign-off run writes. A fourth
-failure of that run, the reserved port bits in `structure`, is answered in the configuration since. The 800 MHz
-stepping is open too: see below.
+**Not signed off.** No single whole run of the sign-off command has given SIGNOFF PASS yet.
+
+- 770 MHz: the last whole run (`full2`, record `runs/005`) passed 26 checks and failed only `mutants`, because
+  its checkout held an older bench (23 of 30 caught). The current bench catches 26 of 30 (16 of 20 in control
+  logic) in CI and in run `bench770` on the same layout. A whole run at the current commit is the next step.
+- 800 MHz: the routed 770 MHz layout already meets 1.25 ns, so the ECO round changed no cell. The sign-off
+  command cannot judge `frozen` on a layout equal to its start; the item stands in `signoff/pending` with that
+  cause. Run `full800` is recorded in `runs/005`.
+- `signoff/pending` also lists that the locked limits give 92,000 cells where the statement of work plans about
+  46,000.
 
 ## Targets and results
 
-Figures are from run `full1`: `signoff run signoff/snipefly_tob.toml` on the layout built by `make final views`
-from commit `df4fb8e` (RTL as frozen at `8bd4c16`), and the project's own scripts on the same build, except where
-a row names another run.
+Figures are from run `full2`: `signoff run signoff/snipefly_tob.toml` on the layout built by `make final views
+picture` from commit `148d233` (RTL frozen at `8bd4c16`), and `make own-checks` on the same build, except where a
+row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.298 ns (770 MHz) | met: setup +162.7 ps at SS, hold +0.9 ps at FF | full1 |
-| clock `clk` after ECO | 1.25 ns (800 MHz) | setup +146 ps at SS, hold +5.6 ps at FF, with no cell changed | ECO trial on run 7 of record 003 |
-| register-port clock | 10 ns | met | full1 |
-| setup uncertainty / hold uncertainty | 3% (39 ps) / 8 ps | as limited, in `constraints/func.sdc` | full1 |
-| OCV | 5% early and late, 10% on macros | applied | full1 |
-| clock insertion at SS | at most 350 ps | 306 to 348 ps (`clock-check`) | full1 build |
-| clock skew | at most 80 ps | 42 ps (`clock-check`), 22 ps by sign-off | full1 build |
-| SLVT share of cells | at most 28% | 1.08% (`vt-check`) | full1 build |
-| static IR drop | at most 3% per rail | 2.67% (18.7 mV) | full1 |
-| utilization at the floorplan | 46% | 46.0% (51.1% after layout, taps and buffers included) | full1 build |
-| aspect ratio | at most 1.2 | 1.0 (228.15 x 228.15 um core) | full1 |
-| signal layers | M1 to M7, M8/M9 power only | M2 to M7 used | full1 |
-| planned size | about 46,000 cells | 60,886 cells at synthesis with 12 levels | full1, `runs/001` |
-| `events_per_kcycle` | at least 500 | 500 | full1 bench |
-| `releases_per_kcycle` | at least 1,000 | 1,000 | full1 bench |
-| `print_to_release_cycles` | at most 10 | 10 | full1 bench |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | full1 |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | full1 |
-| DRC | no class beyond a stock block's | 102 M4.S.2 markers in 116 of 576 windows | full1 |
+| clock `clk`, 770 MHz | 1.298 ns | setup +162.7 ps at SS, hold +0.9 ps at FF | full2 |
+| clock `clk`, 800 MHz | 1.25 ns | setup +104.3 ps at SS, hold +1.0 ps at FF, 0 cells changed | ECO round 1 on full2's layout |
+| register-port clock | 10 ns | met (setup and hold in both modes) | full2 |
+| setup uncertainty / hold uncertainty | 3% (39 ps) / 8 ps | as limited, in `constraints/func.sdc` | full2 |
+| OCV | 5% early and late, 10% on macros | applied | full2 |
+| clock insertion at SS | at most 350 ps | 306 to 348 ps (`clock-check`) | full2 build |
+| clock skew | at most 80 ps | 42 ps (`clock-check`), 22 ps by sign-off | full2 build |
+| SLVT share of cells | at most 28% | 1.08% at both clocks (`vt-check`, `eco-report`) | full2 build |
+| ECO instances touched | at most 4% | 0 of 71,491 | ECO round 1 |
+| static IR drop | at most 3% per rail | 2.67% (18.7 mV) | full2 |
+| utilization at the floorplan | 46% | 46.0% (51.1% after layout) | full2 build |
+| aspect ratio | at most 1.2 | 1.0 (228.15 um square core, 232.47 um die) | full2 |
+| signal layers | M1 to M7, M8/M9 power only | M2 to M7 | full2 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | full2 |
+| planned size | about 46,000 cells | 60,886 cells at synthesis with 12 levels | full2, `runs/001` |
+| `events_per_kcycle` | at least 500 | 500 | full2 bench |
+| `releases_per_kcycle` | at least 1,000 | 1,000 | full2 bench |
+| `print_to_release_cycles` | at most 10 | 10 | full2 bench |
+| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | bench770 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | bench770, CI |
+| scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | full2 build |
 
-Figures for the macros rest on their typical-only timing view and on the stated macro power, so slack through a
-macro, power and IR drop are estimates. The detailed runs are in `runs/`.
+Slack through a macro, power and IR drop rest on the macros' typical-only timing view and stated power, so they
+are estimates. The hold slack at FF is thin (+0.9 ps at 770 MHz). The runs are in `runs/`.
 
 ## Using it
 
