@@ -51,6 +51,6 @@ frozen.start is the final layout itself``), which stands in the pending list wit
 Run ``bench770``: ``signoff run signoff/snipefly_tob.toml --only bench,mutants,coverage,gatesim,goals --record``
 on the ``full2`` layout with the bench of commit 2490513, 18 min. Bench 16 of 16, gate simulation 24 of 24,
 mutants 26 of 30 (86.7%) and 16 of 20 in control logic (80%), lines 99.7%, branches 99.4%. The survivors are the
-new-level macro rotation, the ack-merge preference, a clock-gate enable and slot selects in the store's patch
-queues and record buffer; none of them changes a port that the specification binds in a way that a short run
-reaches.
+new-level macro rotation and the ack-merge preference, which change only what the specification leaves free
+(which macro a new record lands in, and the order of a band reject against other acks), and a clock-gate enable
+and slot selects in the store's patch queues and record buffer, which the current runs do not reach.
