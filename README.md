@@ -15,6 +15,10 @@ The picture is drawn from the routed DEF by `flow/picture.tcl` (`make picture`).
 
 **Not signed off.** No single whole run of the sign-off command has given SIGNOFF PASS yet.
 
+RTL is frozen at commit `8bd4c16`. The outline is fixed from the 46% starting utilization of that RTL's first
+synthesis: (9,192.5 + 14,747.0) um2 / 0.46 gives a 228.15 um square core and a 232.47 um die (specification,
+RTL freeze). An RTL change from here on needs a reason from a report, a review or a failing test.
+
 - 770 MHz: the last whole run (`full2`, record `runs/005`) passed 26 checks and failed only `mutants`, because
   its checkout held an older bench (23 of 30 caught). The current bench catches 26 of 30 (16 of 20 in control
   logic) in CI and in run `bench770` on the same layout. A whole run at the current commit is the next step.
