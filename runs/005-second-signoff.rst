@@ -45,8 +45,13 @@ scan flops chained), the four-state reset check and the ECO change report.
 the round, so the round changed no cell (0 of 71,491 touched, SLVT 1.08%) and wrote a layout equal to the 770 MHz
 one. Its netlist was proved equal to the frozen netlist and to the RTL. Sign-off of
 ``signoff/snipefly_tob_800.toml`` cannot judge ``frozen`` on a layout equal to its start (``error run:
-frozen.start is the final layout itself``), which stands in the pending list with that cause. Its whole run is
-``full800``.
+frozen.start is the final layout itself``), which stands in the pending list with that cause.
+
+Run ``full800``: ``signoff run signoff/snipefly_tob_800.toml -j 8 --record`` on the same layout with the bench of
+commit 2490513, 31 min. Verdict SIGNOFF FAIL: 27 checks passed, ``frozen`` open as above, and ``record`` failed
+only on the pending row for the figures file that this run wrote (``nothing fails under the pending row
+snipefly_tob_800:record: remove the row``), which is now removed. Figures: setup slack +114.7 ps at SS and hold
++0.9 ps at FF at 1.25 ns, IR drop 2.74%, power 64.9 mW, mutants 26 of 30 and 16 of 20, DRC and LVS clean.
 
 Run ``bench770``: ``signoff run signoff/snipefly_tob.toml --only bench,mutants,coverage,gatesim,goals --record``
 on the ``full2`` layout with the bench of commit 2490513, 18 min. Bench 16 of 16, gate simulation 24 of 24,

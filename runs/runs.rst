@@ -18,6 +18,7 @@ pass 7                      views         +172      0     +5.9      0          0
 full1                       sign-off      +162.7    0     +0.9      0          102 (M4)  11,616      004
 full2                       sign-off      +162.7    0     +0.9      0          0         11,616      005
 ECO round 1 at 1.25 ns      ECO           +104.3    0     +1.0      0          0         11,616      005
+full800 (1.25 ns)           sign-off      +114.7    0     +0.9      0          0         11,616      005
 =========================== ============= ========= ===== ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (runs ``full2``, ``bench770`` and

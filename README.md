@@ -24,7 +24,8 @@ RTL freeze). An RTL change from here on needs a reason from a report, a review o
   logic) in CI and in run `bench770` on the same layout. A whole run at the current commit is the next step.
 - 800 MHz: the routed 770 MHz layout already meets 1.25 ns, so the ECO round changed no cell. The sign-off
   command cannot judge `frozen` on a layout equal to its start; the item stands in `signoff/pending` with that
-  cause. Run `full800` is recorded in `runs/005`.
+  cause. The whole run `full800` passed 27 checks with `frozen` open (`runs/005`); its one failure was a pending
+  row for the figures file, which that run wrote and which is now removed.
 - `signoff/pending` also lists that the locked limits give 92,000 cells where the statement of work plans about
   46,000.
 
@@ -37,7 +38,7 @@ row names another run.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock `clk`, 770 MHz | 1.298 ns | setup +162.7 ps at SS, hold +0.9 ps at FF | full2 |
-| clock `clk`, 800 MHz | 1.25 ns | setup +104.3 ps at SS, hold +1.0 ps at FF, 0 cells changed | ECO round 1 on full2's layout |
+| clock `clk`, 800 MHz | 1.25 ns | setup +114.7 ps at SS, hold +0.9 ps at FF, 0 cells changed by the ECO | full800 |
 | register-port clock | 10 ns | met (setup and hold in both modes) | full2 |
 | setup uncertainty / hold uncertainty | 3% (39 ps) / 8 ps | as limited, in `constraints/func.sdc` | full2 |
 | OCV | 5% early and late, 10% on macros | applied | full2 |
@@ -45,7 +46,7 @@ row names another run.
 | clock skew | at most 80 ps | 42 ps (`clock-check`), 22 ps by sign-off | full2 build |
 | SLVT share of cells | at most 28% | 1.08% at both clocks (`vt-check`, `eco-report`) | full2 build |
 | ECO instances touched | at most 4% | 0 of 71,491 | ECO round 1 |
-| static IR drop | at most 3% per rail | 2.67% (18.7 mV) | full2 |
+| static IR drop | at most 3% per rail | 2.67% (18.7 mV) at 770 MHz, 2.74% at 800 MHz | full2, full800 |
 | utilization at the floorplan | 46% | 46.0% (51.1% after layout) | full2 build |
 | aspect ratio | at most 1.2 | 1.0 (228.15 um square core, 232.47 um die) | full2 |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7 | full2 |
