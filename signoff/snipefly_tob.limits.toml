@@ -70,3 +70,7 @@ min = 1000
 [[goal]]
 figure = "bench_print_to_release_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 54043
