@@ -45,7 +45,7 @@ puts "cts: [llength $gates] clock gates moved to their registers"
 # A macro clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a buffer of its own
 # beside the pin. The tree then balances the buffer's input with the register pins.
 set clk_net [[$block findBTerm clk] getNet]
-set macro_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -88,19 +88,23 @@ foreach iterm [$clk_net getITerms] {
 set hub_x [expr {$sum_x / $count}]
 set hub_y [expr {$sum_y / $count}]
 
-# The trunk runs north from the port on M7 and east on M6 to the hub, with a buffer at the port, one every
-# trunk step and one at the hub. Every load of the port moves to the hub's net.
+# The trunk runs north from the port on M7 and then across on M6 to the hub, with a buffer at the port, one at
+# the hub and others spread evenly along the way, at most 130 um apart. Every load of the port moves to the
+# hub's net.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [$port_box yMax]
-set step [ord::microns_to_dbu 130.0]
+set rise [expr {abs($hub_y - $port_y)}]
+set length [expr {$rise + abs($hub_x - $port_x)}]
+set pieces [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu 130.0])))}]
 set points [list [list $port_x $port_y]]
-foreach {from to fixed axis} [list $port_y $hub_y $port_x y $port_x $hub_x $hub_y x] {
-  set length [expr {abs($to - $from)}]
-  set pieces [expr {max(1, int(ceil(double($length) / $step)))}]
-  for {set piece 1} {$piece <= $pieces} {incr piece} {
-    set position [expr {$from + ($to - $from) * $piece / $pieces}]
-    lappend points [expr {$axis eq "y" ? [list $fixed $position] : [list $position $fixed]}]
+for {set piece 1} {$piece <= $pieces} {incr piece} {
+  set along [expr {$length * $piece / $pieces}]
+  if {$along <= $rise} {
+    lappend points [list $port_x [expr {$port_y + ($hub_y > $port_y ? $along : -$along)}]]
+  } else {
+    set across [expr {$along - $rise}]
+    lappend points [list [expr {$port_x + ($hub_x > $port_x ? $across : -$across)}] $hub_y]
   }
 }
 
