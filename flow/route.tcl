@@ -30,3 +30,11 @@ check_antennas
 # SAVE
 write_db $build/route/route.odb
 write_def $build/route/route.def
+
+# EXTRACTION
+# Written after the database, since extraction drops the router's patches. The next stage repairs hold on it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/route.spef
+report_worst_slack -max
+report_worst_slack -min
