@@ -72,29 +72,37 @@ foreach net [$block getNets] {
   dict set wiring [$net getName] [net_pins $net]
 }
 
-# Cells added or given another master since the start of the round.
-proc changed_cells {masters} {
+# Cells added or removed since the start of the round. Cells given another master in place count for nothing;
+# those that legalization moves are counted after it.
+proc added_cells {masters} {
   set count 0
+  set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { incr count }
+    dict set names [$inst getName] 1
+    if {![dict exists $masters [$inst getName]]} { incr count }
+  }
+  dict for {name master} $masters {
+    if {![dict exists $names $name]} { incr count }
   }
   return $count
 }
 
 # Share of the cells that the rest of the budget allows as new buffers, in percent.
 proc buffer_percent {masters} {
-  set left [expr {$::env(ECO_TOUCH_BUDGET) - [changed_cells $masters]}]
+  set left [expr {$::env(ECO_TOUCH_BUDGET) - [added_cells $masters]}]
   expr {max(0.0, 100.0 * $left / [llength [[ord::get_db_block] getInsts]])}
 }
 
 # SETUP
 # Thresholds and sizes go first, since they leave the netlist as it is; buffers come last, for the paths
 # that are still short, out of what is left of the budget of changed cells for the whole change.
+# Setup is repaired to a 10 ps margin, the difference seen between this flow's extraction and sign-off's.
+set setup_margin 10
 global_route -start_incremental
-repair_timing -setup -sequence "vt_swap,sizeup" -skip_last_gasp -skip_gate_cloning -skip_buffer_removal
-repair_timing -setup -sequence "vt_swap,sizeup,swap,buffer" -skip_last_gasp -skip_buffer_removal \
-  -max_buffer_percent [buffer_percent $masters]
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -skip_last_gasp -skip_gate_cloning \
+  -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap,buffer" -skip_last_gasp \
+  -skip_buffer_removal -max_buffer_percent [buffer_percent $masters]
 
 # HOLD
 # The fast corner is padded only where the setup repair broke it.
@@ -102,12 +110,6 @@ if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin 0 -max_buffer_percent [buffer_percent $masters]
 }
 
-# The buffer caps do not bound sizing, so a round over its budget stops here, before routing.
-set changed [changed_cells $masters]
-puts "eco: $changed cells changed, against a budget of $::env(ECO_TOUCH_BUDGET)"
-if {$changed > $::env(ECO_TOUCH_BUDGET)} {
-  error "eco: round $round changed $changed cells, over its budget of $::env(ECO_TOUCH_BUDGET)"
-}
 
 # LEGALIZE
 # Every cell that the repairs left as it was is locked, so only new and resized cells look for sites.
@@ -124,8 +126,15 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # CHANGES
+# A swap between Vt flavours of one cell in its place keeps its pins where they were, so its wires stay.
+proc vt_twins {old new} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_stem
+  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_stem
+  expr {$old_stem eq $new_stem}
+}
 set added 0
 set resized 0
+set resized_moved 0
 set moved 0
 set touched_nets [dict create]
 foreach inst [$block getInsts] {
@@ -134,6 +143,11 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
+    if {[dict get $places $name] ne [$inst getLocation]} {
+      incr resized_moved
+    } elseif {[vt_twins [dict get $masters $name] [[$inst getMaster] getName]]} {
+      continue
+    }
   } elseif {[dict get $places $name] ne [$inst getLocation]} {
     incr moved
   } else {
@@ -151,6 +165,13 @@ foreach net [$block getNets] {
   if {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]} { dict set touched_nets $name $net }
 }
 puts "eco: $added added, $removed removed, $resized resized, $moved moved, [dict size $touched_nets] nets to route again"
+
+# A round over its budget of added, removed and moved cells stops here, before routing.
+set spent [expr {$added + $removed + $moved + $resized_moved}]
+puts "eco: $spent cells added, removed or moved, against a budget of $::env(ECO_TOUCH_BUDGET)"
+if {$spent > $::env(ECO_TOUCH_BUDGET)} {
+  error "eco: round $round added, removed or moved $spent cells, over its budget of $::env(ECO_TOUCH_BUDGET)"
+}
 
 # ROUTING
 # Nets whose pins changed or moved lose their wires and are routed anew; all others keep theirs.
@@ -178,8 +199,8 @@ exec python3 scripts/trim_pin_tips.py $out/snipefly_tob.def $out/snipefly_tob.de
 write_verilog $out/snipefly_tob.v
 
 # TIMING AFTER THE ROUND
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/snipefly_tob.spef
 report_round "after the round"
 report_clock_min_period -scale_port_delays

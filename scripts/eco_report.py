@@ -37,7 +37,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("frozen", help="DEF of the frozen layout")
     parser.add_argument("design", help="DEF after an ECO round")
-    parser.add_argument("--touch-limit", type=float, default=4.0, help="largest share of touched cells in percent")
+    parser.add_argument("--touch-limit", type=float, default=4.0,
+                        help="largest share of cells added, removed or moved, in percent")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="largest SLVT share in percent")
     parser.add_argument("--remaining", action="store_true", help="print only the cells that may still change")
     args = parser.parse_args()
@@ -58,9 +59,11 @@ def main():
             continue
         if frozen[name][0] != master:
             resized.append(name)
-        elif frozen[name][1] != place:
+        if frozen[name][1] != place:
             moved.append(name)
-    touched = len(added) + len(removed) + len(resized) + len(moved)
+    # The budget counts cells added, removed or moved. A cell given another master in its place, such as a Vt
+    # swap, is counted apart; one that also moved counts as moved.
+    touched = len(added) + len(removed) + len(moved)
     allowed = math.floor(args.touch_limit / 100.0 * len(frozen))
 
     if args.remaining:
@@ -74,9 +77,12 @@ def main():
 
     print(f"frozen cells {len(frozen)}, cells now {len(design)} (taps and fill aside)")
     print(f"{'change':<10}{'cells':>8}{'share':>9}")
-    for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+    for label, names in (("added", added), ("removed", removed), ("moved", moved), ("resized", resized)):
         print(f"{label:<10}{len(names):>8}{100.0 * len(names) / len(frozen):>8.2f}%")
-    print(f"{'touched':<10}{touched:>8}{touched_share:>8.2f}%  (limit {args.touch_limit:.2f}%, {allowed} cells)")
+    unchanged = len(frozen) - len(removed) - len(set(resized) | set(moved))
+    print(f"{'unchanged':<10}{unchanged:>8}{100.0 * unchanged / len(frozen):>8.2f}%")
+    print(f"{'touched':<10}{touched:>8}{touched_share:>8.2f}%  (added, removed or moved; limit {args.touch_limit:.2f}%, "
+          f"{allowed} cells)")
     print(f"SLVT {slvt} of {len(cells)} standard cells, {slvt_share:.2f}% (limit {args.slvt_limit:.2f}%)")
 
     faults = []

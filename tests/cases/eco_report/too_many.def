@@ -8,7 +8,7 @@ COMPONENTS 28 ;
     - u0 NAND2x1_ASAP7_75t_SL + PLACED ( 1080 1350 ) N ;
     - u1 INVx2_ASAP7_75t_L + PLACED ( 1296 1080 ) N ;
     - u2 AO21x1_ASAP7_75t_L + PLACED ( 1512 1350 ) N ;
-    - u3 BUFx6f_ASAP7_75t_L + PLACED ( 1728 1080 ) N ;
+    - u3 BUFx6f_ASAP7_75t_L + PLACED ( 1512 1080 ) N ;
     - u4 NOR2x1_ASAP7_75t_SL + PLACED ( 1944 1350 ) N ;
     - u5 NAND2x1_ASAP7_75t_L + PLACED ( 2376 1080 ) N ;
     - u6 INVx2_ASAP7_75t_L + PLACED ( 2376 1350 ) N ;
