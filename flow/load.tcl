@@ -5,6 +5,7 @@ set_thread_count $threads
 
 # PHYSICAL VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
@@ -16,9 +17,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 if {![info exists corners]} { set corners {slow SS fast FF} }
 define_corners {*}[dict keys $corners]
 foreach {corner tag} $corners {
-  foreach vt {LVT SLVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
-      read_liberty -corner $corner {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
     }
   }
   read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
@@ -29,6 +30,8 @@ foreach {corner tag} $corners {
 if {$from_stage eq "synth"} {
   read_verilog $build/synth/snipefly_tob.v
   link_design snipefly_tob
+} elseif {[info exists ::env(FLOW_DB)]} {
+  read_db $::env(FLOW_DB)
 } else {
   read_db $build/$from_stage/$from_stage.odb
 }

@@ -9,7 +9,8 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef", "fakeram_256x64.lef")]
 options.lefdef_config.read_lef_with_def = False
 
@@ -21,7 +22,7 @@ top = layout.top_cell()
 # CELL LAYOUTS
 # Each standard cell's shapes replace its LEF abstract. The kit ships no layout for the fakeram macros, so
 # they stay as their abstracts.
-for gds in glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LS]*_220121a.gds")):
+for gds in glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LRS]*_220121a.gds")):
     library = pya.Layout()
     library.read(gds)
     for cell in library.each_cell():

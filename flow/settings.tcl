@@ -44,8 +44,9 @@ set scan_chain_cfg 7                         ;# the single cfg_clk chain
 set signal_layers M2-M7
 set clock_layers M6-M7                       ;# tree above the leaves; leaf nets take the signal layers
 set place_density 0.62
+# RVT cells come in only by the leakage recovery on the routed layout.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*_ASAP7_75t_SL
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # CLOCK TREE
 set cts_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -56,4 +57,8 @@ set hold_margin 6                            ;# ps, over the 8 ps of hold uncert
 
 # ROUTING
 set route_layer_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}
+
+# LEAKAGE RECOVERY
+set recovery_setup_floor 40                  ;# ps at SS and 770 MHz, derived in the specification

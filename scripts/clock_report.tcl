@@ -20,13 +20,12 @@ set max_skew [setting CLOCK_MAX_SKEW_PS 80]
 if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   set corner $::env(CLOCK_REPORT_CORNER)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeram_256x64.lef
-  foreach vt {LVT SLVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
-      read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
   }
   read_liberty $lib_dir/fakeram_256x128.lib
