@@ -1,10 +1,10 @@
 # ECO ROUNDS
 # The 800 MHz stepping is made by timing ECO rounds (laypnr) on the routed 770 MHz layout.
 ECO_BUILD         ?= $(BUILD)/eco
-ECO_START         ?= $(BUILD)/finish/finish.odb
-ECO_START_SPEF    ?= $(BUILD)/finish/$(TOP).spef
-ECO_FROZEN_DEF    ?= $(BUILD)/route/final.def
-ECO_FROZEN_NETLIST ?= $(BUILD)/finish/$(TOP).v
+ECO_START         ?= $(FINAL_ODB)
+ECO_START_SPEF    ?= $(FINAL_SPEF)
+ECO_FROZEN_DEF    ?= $(FINAL_DEF)
+ECO_FROZEN_NETLIST ?= $(FINAL_NETLIST)
 ECO_PERIOD_PS     ?= 1250
 ECO_MAX_ROUNDS    ?= 4
 ECO_ROUNDS        := $(shell seq 1 $(ECO_MAX_ROUNDS))
@@ -48,6 +48,7 @@ eco:
 	@for round in $(ECO_ROUNDS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$$round || exit 1; \
 	  ln -sfn eco_$$round $(ECO_FINAL); \
+	  ln -sfn eco_$$round.odb $(ECO_BUILD)/eco_$$round/layout.odb; \
 	  grep -Eq '^eco: round [0-9]+ setup [0-9.]+ ps tns [-0-9.]+ ps hold [0-9.]+ ps' $(ECO_BUILD)/eco_$$round/eco.log && break; \
 	  test "$$(python3 scripts/eco_report.py --remaining $(ECO_FROZEN_DEF) $(ECO_BUILD)/eco_$$round/$(TOP).def)" -gt 0 || break; \
 	done
@@ -98,3 +99,6 @@ eco-report-fault:
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/too_many.def; test $$? = 1
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/slvt.def; test $$? = 1
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/within.def
+
+# HAND-OFF VIEWS
+$(eval $(call rev_views,800,$(ECO_FINAL)/layout.odb,$(ECO_FINAL)/$(TOP).def,$(ECO_FINAL)/$(TOP).spef,$(ECO_FINAL)/$(TOP).v,$(ECO_FINAL)/$(TOP).gds,1250))

@@ -73,7 +73,7 @@ endef
 
 $(eval $(call eq_stage,synth,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/$(TOP).v))
 $(eval $(call eq_stage,place,$(BUILD)/place/3_gpl.def,$(BUILD)/place/3_gpl.v))
-$(eval $(call eq_stage,route,$(BUILD)/finish/finish.odb,$(BUILD)/finish/$(TOP).v))
+$(eval $(call eq_stage,route,$(FINAL_ODB),$(FINAL_NETLIST)))
 
 eq-synth: $(EQ_ROOT)/synth/pass
 eq-place: $(EQ_ROOT)/place/pass

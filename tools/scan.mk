@@ -2,7 +2,7 @@
 # Shifts a pattern through every chain of the routed netlist in Poppy (tools/scan_check.sh).
 TOP            ?= snipefly_tob
 BUILD          ?= build
-SCAN_NETLIST   ?= $(BUILD)/finish/$(TOP).v
+SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_CHECK_DIR ?= $(BUILD)/scan_check
 
 .PHONY: scan-check

@@ -18,10 +18,10 @@ python3 "$root/scripts/scan_chains.py" "$netlist" --out "$out/chains.txt" --list
   --strip "$out/netlist.v" | tee "$out/chains.log"
 
 # CELL MODELS
-# Functions come from the slow-corner Liberty of both Vt flavours. The clock gates have no function there,
+# Functions come from the slow-corner Liberty of every Vt flavour. The clock gates have no function there,
 # so their models are our own (models/ and tb/).
 libraries=()
-for vt in LVT SLVT; do
+for vt in RVT LVT SLVT; do
   for group in SEQ INVBUF SIMPLE AO OA; do
     libraries+=("$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)")
   done
