@@ -30,7 +30,7 @@ model:
 	@echo "model: model/model.mk does not exist yet" >&2; exit 1
 endif
 
-final: finish gds
+final: recover gds
 
 # LINT
 design-files:
@@ -58,7 +58,7 @@ lock:
 	signoff lock
 
 # The whole sign-off: both steppings through the command, then the project's own checks of what it doesn't measure.
-signoff: final views picture eco
+signoff: final views picture eco views-800
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_800.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_800
 	$(MAKE) own-checks

@@ -22,7 +22,7 @@ gds = "build/eco/final/snipefly_tob.gds"
 # FROZEN LAYOUT
 # Macros, pins, outline, grid and clock tree stay; only sizes, Vt swaps and buffers may differ.
 [frozen]
-start = "build/route/final.def"
+start = "build/recover/snipefly_tob.def"
 keep = ["logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
 """
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/snipefly_tob.v"
-def = "build/route/final.def"
+def = "build/recover/snipefly_tob.def"
 gds = "build/final/snipefly_tob.gds"
 
 # PORT BUDGETS BEYOND THE LOCKED ONES
