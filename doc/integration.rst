@@ -12,8 +12,9 @@ Pin order
 
 Pins on the west and east edges are on M4 and those on the north and south edges on M5, at least two tracks
 apart. Buses run from their highest bit. The pin script places each group in this order within a region of its
-edge, and the spans are those of the pins as placed on the frozen outline, rounded, from the die's south-west
-corner.
+edge. The spans are those of the pins as placed, rounded, from the die's south-west corner, and they are the
+same in both revisions. ``make views`` writes the full order of each revision from its placed pins as
+``pin_order.csv`` (edge, order along the edge, pin, layer, x and y), and the two files are equal.
 
 .. list-table::
    :header-rows: 1
@@ -27,27 +28,28 @@ corner.
      - south to north
      - ``gw_order_valid``, ``gw_order_ready``, ``gw_order_data[159:0]``, ``gw_ack_valid``, ``gw_ack_ready``,
        ``gw_ack_data[63:0]``
-     - y 97 to 119
+     - y 96 to 118
    * - north
      - west to east
      - ``md_print_valid``, ``md_print_ready``, ``md_print_data[63:0]``, ``md_state_valid``,
        ``md_state_ready``, ``md_state_data[95:0]``
-     - x 80 to 96
+     - x 81 to 96
    * - east
      - south to north
      - ``mc_release_valid``, ``mc_release_ready``, ``mc_release_data[159:0]``
-     - y 57 to 73
+     - y 61 to 77
    * - south
      - west to east
-     - ``clk`` alone, then ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
-       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - ``clk`` at x 5, the rest x 75 to 85
+     - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_addr[15:0]``,
+       ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, then
+       ``clk`` alone
+     - x 75 to 85, ``clk`` at x 116.2
 
 The regions are 40 um either side of the west edge's middle, 10 um to 45% of the die width on the north edge,
-15% to 55% of the die height on the east edge, and 12 um to 40% of the die width on the south edge. The gateway
-pins face the ingress in the west centre, below the ladder macro row, and the market-data pins lie over the
-ladder row. Edge counts are 228 (west), 164 (north), 162 (east) and 104 (south).
+15% to 55% of the die height on the east edge, and 12 um to 40% of the die width on the south edge. ``clk``
+sits at the middle of the south edge, below the clock hub. The gateway pins face the ingress in the west
+centre, below the ladder macro row, and the market-data pins lie over the ladder row. Edge counts are 228
+(west), 164 (north), 162 (east) and 104 (south).
 
 Clocks and resets
 -----------------
@@ -80,9 +82,58 @@ stay not ready for about 260 ``clk`` cycles while the block initializes its memo
 ready. The agent that drives ``rst_n`` or ``cfg_rst_n`` must follow the register-port rules for resets in the
 interface document.
 
-Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the south-west corner to a hub at the
-centre of its sinks (specification, Clock tree). The block's Liberty view carries its clock insertion delay, so
-the top can balance the clocks of the gateway and the matching core against it.
+Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the middle of the south edge to a hub at
+the centre of its sinks (specification, Clock tree). The block's Liberty views carry its clock insertion delay,
+so the top can balance the clocks of the gateway and the matching core against it. The ECO rounds leave the
+tree as built, so both revisions have the same insertion to within 0.1 ps. Figures from the project's clock
+report on the routed layouts, without the timing derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Note
+   * - ``clk``
+     - SS
+     - 265.9
+     - 310.7
+     - 44.8
+     - limit 350 ps insertion, 80 ps skew
+   * - ``clk``
+     - TT
+     - 202.9
+     - 237.2
+     - 34.3
+     -
+   * - ``clk``
+     - FF
+     - 167.5
+     - 196.3
+     - 28.8
+     -
+   * - ``cfg_clk``
+     - SS
+     - 56.5
+     - 62.3
+     - 5.8
+     -
+   * - ``cfg_clk``
+     - TT
+     - 42.1
+     - 46.6
+     - 4.5
+     -
+   * - ``cfg_clk``
+     - FF
+     - 34.3
+     - 37.9
+     - 3.6
+     -
 
 Port budgets
 ------------
@@ -138,8 +189,9 @@ three reasons:
 
 - It is a usual pitch for fine-pitch flip-chip bumps. A coarse grid of 150 um or more would give the block
   one or two bumps per rail.
-- With the macros' 21.2 mW and about as much again for the cells (an estimate until the power run on the
-  routed netlist), 42 mW at 0.70 V is about 61 mA, or about 5 mA per bump, far below any bump's limit.
+- Sign-off run ``full2`` measured 63.4 mW at TT with the testbench's activity, 46.1 mW of it in the macros
+  (typical-only view, so an estimate). At 0.70 V that is about 91 mA, or about 7 mA per VDD bump, far below
+  any bump's limit.
 - All four slices get the same mesh and bump pattern.
 
 The farthest points from a bump lie at the north-east corner, about 68 um from the nearest VDD bump and 100 um
@@ -149,36 +201,18 @@ The M9 (vertical) and M8 (horizontal) meshes each have a VDD/VSS strap pair ever
 columns and rows, so that each bump lands on a strap of its own rail. The sign-off configuration feeds each
 bump on its M9 strap at three points 6 um apart.
 
-The static IR drop limit is 3% per rail (21 mV at 0.70 V). The drops of the block and of the top add, so the
-limit is shared:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Part
-     - Share
-     - At 0.70 V
-   * - block, from the bumps on M9 to every cell and macro pin
-     - 2.0% (design target)
-     - 14 mV
-   * - top, from the package to the bumps
-     - 1.0%
-     - 7 mV
-   * - total
-     - 3.0%
-     - 21 mV
-
-The block is signed off against the full 3% on its own, and its measured drop is reported with the hand-off.
-Where the block needs more than 2.0%, the top's share shrinks by the same amount, and the top's sign-off
-checks the sum.
+The static IR drop limit is 3% per rail (21 mV at 0.70 V), measured from the bumps on M9 to every cell and
+macro pin. The block is one level and is signed off against the whole 3% from its bumps. The drop from the
+package to the bumps belongs to the top, which checks it against its own budget. The measured drop of each
+revision is reported with the hand-off (README).
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of each stepping (770 MHz and 800 MHz). The router's
-M4 wire ends on the fakeram signal pins are pulled 16 nm outwards in the DEF, so that each lies 40 nm from the
-macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it.
+The Makefile builds these views for each revision from its routed database, the 770 MHz layout after leakage
+recovery and the 800 MHz layout after the ECO rounds, in ``build/views/770`` and ``build/views/800``. The
+router's M4 wire ends on the fakeram signal pins are pulled 16 nm outwards in the DEF, so that each lies 40 nm
+from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +226,36 @@ macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it
    * - LEF
      - outline, signal pins as in this note, power pins on the M9 straps, obstructions on M1 to M9
    * - Liberty
-     - block timing at the slow corner (setup) and the fast corner (hold), ``func`` mode, with the clock
-       insertion delay
+     - block timing at SS, TT and FF in ``func`` mode, with the clock insertion delay, each corner written in a
+       session of its own and without the constraints' input drivers
    * - Netlist
      - routed Verilog netlist with the macros as instances
    * - SPEF
      - extracted parasitics; ASAP7 has one set of extraction rules, so one SPEF serves every corner
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the block's constraints for ``func`` at the revision's clock and for ``shift``, as the tools read them
+   * - Pin order
+     - ``pin_order.csv``, written from the placed pins
+
+Revisions
+---------
+
+The two revisions share the outline, pins, macros, power grid and clock tree. They differ in the clock period
+and in the cells that the ECO rounds gave another threshold or size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 770 MHz
+     - 800 MHz
+   * - ``clk`` period in ``func``
+     - 1.298 ns
+     - 1.25 ns
+   * - Port budgets outside the block
+     - 770 MHz column above
+     - 800 MHz column above
+   * - Cells
+     - leakage-recovered layout, most logic in RVT
+     - the same cells, with the ECO rounds' Vt swaps and sizes (run records)

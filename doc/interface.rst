@@ -3,7 +3,7 @@ Snipefly-TOB interface
 
 The block has four valid/ready links on ``clk`` (gateway on the west edge, market data on the north, matching
 core on the east) and a four-phase register port on ``cfg_clk`` on the south edge. This note gives what a
-testbench sees at the ports. The design behind them is in the specification (``doc/specification.rst``).
+testbench sees at the ports. The design behind them is in the specification.
 
 Ports
 -----

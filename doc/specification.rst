@@ -10,9 +10,9 @@ a sequence number.
 
 The block is one flat level in ASAP7 with 11 SRAM macros. It is planned at about 53,500 cells, the count of the
 first synthesis at 12 levels (run record 001 gives 53,488). The frozen RTL, which adds a patch queue per record
-macro, synthesizes to 60,897 cells (RTL freeze). The first stepping is signed off at 770 MHz and the second is
-raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given in the interface document
-(``doc/interface.rst``), and chip-level assumptions in the integration notes (``doc/integration.rst``).
+macro, synthesizes to 60,897 cells (RTL freeze). The first stepping is closed at 770 MHz and the second is
+raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given in the interface document, and
+chip-level assumptions in the integration notes.
 
 Units
 -----
@@ -498,8 +498,8 @@ Clocks and timing
 
 ``clk`` runs at 1.298 ns (770 MHz) for the first stepping and 1.25 ns (800 MHz) after ECO. ``cfg_clk`` runs at
 10 ns, asynchronous to ``clk``. Modes are ``func`` and ``shift``, and in ``shift`` both clocks run at 10 ns.
-Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Port delays are counted from the mean clock
-arrival.
+Setup uncertainty is 39 ps, 3% of the 770 MHz period, at both clocks, and hold uncertainty is 8 ps. Port
+delays are counted from the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -511,20 +511,20 @@ arrival.
      - change
    * - register to register (period less uncertainty)
      - 1,259
-     - 1,213
-     - -47
+     - 1,211
+     - -48
    * - gateway (60% of the period less uncertainty)
      - 740
-     - 713
-     - -27
+     - 711
+     - -29
    * - market data (55%, as above)
      - 675
-     - 650
-     - -25
+     - 649
+     - -26
    * - matching core (50%, as above)
      - 610
-     - 588
-     - -23
+     - 586
+     - -24
 
 No port output depends combinationally on a port input. Outputs come from registers, and the readies are
 gated only by the synchronized reset.
@@ -547,10 +547,13 @@ The first full layout pass (run record 003, on the RTL before the bypass move an
 Vt plan
 ~~~~~~~
 
-- LVT for flip-flops, clock gates, clock buffers and most logic.
-- RVT for hold buffers at the fast corner.
+- LVT for flip-flops, clock gates, clock buffers and the logic while the layout is built. RVT is barred in
+  every stage before the leakage recovery.
 - SLVT only on paths that placed timing shows to need it. At 770 MHz we aim to keep SLVT below 15% of cells,
   which leaves the ECO 13 points under the 28% cap.
+- RVT for every logic cell whose slack allows it, swapped in by the leakage recovery on the routed layout
+  (Leakage recovery). Flip-flops, clock cells and gates stay LVT, because the ECO rounds keep registers and the
+  tree as frozen and could not bring a register back.
 
 The SLVT share is measured after every stage and every ECO round. Run 7 of the first full pass ended at 1.84%.
 
@@ -612,18 +615,22 @@ Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins inclu
 
 - Each clock gate is moved to the centre of its registers, and each macro clock pin gets a buffer of its own
   beside it.
-- A trunk with double width and spacing runs from the ``clk`` pin at the south-west corner north on M7 and east
-  on M6 to a hub at the mean location of the sinks, with a buffer at the pin, one every 130 um and one at the
-  hub.
+- A trunk with double width and spacing runs from the ``clk`` pin at the middle of the south edge north on M7
+  and across on M6 to a hub at the mean location of the sinks, with a buffer at the pin, one at the hub and
+  others spread evenly along the way, at most 130 um apart.
 - The gated branches and ``cfg_clk`` are built first and the hub's tree second, so the hub's tree sees the delay
   behind each gate. Tree levels above the leaves route on M6 and M7.
 - SLVT clock cells are barred while the tree is built, and clock nets and cells are held after it, so the tree
   stays LVT through timing repair.
 
-Run 7 of the first full pass (run record 003) gave 335.8 ps of insertion and 62.9 ps of skew at SS. The same
-scripts gave 330 to 360 ps depending on placement, and run 6 missed the limit at 359.8 ps, so insertion has
-little margin. The ladder macros are clocked 25 to 35 ps ahead of the registers, which is most of the skew.
-The project's clock report measures both figures at SS, TT and FF.
+With the pin at the south-west corner, insertion was 330 to 360 ps at SS depending on placement (run records
+003 and 005), against the 350 ps limit. No branch was late on its
+own: the arrivals spread over only 25 ps, and the tree was deep everywhere. Of the 348 ps at the latest sink, 108 ps were in the three trunk buffers
+and 203 um of trunk, 91 um of it running east from the corner. The pin therefore moved to the middle of the
+south edge, the trunk to the hub is 130 um with two buffers, and insertion fell to 310.7 ps at SS with
+44.8 ps of skew (run record 006). The latest sinks are then the last-print rows in the north-west. The
+macro clock buffers are BUFx12f, since a BUFx6f took 47 ps to drive the 25 fF macro pin and made the
+macros the latest sinks. The project's clock report measures both figures at SS, TT and FF.
 
 Power grid
 ~~~~~~~~~~
@@ -693,6 +700,51 @@ core of 223.6 x 223.8 um at 45.9%, and its cells took 50.0% after layout.
 After freeze an RTL change needs a reason from a report, a review or a failing test, and the commit message of
 the change gives that reason.
 
+Closure of the first stepping
+-----------------------------
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+Hold is repaired after the clock tree and again at global route, each with a 6 ps margin over the 8 ps of hold
+uncertainty. In run ``full2`` the flow read +6.05 ps at global route and +0.97 ps once the routed layout was
+extracted, and sign-off read +0.9 ps at FF. The margin was lost in detailed routing, since the routed leaf
+nets of the clock and the short data hops between gate trees differ from their global-route estimates by a
+few picoseconds. The route stage now writes its extraction, and the finish stage repairs hold on it with the
+same 6 ps margin before fill. Only new and resized cells are legalized, and only their nets are routed again.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The first stepping is closed with margin to spare, so its leakage is recovered on the routed layout before it
+is frozen. A stage after finish swaps logic cells from LVT to the RVT cell of the same footprint, which has the
+same pins, so no wire changes. It works in passes of falling slack margin (400 ps down to 0). Each pass swaps
+every cell whose worst setup slack at SS is more than the margin above the floor, then swaps back those of its
+cells that fell under the floor, until none does. Fill is placed again afterwards, since filler cells follow
+the implant of their neighbours.
+
+The floor is the setup slack at SS and 770 MHz that the recovered layout keeps for what the flow's timing
+does not see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the floor
+     - ps
+   * - Extraction and model difference between the flow and sign-off (run ``full2``: 152.3 ps in the flow,
+       162.7 ps in sign-off, on one layout)
+     - 10
+   * - Typical-only macro view: a macro read of 240 ps, already derated by 10% in the constraints, taken a
+       further 12% slower at SS
+     - 30
+   * - Floor
+     - 40
+
+The floor comes from the first stepping alone. At 800 MHz every path loses 48 ps, so the recovered layout
+misses 1.25 ns by up to 8 ps, and the ECO rounds swap those cells back. A dry run of the rounds on the recovered
+layout closed in one round (run record 006).
+
 Sign-off and the clock raise
 ----------------------------
 
@@ -703,12 +755,17 @@ with the sign-off configuration ``signoff/snipefly_tob.toml``, and the 800 MHz E
 The 800 MHz margin is found on the routed 770 MHz database, without rebuilding it.
 
 1. Time the frozen database with the 800 MHz constraints and its extracted parasitics. The budget table above
-   shows what each path class loses (47 ps on register paths, 23 to 27 ps on port paths). List the failing
+   shows what each path class loses (48 ps on register paths, 24 to 29 ps on port paths). List the failing
    endpoints by path class.
-2. Run ECO rounds on the routed database: sizing first, then LVT to SLVT swaps on the worst paths, then
+2. Run ECO rounds on the routed database: Vt swaps and sizing first (RVT back to LVT, LVT to SLVT), then
    buffering. Each round is routed incrementally, extracted, proved equivalent to the frozen netlist and
    signed off.
-3. Record per round the instances added, moved, resized and swapped, and the SLVT share. At most 4% of the
-   frozen database's instances may be added or moved, and SLVT stays below 28%.
+3. Record per round the instances added, removed, moved, resized and unchanged, and the SLVT share. At most
+   4% of the frozen database's instances may be added, removed or moved, and SLVT stays below 28%. A cell given
+   another master in its place, such as a Vt swap, is reported but not charged to that budget. Its wires stay,
+   since a Vt swap keeps the pins where they were.
+
+Setup is repaired to a 10 ps margin at SS, the extraction difference in the floor above, and hold at FF is
+repaired only where the setup repair broke it.
 
 Macros, pins, outline, power grid and clock-tree levels stay fixed during the ECO.
