@@ -59,11 +59,11 @@ lock:
 
 # The whole sign-off: both steppings through the command, then the project's own checks of what it doesn't measure.
 signoff: final views picture eco views-800
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	signoff run signoff/$(TOP)_800.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_800
+	signoff run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP)_800.toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)_800
 	$(MAKE) own-checks
 
-own-checks: floorplan-check clock-check vt-check scan-check xcheck eco-report
+own-checks: floorplan-check clock-check vt-check scan-check xcheck eco-report leakage-report
 
 config-800:
 	python3 scripts/make_800_config.py
