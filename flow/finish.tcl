@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
-# HOLD ON THE ROUTED WIRES
+# REPAIR ON THE ROUTED WIRES
 # Hold repaired on global-route estimates with a 6 ps margin read +1 ps once the routed layout was extracted,
 # because the routed clock leaves differ from their estimates by a few picoseconds. Hold is repaired again on
 # the routed stage's extraction, and only new and resized cells are placed and routed.
@@ -21,6 +21,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Sign-off checks slew and capacitance on the scan-enable tree in every mode, so its case analysis is lifted
+# while the routed nets are repaired. Held at 0, the tree kept an INVx1 driving 70 um of wire to eight enables,
+# 338 ps of slew against a limit of 320 ps.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 
 # New and resized cells find sites among the others, which stay where they are, and their nets lose their wires.
@@ -50,7 +56,7 @@ foreach inst $changed {
 global_route -end_incremental
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 set resized [expr {[llength $changed] - $added}]
-puts "finish: $added hold buffers added and $resized cells resized on the routed wires"
+puts "finish: $added cells added and $resized resized on the routed wires"
 if {[llength $changed] > 0} {
   set_thread_count $threads
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
