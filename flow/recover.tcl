@@ -7,12 +7,17 @@ file mkdir $build/recover
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# Sign-off checks slew and capacitance on the scan-enable tree in every mode, whatever its constant, so the
+# tree is timed here as well.
+unset_case_analysis [get_ports scan_en]
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build/finish/snipefly_tob.spef
 }
 set floor $recovery_setup_floor
 set start_setup [sta::worst_slack -max]
-puts [format "recover: start, setup %.1f ps at SS, floor %.1f ps" $start_setup $floor]
+set start_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "recover: start, setup %.1f ps at SS, floor %.1f ps, %d slew or capacitance violations" $start_setup \
+  $floor $start_electrical]
 
 # CANDIDATES
 # Logic cells in LVT whose RVT twin has the same footprint. The clock tree, its gates and the registers keep
@@ -48,45 +53,88 @@ proc cell_slack {outputs} {
   return $worst
 }
 
+# RVT cells that drive a pin over its slew or capacitance limit, or feed such a driver through up to three
+# levels of logic, since a weak driver upstream slows the input slew of the next.
+proc electrical_sources {} {
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} { return {} }
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set frontier {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $pin]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin { lappend frontier [get_cells -of_objects $driver] }
+  }
+  set sources [dict create]
+  set seen [dict create]
+  for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {[string match *_ASAP7_75t_R [get_property $cell ref_name]]} { dict set sources $name 1 }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          lappend next [get_cells -of_objects $driver]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $sources]
+}
+
 # SWAPS BY SLACK
 # Each pass moves to RVT every cell whose slack is more than the pass's margin above the floor, then moves back
 # those of its cells whose slack fell under the floor, until none does. Margins fall pass by pass, so cells on
-# near-critical paths are tried last, one small step at a time.
+# near-critical paths are tried last, one small step at a time. RVT cells behind a pin over its slew or
+# capacitance limit go back as well, since RVT drives more weakly. A cell moved back is not tried again.
 set swapped [dict create]
+set kept [dict create]
 foreach margin {400 250 150 100 70 50 35 25 15 8 0} {
-  set batch {}
+  set batch [dict create]
   dict for {name entry} $candidates {
-    if {[dict exists $swapped $name]} continue
+    if {[dict exists $swapped $name] || [dict exists $kept $name]} continue
     lassign $entry cell faster slower outputs
     if {[cell_slack $outputs] > $floor + $margin} {
       replace_cell $cell $slower
-      lappend batch $name
+      dict set batch $name 1
     }
   }
-  set reverted 0
+  set tried [dict size $batch]
   while {1} {
-    set failed {}
-    foreach name $batch {
-      if {[cell_slack [lindex [dict get $candidates $name] 3]] < $floor} { lappend failed $name }
+    set failed [dict create]
+    dict for {name flag} $batch {
+      if {[cell_slack [lindex [dict get $candidates $name] 3]] < $floor} { dict set failed $name 1 }
     }
-    if {![llength $failed]} break
-    foreach name $failed {
+    foreach name [electrical_sources] {
+      if {[dict exists $candidates $name]} { dict set failed $name 1 }
+    }
+    if {![dict size $failed]} break
+    dict for {name flag} $failed {
       lassign [dict get $candidates $name] cell faster
       replace_cell $cell $faster
-      incr reverted
+      dict unset batch $name
+      dict unset swapped $name
+      dict set kept $name 1
     }
-    set batch [lmap name $batch { expr {$name in $failed ? [continue] : $name} }]
   }
-  foreach name $batch { dict set swapped $name 1 }
+  set swapped [dict merge $swapped $batch]
   puts [format "recover: margin %3d ps, %5d swapped, %4d moved back, %5d in RVT, setup %.1f ps" \
-    $margin [expr {[llength $batch] + $reverted}] $reverted [dict size $swapped] [sta::worst_slack -max]]
+    $margin $tried [expr {$tried - [dict size $batch]}] [dict size $swapped] [sta::worst_slack -max]]
 }
 
 # FLOOR
 set end_setup [sta::worst_slack -max]
-puts [format "recover: end, %d cells in RVT, setup %.1f ps at SS" [dict size $swapped] $end_setup]
-if {$end_setup < min($floor, $start_setup)} {
-  error "recover: the recovered layout is under the floor"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "recover: end, %d cells in RVT, setup %.1f ps at SS, %d slew or capacitance violations" \
+  [dict size $swapped] $end_setup $electrical]
+report_check_types -max_slew -max_capacitance -violators
+if {$end_setup < min($floor, $start_setup) || $electrical > $start_electrical} {
+  error "recover: the recovered layout is under the floor or over a slew or capacitance limit"
 }
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 
