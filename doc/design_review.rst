@@ -4,7 +4,8 @@ Snipefly-TOB design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it
 and recomputing its budgets. Only faults shown with a failing case are listed. R findings concern ordinary
 operation, limits and modes, B findings the budgets, and S findings the cycle-level event pipeline that
-replaced parts of the plan. T findings were found later by the testbench on the RTL. The design was changed as
+replaced parts of the plan. T findings were found later by the testbench on the RTL, and P findings by the
+layout and sign-off runs. The design was changed as
 the fix column says, and the specification describes the result.
 
 The last column names the testbench runs (``test=`` with the seeds and options of the design description), the
@@ -133,6 +134,27 @@ sequence number against the reference model.
      - A 12-entry patch queue per macro with its own read-modify-write in flight, forwarding from the queue of
        the macro read. A waiting link reserves room in the gateway's check instead of blocking the slot.
      - test=store
+   * - P1
+     - Clock insertion at SS over the runs of the first full pass and sign-off: 330 to 360 ps against the
+       350 ps limit. With the ``clk`` pin at the south-west corner, 108 ps went into a 203 um trunk of three
+       buffers, and the tree below the hub was deep everywhere.
+     - medium
+     - ``clk`` pin moved to the middle of the south edge, trunk of 130 um with two buffers, larger macro clock
+       buffers. The pin plan and integration notes changed with it.
+     - run record 006, clock report, floorplan check
+   * - P2
+     - Hold at FF read +0.9 ps at sign-off after repair with a 6 ps margin at global route, so the frozen
+       layout rested on a sub-picosecond figure.
+     - medium
+     - Hold repaired again on the routed, extracted wires before fill.
+     - run record 006, sign-off hold slack
+   * - P3
+     - Sign-off of the recovered layout: 85 scan-enable pins over the 320 ps slew limit at SS. The flow held
+       ``scan_en`` constant and never repaired its tree for slew, which sign-off checks in every mode.
+     - high
+     - Slew repaired on the routed wires with the case analysis lifted, and the leakage recovery times the
+       scan-enable tree.
+     - run record 006, sign-off electrical
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop
