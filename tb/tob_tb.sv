@@ -143,6 +143,7 @@ module tob_tb;
   longint       last_stop_cycle;                   // last cycle with an output ready low
   int           slot_wait_max;
   longint       slot_wait_cycle;
+  logic [1:0]   rotation;                          // macro that the next new level or touched entry takes
 
   // OUTPUT READY POLICY
   int           ack_ready_pct;
@@ -277,6 +278,7 @@ module tob_tb;
     last_stop_cycle = 0;
     slot_wait_max = 0;
     slot_wait_cycle = 0;
+    rotation = 0;
     ack_ready_pct = 0;
     release_ready_pct = 0;
     input_gap_pct = 0;
@@ -478,6 +480,7 @@ module tob_tb;
     cancel_pool.delete();
     latency_wait = 0;
     latency_armed = 0;
+    rotation = 0;
   endfunction
 
   // INPUT ACCEPTANCE
@@ -525,6 +528,9 @@ module tob_tb;
   function automatic void observe_ack();
     tob_ack_expect seen;
     seen = model.check_ack(gw_ack_data);
+    if (seen != null && seen.code == gw_ack_data[ACK_CODE_HI:ACK_CODE_LO] &&
+        (seen.code == ACK_TRIGGERED || (seen.code == ACK_RESTING && seen.order.is_head)))
+      check_rotation(gw_ack_data[ACK_INDEX_LO+1:ACK_INDEX_LO]);
     if (seen != null && seen.code == ACK_RESTING && gw_ack_data[ACK_CODE_HI:ACK_CODE_LO] == ACK_RESTING)
       cancel_pool.push_back(seen.order);
     if (cancel_pool.size() > 3000)
@@ -546,6 +552,34 @@ module tob_tb;
       $display("latency: print accepted in cycle %0d, first release in cycle %0d (%0d cycles)", latency_accept,
                cycle, cycle - latency_accept);
     end
+  endfunction
+
+  // A new level or a touched entry takes its record from the macro after the one that the last of
+  // them took. The pointer only skips a macro without a free record, so the check waits while any
+  // macro may be short of records.
+  function automatic void check_rotation(logic [1:0] macro);
+    if (macro != rotation && macros_have_room(16))
+      fail($sformatf("new level or touched entry placed in record macro %0d, the rotation points at %0d", macro,
+                     rotation));
+    rotation = macro + 2'd1;
+  endfunction
+
+  function automatic bit macros_have_room(int margin);
+    int held[STORE_MACROS];
+    int unknown;
+    if (model.held_all() + margin <= RECORDS / STORE_MACROS)
+      return 1;
+    foreach (held[m])
+      held[m] = 0;
+    foreach (model.by_index[i])
+      held[i % STORE_MACROS]++;
+    unknown = model.held_all() - model.by_index.size();
+    if (unknown < 0)
+      unknown = 0;
+    foreach (held[m])
+      if (held[m] + unknown + margin > RECORDS / STORE_MACROS)
+        return 0;
+    return 1;
   endfunction
 
   // INPUT DRIVERS
