@@ -1260,6 +1260,8 @@ task automatic test_store();
   longint prior;
 
   walk_versus_cancel(64);
+  for (int macro = 0; macro < STORE_MACROS; macro++)
+    patch_queue_round(macro, 16);
   hot_macro_walk();
   deep_queues(80, 100);
   deep_queues(88, 60);
@@ -1592,4 +1594,152 @@ task automatic compare_bits(int instrument);
       end
     end
   end
+endtask
+
+// STORE QUEUES
+typedef enum int {BURST_SPACED, BURST_TAIL, BURST_APPENDS, BURST_TAIL_RUN, BURST_RUNS} burst_t;
+
+// Only the records of one macro are free, so every new record and every pointer patch of the round
+// lands in that macro. Each burst of gateway events comes while a walk holds the macro, so that its
+// patches fill the macro's queue from entry 0 in a known order. The records whose prev pointers were
+// patched are cancelled afterwards, and a full store reuses every freed index before the levels are
+// crossed, so that a pointer lost or written to the wrong record changes the releases.
+task automatic patch_queue_round(int macro, int first);
+  int t[$];
+  int walk_instrument;
+  int cancel_instrument;
+  int fill_instrument;
+  tob_order members[$];
+  tob_order prev_patched[$];
+  tob_order targets[$];
+  tob_level level;
+  burst_t kinds[5];
+  int starts[5];
+
+  kinds = '{BURST_SPACED, BURST_TAIL, BURST_APPENDS, BURST_TAIL_RUN, BURST_RUNS};
+  starts = '{2, 16, 0, 32, 38};
+  walk_instrument = first + 8;
+  cancel_instrument = first + 9;
+  fill_instrument = first + 10;
+  for (int i = 0; i <= 10; i++)
+    send_print(first + i, BASE_PRICE);
+  wait_quiet();
+  tick(100);
+
+  // every record in use, then the chosen macro's followers cancelled
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(first + k % 8, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "filling the store");
+  for (int i = 0; i < 8; i++) begin
+    level = model.instruments[first + i].rising[0];
+    foreach (level.orders[k])
+      if (k > 0 && level.orders[k].index % STORE_MACROS == macro)
+        void'(send_cancel_of(level.orders[k]));
+  end
+  wait_quiet();
+  tick(300);
+
+  // five short levels to walk and a long level to cancel from, all in the chosen macro
+  t.delete();
+  for (int k = 0; k < 120; k++)
+    t.push_back(send_entry(walk_instrument, 0, k % 2, 1, random_quantity(), rng.next(),
+                           BASE_PRICE + 10 * (1 + k % 5)));
+  for (int k = 0; k < 72; k++)
+    t.push_back(send_entry(cancel_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "level in one macro");
+  wait_quiet();
+  level = model.instruments[cancel_instrument].rising[0];
+  foreach (level.orders[k]) begin
+    members.push_back(level.orders[k]);
+    if (level.orders[k].index % STORE_MACROS != macro)
+      fail($sformatf("record %0d of the one-macro level is not in macro %0d", level.orders[k].index, macro));
+  end
+
+  foreach (kinds[burst])
+    queue_burst(kinds[burst], starts[burst], walk_instrument, BASE_PRICE + 10 * burst + 15, cancel_instrument,
+                prev_patched);
+
+  // cancel the appended records and those whose prev pointer was patched, from the tail back, with
+  // appends in between
+  level = model.instruments[cancel_instrument].rising[0];
+  foreach (level.orders[k])
+    if (k > 0 && (level.orders[k].serial > members[members.size() - 1].serial ||
+                  prev_patched.find_first_index(x) with (x == level.orders[k]).size() > 0))
+      targets.push_front(level.orders[k]);
+  foreach (targets[k]) begin
+    void'(send_cancel_of(targets[k]));
+    if (k % 4 == 1)
+      void'(send_entry(cancel_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  end
+  wait_quiet();
+  tick(100);
+
+  // reuse every free record, then cross all levels
+  t.delete();
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(fill_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "reusing the freed records");
+  for (int i = 0; i <= 10; i++)
+    send_print(first + i, BASE_PRICE + 20);
+  wait_quiet();
+  if (model.live_records() != 0)
+    fail($sformatf("patch queue round in macro %0d left %0d live records", macro, model.live_records()));
+endtask
+
+// One burst while a walk holds the macro, with the queue empty at its start. Spaced cancels patch two
+// records each, prev pointers into the lower entry and next pointers into the higher one. Tail
+// cancels first, each of which patches one next pointer, move them up by one entry each. Every spaced
+// cancel is followed by a cancel with a wrong client id of the record before it, which must change
+// nothing while the new prev pointer of the record after it waits. Four appends fill the record
+// buffer, and runs of neighbours hit queued entries. The records after the spaced cancels of the
+// burst with the tail run are left in place, because cancelling them would write the next pointers
+// before them again.
+task automatic queue_burst(burst_t kind, int start, int walk_instrument, logic [31:0] walk_price,
+                           int cancel_instrument, ref tob_order prev_patched[$]);
+  tob_order chain[$];
+  tob_order order;
+  int position;
+  int tail_cancels;
+
+  chain = model.instruments[cancel_instrument].rising[0].orders;
+  send_print(walk_instrument, walk_price);
+  wait_sent();
+  case (kind)
+    BURST_APPENDS: begin
+      for (int k = 0; k < 4; k++)
+        void'(send_entry(cancel_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+    end
+    BURST_RUNS: begin
+      position = start + rng.below(2);
+      for (int k = 0; k < 3; k++) begin
+        void'(send_cancel_of(chain[position + k]));
+        prev_patched.push_back(chain[position + k + 1]);
+      end
+      position = position + 8;
+      for (int k = 2; k >= 0; k--) begin
+        void'(send_cancel_of(chain[position + k]));
+        prev_patched.push_back(chain[position + 3]);
+      end
+      order = chain[position - 1];
+      void'(send_cancel(order.index, order.client_id ^ 32'h1, order.instrument, order.direction, order.trigger));
+    end
+    default: begin
+      tail_cancels = kind == BURST_TAIL_RUN ? 7 : kind == BURST_TAIL ? 1 : 0;
+      for (int k = 0; k < tail_cancels; k++)
+        void'(send_cancel_of(chain[chain.size() - 1 - k]));
+      position = start + rng.below(2);
+      for (int k = 0; k < (kind == BURST_TAIL_RUN ? 3 : 6) && position + 2 < chain.size() - 8; k++) begin
+        void'(send_cancel_of(chain[position]));
+        if (kind != BURST_TAIL_RUN)
+          prev_patched.push_back(chain[position + 1]);
+        order = chain[position - 1];
+        void'(send_cancel(order.index, order.client_id ^ 32'h1, order.instrument, order.direction, order.trigger));
+        position += 3;
+      end
+    end
+  endcase
+  wait_quiet();
 endtask
