@@ -306,7 +306,9 @@ allocated. The head of each queue is shown to the engine as a candidate (``cand_
 
 - An append takes the candidate of macro (old tail[1:0] + 1) mod 4, or else the next one available in
   rotation. A level's records then lie in successive macros, so a walk visits each macro once in four cycles.
-- A new level or a touched entry takes the first candidate from a rotating pointer.
+- A new level or a touched entry takes the candidate of the macro that a rotating pointer names, or else the
+  next one available after it. The pointer is 0 after reset and then names the macro after the one taken,
+  so the heads of new levels spread over the four macros.
 - The candidate of each level slot is worked out from its own tail in parallel with the compares, to keep the
   index off the compare-to-shift path.
 
