@@ -102,7 +102,7 @@ sequence number against the reference model.
      - A read-row register beside the engine starts the path at a flip-flop, about 165 ps sooner. Latency
        rises to 9 cycles, within 10. Trial synthesis then showed the bypass multiplexer at the start of the
        path, so the bypass moved in front of the read-row register.
-     - run record 001, run record 003 at 1.298 ns before the bypass move (+172 ps, 1.84% SLVT), 1.25 ns
+     - run record *Trial synthesis and the choice of LEVELS*, run record *First full layout pass at 12 levels* at 1.298 ns before the bypass move (+172 ps, 1.84% SLVT), 1.25 ns
        not yet run
    * - S1
      - A cancel read its record in C0 while the previous event's unlink was not yet queued. In level
@@ -141,20 +141,20 @@ sequence number against the reference model.
      - medium
      - ``clk`` pin moved to the middle of the south edge, trunk of 130 um with two buffers, larger macro clock
        buffers. The pin plan and integration notes changed with it.
-     - run record 006, clock report, floorplan check
+     - run record *Closure of the 770 MHz stepping*, clock report, floorplan check
    * - P2
      - Hold at FF read +0.9 ps at sign-off after repair with a 6 ps margin at global route, so the frozen
        layout rested on a sub-picosecond figure.
      - medium
      - Hold repaired again on the routed, extracted wires before fill.
-     - run record 006, sign-off hold slack
+     - run record *Closure of the 770 MHz stepping*, sign-off hold slack
    * - P3
      - Sign-off of the recovered layout: 85 scan-enable pins over the 320 ps slew limit at SS. The flow held
        ``scan_en`` constant and never repaired its tree for slew, which sign-off checks in every mode.
      - high
      - Slew repaired on the routed wires with the case analysis lifted, and the leakage recovery times the
        scan-enable tree.
-     - run record 006, sign-off electrical
+     - run record *Closure of the 770 MHz stepping*, sign-off electrical
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

@@ -9,7 +9,7 @@ limit price outside the instrument's band, turns MIT into a market order and LIT
 a sequence number.
 
 The block is one flat level in ASAP7 with 11 SRAM macros. It is planned at about 53,500 cells, the count of the
-first synthesis at 12 levels (run record 001 gives 53,488). The frozen RTL, which adds a patch queue per record
+first synthesis at 12 levels (run record *Trial synthesis and the choice of LEVELS* gives 53,488). The frozen RTL, which adds a patch queue per record
 macro, synthesizes to 60,897 cells (RTL freeze). The first stepping is closed at 770 MHz and the second is
 raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given in the interface document, and
 chip-level assumptions in the integration notes.
@@ -57,7 +57,7 @@ Units
 
 Sizes, field positions and codes live in the package ``tob_pkg``. The sizing parameter is ``LEVELS``, the
 number of levels per ladder (even, 12 to 18), with ``LEVELS/2`` ladder macros. Trial synthesis at 12, 14, 16 and
-18 levels (run record 001) set it to 12, and figures below are for 12.
+18 levels (run record *Trial synthesis and the choice of LEVELS*) set it to 12, and figures below are for 12.
 
 Memories
 --------
@@ -537,13 +537,13 @@ typical-only view.
 - Compare and shift, from the read-row register through the 32-bit compares gathered across the 160 um row, the
   encoder and the select tree, to the write-back register. The plan put it at about 1,100 to 1,150 ps with OCV,
   still with the bypass multiplexer in C4. Started directly from the macro outputs it came to about 1,259 ps,
-  so the read-row register was added. Trial synthesis (run record 001) then found the worst path running from a
+  so the read-row register was added. Trial synthesis (run record *Trial synthesis and the choice of LEVELS*) then found the worst path running from a
   bypass-select copy through that multiplexer, so the bypass moved in front of the read-row register.
 - Walk pointer chase, from a record macro's output through the queue merge and the next-index select to the
   address of another record macro: about 650 to 900 ps.
 - Row read data (240 ps) through the bypass multiplexer into the read-row register across the pin channels.
 
-The first full layout pass (run record 003, on the RTL before the bypass move and the patch queues) met
+The first full layout pass (run record *First full layout pass at 12 levels*, on the RTL before the bypass move and the patch queues) met
 1.298 ns with +172 ps of setup slack and +5.9 ps of hold slack in its run 7.
 
 Vt plan
@@ -626,11 +626,12 @@ Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins inclu
   stays LVT through timing repair.
 
 With the pin at the south-west corner, insertion was 330 to 360 ps at SS depending on placement (run records
-003 and 005), against the 350 ps limit. No branch was late on its
-own: the arrivals spread over only 25 ps, and the tree was deep everywhere. Of the 348 ps at the latest sink, 108 ps were in the three trunk buffers
-and 203 um of trunk, 91 um of it running east from the corner. The pin therefore moved to the middle of the
-south edge, the trunk to the hub is 130 um with two buffers, and insertion fell to 310.7 ps at SS with
-44.8 ps of skew (run record 006). The latest sinks are then the last-print rows in the north-west. The
+*First full layout pass at 12 levels* and *Second whole sign-off of the 770 MHz layout, and the 800 MHz ECO
+round*), against the 350 ps limit. No branch was late on its own: the arrivals spread over only 25 ps, and the
+tree was deep everywhere. Of the 348 ps at the latest sink, 108 ps were in the three trunk buffers and 203 um of
+trunk, 91 um of it running east from the corner. The pin therefore moved to the middle of the south edge, the
+trunk to the hub is 130 um with two buffers, and insertion fell to 310.7 ps at SS with 44.8 ps of skew (run
+record *Closure of the 770 MHz stepping*). The latest sinks are then the last-print rows in the north-west. The
 macro clock buffers are BUFx12f, since a BUFx6f took 47 ps to drive the 25 fF macro pin and made the
 macros the latest sinks. The project's clock report measures both figures at SS, TT and FF.
 
@@ -662,7 +663,7 @@ first stage of a synchronizer. Macros are not on chains. ``scan_en`` drives the 
 Chains are stitched by clock gate to limit hold repair. The scan input of the kit's scan flip-flop keeps its
 hold check in every mode, so hops between two gates' trees, which differ by up to 43 ps at FF, are repaired in
 ``func`` as well. Stitched by location, 5,456 of 13,730 hops crossed between gate trees, and repair with a
-20 ps margin stopped at its cap of 13,307 buffers (run record 003, run 1). Stitched by gate and repaired with a
+20 ps margin stopped at its cap of 13,307 buffers (run record *First full layout pass at 12 levels*, run 1). Stitched by gate and repaired with a
 6 ps margin over the 8 ps of hold uncertainty, run 7 needed 1,933 hold buffers and ended at +5.9 ps.
 
 RTL freeze
@@ -696,7 +697,7 @@ die adds 2.16 um on each side.
    * - Die
      - 232.47 x 232.47 um
 
-The first full pass (run record 003) was made on the RTL before the bypass move and the patch queues, with a
+The first full pass (run record *First full layout pass at 12 levels*) was made on the RTL before the bypass move and the patch queues, with a
 core of 223.6 x 223.8 um at 45.9%, and its cells took 50.0% after layout.
 
 After freeze an RTL change needs a reason from a report, a review or a failing test, and the commit message of
@@ -745,7 +746,7 @@ does not see.
 
 The floor comes from the first stepping alone. At 800 MHz every path loses 48 ps, so the recovered layout
 misses 1.25 ns by up to 8 ps, and the ECO rounds swap those cells back. A dry run of the rounds on the recovered
-layout closed in one round (run record 006).
+layout closed in one round (run record *Closure of the 770 MHz stepping*).
 
 Sign-off and the clock raise
 ----------------------------

@@ -27,4 +27,4 @@ r4    r5 with clock routing on M6-M7               316.2-359.3      43.1    +47.
 ===== ============================================ ================ ======= ============ ===========
 
 The latest sinks in r4 were gated last-print rows in the north-west. The die then shrank with ``LEVELS`` = 12,
-and the full pass (record 003) took the tree further.
+and the full pass (run record *First full layout pass at 12 levels*) took the tree further.

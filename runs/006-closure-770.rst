@@ -5,7 +5,7 @@ Runs ``close1`` and ``close2`` are whole runs of ``signoff run signoff/snipefly_
 with 8 threads by ``make final views picture eco views-800``. ``close1`` ran on the layout of commit 69d9652
 and ``close2`` on that of commit 60d75da (the slew repair below), whose finish stage differs from the build only
 in the wording of one log line. The starting point is run ``full2`` (run
-record 005). ``before_recovery`` is ``--only power`` on the finish stage's DEF of the ``close2`` build, the same
+run record *Second whole sign-off of the 770 MHz layout, and the 800 MHz ECO round*). ``before_recovery`` is ``--only power`` on the finish stage's DEF of the ``close2`` build, the same
 layout before the leakage recovery.
 
 Clock insertion
@@ -113,5 +113,5 @@ router and deck violations        0 / 0               0 / 0               0
 mutants, all / control            26 of 30 / 16 of 20 26 of 30 / 16 of 20 26 / 14
 ================================= =================== =================== =================
 
-Not run here: the 800 MHz sign-off of this build (run record 007), and the mutant survivors' new tests, which
+Not run here: the 800 MHz sign-off of this build (run record *800 MHz stepping by timing ECO*), and the mutant survivors' new tests, which
 came after ``close2``.

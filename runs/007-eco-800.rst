@@ -1,7 +1,7 @@
 800 MHz stepping by timing ECO
 ==============================
 
-The rounds run on the frozen 770 MHz layout, which is the leakage-recovered layout of run record 006, with
+The rounds run on the frozen 770 MHz layout, which is the leakage-recovered layout of run record *Closure of the 770 MHz stepping*, with
 ``make eco`` (``flow/eco.tcl``, 8 threads). Each round times the layout with the previous round's extraction at
 1.25 ns, repairs setup at SS to a 10 ps margin with Vt swaps and sizes first and buffers last, repairs hold at
 FF only where the setup repair broke it, legalizes new and resized cells among locked ones, and routes again the
@@ -51,7 +51,7 @@ Sign-off
 --------
 
 Run ``close2_800``: ``signoff run signoff/snipefly_tob_800.toml -j 8`` on the round's layout, built with the
-layout of run record 006. Verdict SIGNOFF FAIL with 29 checks passed and only ``record`` failed, because the run
+layout of run record *Closure of the 770 MHz stepping*. Verdict SIGNOFF FAIL with 29 checks passed and only ``record`` failed, because the run
 was not recorded and setup slack and wire length moved by more than 2% from ``full800``'s::
 
     PASS  frozen       6 of 6 items passed, 277 s
