@@ -189,9 +189,9 @@ three reasons:
 
 - It is a usual pitch for fine-pitch flip-chip bumps. A coarse grid of 150 um or more would give the block
   one or two bumps per rail.
-- Sign-off run ``full2`` measured 63.4 mW at TT with the testbench's activity, 46.1 mW of it in the macros
-  (typical-only view, so an estimate). At 0.70 V that is about 91 mA, or about 7 mA per VDD bump, far below
-  any bump's limit.
+- Sign-off run ``release1`` measured 62.85 mW at 770 MHz and 64.39 mW at 800 MHz at TT with the testbench's
+  activity, 46.1 mW of it in the macros (typical-only view, so an estimate). At 0.70 V, 64.4 mW is about
+  92 mA, or about 7 mA per VDD bump, far below any bump's limit.
 - All four slices get the same mesh and bump pattern.
 
 The farthest points from a bump lie at the north-east corner, about 68 um from the nearest VDD bump and 100 um
@@ -203,8 +203,8 @@ bump on its M9 strap at three points 6 um apart.
 
 The static IR drop limit is 3% per rail (21 mV at 0.70 V), measured from the bumps on M9 to every cell and
 macro pin. The block is one level and is signed off against the whole 3% from its bumps. The drop from the
-package to the bumps belongs to the top, which checks it against its own budget. The measured drop of each
-revision is reported with the hand-off (README).
+package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release1``
+measured 2.39% (16.7 mV, VSS) at 770 MHz and 2.45% (17.1 mV, VSS) at 800 MHz.
 
 Hand-off views
 --------------

@@ -101,8 +101,7 @@ figure                            full2               close2              limit
 ================================= =================== =================== =================
 setup slack, SS, 1.298 ns         +162.7 ps           +46.9 ps            0
 hold slack, FF                    +0.9 ps             +10.1 ps            0
-insertion / skew at SS (clock     348.4 / 42.0 ps     310.7 / 44.8 ps     350 / 80 ps
-report)
+insertion / skew at SS            348.4 / 42.0 ps     310.7 / 44.8 ps     350 / 80 ps
 static IR drop                    2.67% (18.7 mV)     2.39% (16.7 mV)     3%
 power at TT                       63.38 mW            62.85 mW            -
 leakage at TT                     1.533 mW            1.483 mW            -

@@ -19,7 +19,16 @@ full1                       sign-off      +162.7    0     +0.9      0          1
 full2                       sign-off      +162.7    0     +0.9      0          0         11,616      005
 ECO round 1 at 1.25 ns      ECO           +104.3    0     +1.0      0          0         11,616      005
 full800 (1.25 ns)           sign-off      +114.7    0     +0.9      0          0         11,616      005
+close1                      sign-off      +47.2     0     +10.1     0          0         11,556      006
+before_recovery             power only    -         -     -         -          -         -           006
+close2                      sign-off      +46.9     0     +10.1     0          0         11,556      006
+ECO dry run at 1.25 ns      ECO           +10.0     0     +10.3     0          0         -           006
+close2_800 (1.25 ns)        sign-off      +17.9     0     +10.1     0          0         11,556      007
+release1, 770 MHz           sign-off      +46.9     0     +10.1     0          0         11,556      008
+release1, 800 MHz (1.25 ns) sign-off      +17.9     0     +10.1     0          0         11,556      008
 =========================== ============= ========= ===== ========= ========== ========= =========== ===============
 
-``signoff.csv`` beside this table is written by ``signoff run --record`` (runs ``full2``, ``bench770`` and
-``full800``), and the sign-off command holds later runs to it.
+``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the
+sign-off command holds later runs to it. The record column names the run record by its number in this folder.
+``excerpts/`` holds short excerpts of the release run's timing and IR reports, written by
+``scripts/signoff_excerpts.py``.

@@ -5,62 +5,85 @@ ASIC. Market-if-touched and limit-if-touched orders wait on two sorted ladders p
 rising price and one by a falling price. A trade print that touches a level releases its orders in trigger order
 and time order, through a gate that parks releases of halted instruments, rejects limit prices outside the
 instrument's band, converts MIT to market and LIT to limit, and stamps a sequence number. It is one flat level in
-ASAP7 with eleven SRAM macros, signed off at 770 MHz and raised to 800 MHz by timing ECO on the routed database.
+ASAP7 with eleven SRAM macros. The first revision is built for 770 MHz, and the second is raised to 800 MHz by
+timing ECO rounds on the routed 770 MHz database.
 
-<img src="doc/layout.png" width="280" alt="Routed layout">
+<img src="doc/layout.png" width="280" alt="Placed floorplan">
 
-The picture is drawn from the routed DEF by `flow/picture.tcl` (`make picture`).
+Placed floorplan of the 770 MHz layout: macros in grey, standard cells coloured by unit (ladder blue, order store
+orange, ingress green, release sequencer purple, gate red, state port cyan, register port yellow, clock cells
+white, unnamed logic grey), brighter where denser. `scripts/floorplan_picture.py` draws it from the final DEF
+(`make picture`), which also draws the routed layout in `doc/layout_routed.png`.
 
 ## Status
 
-**Not signed off.** No single whole run of the sign-off command has given SIGNOFF PASS yet.
+**Release 1.0, signed off at both clocks** in run `release1`: one `make signoff THREADS=8` from a clean checkout
+of commit `2993df2`, which rebuilt both revisions from the RTL and ran the sign-off command with `--record` on
+both configurations, then the project's own checks.
+
+- 770 MHz (`signoff/snipefly_tob.toml`): `SIGNOFF PASS snipefly_tob: 27 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults, record`
+- 800 MHz (`signoff/snipefly_tob_800.toml`): `SIGNOFF PASS snipefly_tob_800: 28 passed; not applicable: lock,
+  antenna, rebuilt, levels, faults, record`
+- Own checks (`make own-checks`): floorplan, clock report, SLVT share, scan shift through all eight chains,
+  four-state reset check and ECO change report all pass; the leakage report is a measurement.
+
+`lock` is not applicable in a clone without the locked limits beside it; `signoff lock` in the working tree
+with the same sign-off files passes. `record` wrote `runs/signoff.csv`. The run record *Release 1.0* in `runs/`
+has the details, and `runs/excerpts/` short excerpts of both runs' timing and IR reports.
+
+Closed in this release: clock insertion margin at SS (39 ps under the limit), hold at FF (+10.1 ps), leakage
+recovery of the 770 MHz layout, the 800 MHz ECO round with the `frozen` check judging a changed layout, and 29 of
+30 mutants caught.
+
+Open:
+
+- The mutant that makes the ack merge prefer other acks over a band reject survives. The interface leaves the
+  order of those acks free (interface, Where requests meet), so no test can tell.
+- A probe run outside the bench's list (`+test=workload +seed=13`) counts 2,998 events in the 6,000-cycle
+  sustained phase, where the bench requires one per two-cycle slot (3,000). The lost slot is not diagnosed. It
+  stands in `signoff/pending`.
+- The recovery swaps threshold flavours only. Sizing down was not tried: after the swaps the standard cells hold
+  4% of the block's leakage at TT, and every resized cell would need its nets routed again.
+- Slack through a macro, power and IR drop rest on the macros' typical-only views and stated power, so they are
+  estimates. The protocol pipeline model leaves out the state port and halt, park and resume.
 
 RTL is frozen at commit `8bd4c16`. The outline is fixed from the 46% starting utilization of that RTL's first
-synthesis: (9,192.5 + 14,747.0) um2 / 0.46 gives a 228.15 um square core and a 232.47 um die (specification,
-RTL freeze). An RTL change from here on needs a reason from a report, a review or a failing test.
-
-- 770 MHz: the last whole run (`full2`, record `runs/005`) passed 26 checks and failed only `mutants`, because
-  its checkout held an older bench (23 of 30 caught). The current bench catches 26 of 30 (16 of 20 in control
-  logic) in CI and in run `bench770` on the same layout. A whole run at the current commit is the next step.
-- 800 MHz: the routed 770 MHz layout already meets 1.25 ns, so the ECO round changed no cell. The sign-off
-  command cannot judge `frozen` on a layout equal to its start; the item stands in `signoff/pending` with that
-  cause. The whole run `full800` passed 27 checks with `frozen` open (`runs/005`); its one failure was a pending
-  row for the figures file, which that run wrote and which is now removed.
-- `signoff/pending` also lists that the locked limits give 92,000 cells where the statement of work plans about
-  46,000.
+synthesis (specification, RTL freeze).
 
 ## Targets and results
 
-Figures are from run `full2`: `signoff run signoff/snipefly_tob.toml` on the layout built by `make final views
-picture` from commit `148d233` (RTL frozen at `8bd4c16`), and `make own-checks` on the same build, except where a
-row names another run.
+Figures are from run `release1` (commit `2993df2`): the 770 MHz configuration, the 800 MHz configuration where
+a row says so, and the project's own checks on the same build. The runs and their records are in `runs/`.
 
-| target | limit | measured | run |
+| target | limit | 770 MHz | 800 MHz |
 |---|---|---|---|
-| clock `clk`, 770 MHz | 1.298 ns | setup +162.7 ps at SS, hold +0.9 ps at FF | full2 |
-| clock `clk`, 800 MHz | 1.25 ns | setup +114.7 ps at SS, hold +0.9 ps at FF, 0 cells changed by the ECO | full800 |
-| register-port clock | 10 ns | met (setup and hold in both modes) | full2 |
-| setup uncertainty / hold uncertainty | 3% (39 ps) / 8 ps | as limited, in `constraints/func.sdc` | full2 |
-| OCV | 5% early and late, 10% on macros | applied | full2 |
-| clock insertion at SS | at most 350 ps | 306 to 348 ps (`clock-check`) | full2 build |
-| clock skew | at most 80 ps | 42 ps (`clock-check`), 22 ps by sign-off | full2 build |
-| SLVT share of cells | at most 28% | 1.08% at both clocks (`vt-check`, `eco-report`) | full2 build |
-| ECO instances touched | at most 4% | 0 of 71,491 | ECO round 1 |
-| static IR drop | at most 3% per rail | 2.67% (18.7 mV) at 770 MHz, 2.74% at 800 MHz | full2, full800 |
-| utilization at the floorplan | 46% | 46.0% (51.1% after layout) | full2 build |
-| aspect ratio | at most 1.2 | 1.0 (228.15 um square core, 232.47 um die) | full2 |
-| signal layers | M1 to M7, M8/M9 power only | M2 to M7 | full2 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | full2 |
-| planned size | about 46,000 cells | 60,886 cells at synthesis with 12 levels | full2, `runs/001` |
-| `events_per_kcycle` | at least 500 | 500 | full2 bench |
-| `releases_per_kcycle` | at least 1,000 | 1,000 | full2 bench |
-| `print_to_release_cycles` | at most 10 | 10 | full2 bench |
-| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | bench770 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | bench770, CI |
-| scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | full2 build |
+| clock `clk` | 1.298 ns / 1.25 ns | setup +46.9 ps at SS, hold +10.1 ps at FF | setup +17.9 ps at SS, hold +10.1 ps at FF |
+| register-port clock | 10 ns | met in both modes | met in both modes |
+| setup / hold uncertainty | 39 ps / 8 ps | as limited (`constraints/func.sdc`) | as limited |
+| OCV | 5% early and late, 10% on macros | applied | applied |
+| clock insertion at SS | at most 350 ps | 310.7 ps (`clock-check`) | tree as frozen (`frozen` passes) |
+| clock skew | at most 80 ps | 44.8 ps (`clock-check`), 25 ps by sign-off | 25 ps by sign-off |
+| SLVT share of cells | at most 28% | 1.04% (`vt-check`) | 1.21% (`eco-report`) |
+| ECO instances added or moved | at most 4% | - | 6 of 73,055 (0.01%), 458 swapped in place |
+| static IR drop, block from its bumps | at most 3% per rail | 2.39% (16.7 mV) | 2.45% (17.1 mV) |
+| power at TT (estimate) | - | 62.85 mW, leakage 1.483 mW | 64.39 mW |
+| die area (outline goal) | at most 54,043 um2 | 54,042 um2 (232.47 um square) | same |
+| utilization at the floorplan | 46% | 46.0% (51.0% after layout) | same |
+| signal layers | M1 to M7, M8/M9 power only | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same |
+| planned size | about 46,000 cells | 60,886 cells at synthesis (ceiling 92,000) | same |
+| `events_per_kcycle` | at least 500 | 500 | 500 |
+| `releases_per_kcycle` | at least 1,000 | 1,000 | 1,000 |
+| `print_to_release_cycles` | at most 10 | 10 | 10 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same bench |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same bench |
+| scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | same chains |
 
-Slack through a macro, power and IR drop rest on the macros' typical-only timing view and stated power, so they
-are estimates. The hold slack at FF is thin (+0.9 ps at 770 MHz). The runs are in `runs/`.
+Leakage recovery on the 770 MHz layout moved 53,333 logic cells to RVT, which cut the standard cells' leakage by
+38% at TT (0.097 to 0.060 mW) and 37% at SS (0.935 to 0.592 mW), and the block's power at TT from 63.06 to
+62.85 mW, since the macros' stated leakage (1.418 mW) does not change (run record *Closure of the 770 MHz
+stepping*).
 
 ## Using it
 
@@ -72,23 +95,28 @@ It runs `make ci` (lint, lock, the bench with mutants and coverage through the s
 reset check, synthesis to global placement with its checks, the early sign-off of constraints and taps, the
 equivalence proof of the placed netlist and the floorplan check) and ends with a `N passed, N failed` line.
 
-- `make final views picture` builds the 770 MHz layout, GDS and hand-off views (LEF, Liberty per corner, netlist,
-  SPEF, SDC) under `build/`.
-- `make eco` runs the 800 MHz ECO rounds on that layout.
-- `make signoff` rebuilds both steppings and runs the sign-off command on both configurations, then the project's
-  own checks (`floorplan-check`, `clock-check`, `vt-check`, `scan-check`, `xcheck`, `eco-report`).
+- `make final views picture` builds the 770 MHz layout (with its leakage recovery), its GDS and hand-off views
+  under `build/views/770`.
+- `make eco views-800` runs the 800 MHz ECO rounds on that layout and writes its views under `build/views/800`.
+  Each revision's views are GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF, the SDC of both modes and the
+  pin order.
+- `make signoff` rebuilds both revisions, runs the sign-off command on both configurations with `--record`, then
+  the project's own checks (`floorplan-check`, `clock-check`, `vt-check`, `scan-check`, `xcheck`, `eco-report`,
+  `leakage-report`).
 - `make model` runs the two protocol models (outside CI; needs Debian's `rumur`).
 
-`build/` may be a link to a cache folder; every result is rebuilt from committed files.
+`build/` may be a link to a cache folder; every result is rebuilt from committed files. The 800 MHz stepping
+needed no RTL or test change, so `eco/` holds no patch.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges every result; its configurations are
-`signoff/snipefly_tob.toml` (770 MHz) and `signoff/snipefly_tob_800.toml` (800 MHz). Synthesis, placement and
-routing, simulation and equivalence run on the team's tools, which `tools/README.rst` lists with their versions and
-steps; everything that names them stays in `tools/`. KLayout merges the GDS, OpenROAD draws the picture, Verilator
-and Yosys lint, and rumur runs the protocol models. The macros are the kit's fakeram views with our own behavioural
-models in `models/`.
+`signoff/snipefly_tob.toml` (770 MHz) and `signoff/snipefly_tob_800.toml` (800 MHz, written from the first by
+`scripts/make_800_config.py`). Synthesis, placement and routing, simulation and equivalence run on the team's
+tools, which the README in `tools/` lists with their versions and steps; everything that names them stays in
+`tools/`. KLayout merges the GDS, OpenROAD draws the routed picture and reports leakage, Verilator and Yosys
+lint, and rumur runs the protocol models. The macros are the kit's fakeram views with our own behavioural models
+in `models/`.
 
 ## Layout of the repository
 
@@ -98,9 +126,9 @@ models in `models/`.
 | `tb/` | the self-checking testbench and reference model, the four-state reset bench, the scan bench |
 | `model/` | protocol models of the messages and of the pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout stages from floorplan to GDS, and the ECO round |
+| `flow/` | layout stages from floorplan to GDS, the leakage recovery, the ECO round and the views |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, locked limits, the pending list |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
-| `runs/` | run table and records |
+| `runs/` | run table, records and short report excerpts |
 | `tools/` | tool recipes, synthesis script and runners |
