@@ -715,6 +715,7 @@ extracted, and sign-off read +0.9 ps at FF. The margin was lost in detailed rout
 nets of the clock and the short data hops between gate trees differ from their global-route estimates by a
 few picoseconds. The route stage now writes its extraction, and the finish stage repairs hold on it with the
 same 6 ps margin before fill. Only new and resized cells are legalized, and only their nets are routed again.
+Sign-off run ``release1`` reads +10.1 ps at FF in both revisions.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
