@@ -153,8 +153,28 @@ clock_tree_synthesis -clk_nets [list [$hub_net getName]] -root_buf $cts_root_buf
   -sink_clustering_max_diameter 50 -apply_ndr root_only
 unset_dont_use $slvt_clock_cells
 
+# SLVT CLOCK BUFFERS
+# Every buffer of the trunk and the trees, macro buffers included, becomes its SLVT twin once the tree is
+# balanced. Each stage is then about a sixth faster, which keeps the insertion from the south-west corner
+# under its limit. Gates stay LVT.
+set clock_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_L $name]} continue
+    set twin [$db findMaster [regsub {_L$} $name _SL]]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr clock_swaps
+  }
+}
+puts "cts: $clock_swaps clock buffers in SLVT"
+
 # CLOCK CELLS
-# Timing repair would size the tree's buffers and gates and swap them to SLVT. The tree stays LVT as built.
+# Timing repair would size the tree's buffers and gates. The tree stays as built.
 set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

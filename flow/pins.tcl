@@ -12,10 +12,10 @@ proc bus {name width} {
   return $bits
 }
 
-# CLOCK, SOUTH CENTRE
-# The clock enters below the middle of the core, so its trunk runs straight north to the hub. From the
-# south-west corner the trunk took a third buffer and 40 ps of insertion.
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
+# CLOCK, SOUTH-WEST CORNER
+# The chip's tree delivers clk here and balances the block against the gateway and the matching core from it.
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$pin_corner_keepout + 1.0}] 0] \
+  -force_to_die_boundary
 
 # GATEWAY, WEST CENTRE
 set gateway [concat gw_order_valid gw_order_ready [bus gw_order_data 160] gw_ack_valid gw_ack_ready [bus gw_ack_data 64]]

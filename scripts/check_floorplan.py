@@ -14,7 +14,7 @@ UTILIZATION = (0.44, 0.48)
 MAX_ASPECT = 1.2
 SIGNAL_TOP = 7                      # signals on M1 to M7
 SUPPLY_ONLY = {"M8", "M9"}
-CLOCK_MIDDLE_UM = 10.0                 # clk within this distance of the south edge's middle
+CLOCK_CORNER_UM = 10.0              # clk on the south edge, within this distance of the west end
 CHAINS = 8
 CFG_CHAIN = 7
 REPEATERS = ("BUF", "INV", "CKINV", "HB")   # placement may rebuffer with these, inverters in pairs
@@ -222,8 +222,8 @@ def check_pins(placed, faults):
             faults.append(f"pin {name} is on {pin['layer']}, which carries power only")
         where = side(pin)
         if name == "clk":
-            if where != "south" or abs(pin["x"] - (die[0] + die[2]) / 2) > CLOCK_MIDDLE_UM:
-                faults.append(f"clk is at ({pin['x']}, {pin['y']}), not at the middle of the south edge")
+            if where != "south" or pin["x"] - die[0] > CLOCK_CORNER_UM:
+                faults.append(f"clk is at ({pin['x']}, {pin['y']}), not at the south-west corner")
             continue
         for prefix, edge, part in rules:
             if name.startswith(prefix):
