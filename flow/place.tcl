@@ -4,6 +4,32 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
+# RELEASE OUTPUT STAGE
+# The release queue's head register drives mc_release_*, so it is fenced beside those pins. The 160-bit bus
+# then crosses the die between registers, in a whole cycle, and the output paths stay short.
+set pin_low {}
+set pin_high {}
+foreach bterm [$block getBTerms] {
+  if {![string match mc_release_* [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {$pin_low eq {} || [$box yMin] < $pin_low} { set pin_low [$box yMin] }
+  if {$pin_high eq {} || [$box yMax] > $pin_high} { set pin_high [$box yMax] }
+}
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block release_head]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - [ord::microns_to_dbu 12.0]}] \
+  [expr {$pin_low - [ord::microns_to_dbu 6.0]}] [expr {[$core xMax] - [ord::microns_to_dbu 4.0]}] \
+  [expr {$pin_high + [ord::microns_to_dbu 6.0]}]
+set group [odb::dbGroup_create $region release_head]
+set head_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_gate\.u_release_fifo\.(head|valid)} [$inst getName]]} continue
+  $group addInst $inst
+  incr head_count
+}
+puts "place: $head_count release head registers fenced beside the mc_release pins"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 file mkdir $build/place
