@@ -35,6 +35,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# FANOUT
+# Clock nets stay inside this too, by the tree builder's cluster sizes.
+set_max_fanout 40 [current_design]
+
 # GATEWAY, CLK
 set clk_ref [at_mean_arrival clk]
 set gw_in [get_ports {gw_order_valid gw_order_data[*] gw_ack_ready}]

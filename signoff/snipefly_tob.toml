@@ -6,6 +6,11 @@ synth = "build/synth/snipefly_tob.v"
 def = "build/recover/snipefly_tob.def"
 gds = "build/final/snipefly_tob.gds"
 
+# FANOUT
+# The SDC of both modes limits fanout to 40 loads (specification, Electrical limits).
+[timing]
+max_fanout = 40
+
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports carry 40% of their own clock's period in both modes. In shift mode every port is timed
 # against the 10 ns shift clocks with the same 40% share.
