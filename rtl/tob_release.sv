@@ -54,10 +54,11 @@ module tob_release
 
   // WORK ITEMS
   // The ingress samples wq_almost_full in the cycle before it accepts, so four
-  // pushes can still arrive after the flag rises. It rises while five places
-  // are free, which leaves one spare.
+  // pushes, the new event's included, can still arrive after the flag rises.
+  // It rises when fewer than four places are free, and four pushes fill the
+  // queue to its last place.
   localparam int QUEUE_DEPTH = 7;                // active item plus the ring
-  localparam int QUEUE_ROOM = 5;
+  localparam int QUEUE_ROOM = 4;
   localparam int RING_DEPTH = QUEUE_DEPTH - 1;
   localparam int QUEUE_COUNT_W = 3;
   localparam int LIST_W = LEVELS * IDX_W;
