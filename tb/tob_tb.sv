@@ -1235,7 +1235,11 @@ module tob_tb;
     #0;
     power_up();
     case (test_name)
-      "basic": test_basic();
+      "basic": begin
+        test_basic();
+        wait_quiet();
+        test_halt();
+      end
       "ladder": test_ladder();
       "halt": test_halt();
       "spacing": test_spacing();
@@ -1245,6 +1249,7 @@ module tob_tb;
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
       "workload": test_workload();
+      "work_queue": work_queue_room();
       "store": test_store();
       default: fail({"unknown test ", test_name});
     endcase

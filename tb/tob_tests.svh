@@ -849,6 +849,9 @@ task automatic test_spacing();
   gen_enable = 1;
   tick(3000);
   gen_enable = 0;
+  wait_quiet();
+
+  work_queue_room();
 endtask
 
 // RANDOM TRAFFIC
@@ -1247,6 +1250,55 @@ task automatic test_workload();
   end
   $display("FIGURE print_to_release_cycles %0d", latency_max);
   check_counters("after the workload");
+endtask
+
+// WORK QUEUE ROOM, A STEP OF THE SPACING TEST
+// A walk of a few records, then a band update in every slot. The markers wait in the work queue until the gate
+// has drained, while three events are still in flight behind them. Up to five records the queue has room for
+// all of them and the new event, so no slot may be lost. A walk of 16 records fills the queue to its last place,
+// with markers and then with touched entries behind it.
+task automatic work_queue_room();
+  int walks[8] = '{1, 2, 3, 4, 5, 6, 8, 16};
+  longint first;
+  longint prior;
+  longint released;
+  int instrument;
+
+  foreach (walks[w]) begin
+    instrument = 70 + w;
+    open_instrument(instrument);
+    for (int i = 0; i < walks[w]; i++)
+      void'(send_mit(instrument, 0, BASE_PRICE + 10));
+    wait_quiet();
+    prior = accept_count;
+    released = model.released_count;
+    send_print(instrument, BASE_PRICE + 10);
+    for (int i = 0; i < 12; i++)
+      send_state(MD_STATE_BAND, instrument, i, 32'hFFFF_FFFF - i);
+    wait_accepts(prior + 1);
+    first = last_accept_cycle;
+    wait_sent();
+    if (walks[w] <= 5 && last_accept_cycle - first != 2 * 12)
+      fail($sformatf("walk of %0d records: 13 events took %0d cycles from the first acceptance, 25 expected",
+                     walks[w], last_accept_cycle - first + 1));
+    wait_quiet();
+    expect_count(released, walks[w], "walk ahead of the markers");
+    check_bands(instrument, "after the markers behind a walk");
+  end
+
+  instrument = 80;
+  open_instrument(instrument);
+  open_instrument(instrument + 1);
+  for (int i = 0; i < 16; i++)
+    void'(send_mit(instrument, 0, BASE_PRICE + 10));
+  wait_quiet();
+  released = model.released_count;
+  send_print(instrument, BASE_PRICE + 10);
+  for (int i = 0; i < 12; i++)
+    void'(send_mit(instrument + 1, 0, BASE_PRICE - 10));
+  wait_quiet();
+  expect_count(released, 28, "walk ahead of the touched entries");
+  check_counters("after the work-queue rounds");
 endtask
 
 // ORDER STORE UNDER LOAD
