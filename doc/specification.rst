@@ -360,7 +360,7 @@ Release and gate
 
 In C5 the ingress pushes a work-queue entry for each crossing print, touched entry and market-state message. A
 crossing print gives a work item with its crossed levels (up to ``LEVELS``) in trigger order, a touched entry a
-work item of one level and one record, and a halt, resume or band update a marker. The work queue holds at least four entries.
+work item of one level and one record, and a halt, resume or band update a marker.
 
 - Walk. The sequencer reads one record a cycle. The next index is the record's next pointer, or the next
   level's head when the record is its level's tail. A record whose live bit is clear is skipped. A live record
@@ -381,6 +381,16 @@ work item of one level and one record, and a halt, resume or band update a marke
   with a band-reject ack and gets no sequence number. Every other order is released, MIT as a market order
   with limit 0 and LIT as a limit order, with the next sequence number. Two gate stages and an output register
   with skid let the walk stop cleanly when ``mc_release_ready`` is low.
+
+The work queue holds seven entries, the active one and a ring of six. The ingress reads its stop flag in the
+second cycle of a slot, when the three events accepted before it may not have pushed yet, so the flag is high
+while fewer than four entries are free, and the three events in flight and the new one fit whatever they push.
+The flag first rose while four entries were still free, one entry short of this rule. A resume waiting for the
+gate to drain behind a walk of four records, with items pushed in the next slots, then held the ingress with
+three entries queued, and the sustained workload lost two slots with all outputs ready (probe at seed 13, and
+seed 37). We now raise the flag one entry later. A step of the spacing test (``+test=work_queue`` runs it
+alone) offers a band update in every slot behind walks of 1 to 16 records: up to five records the ingress takes
+every slot, and at 16 the queue fills to its last entry.
 
 The state port serves the sequencer before the register port. A read-modify-write holds the port for two
 consecutive cycles.
@@ -423,7 +433,9 @@ Events. The ingress takes one event per two-cycle slot, so the rate is at most 5
 The goal is 500, so a sustained run may lose no slot. Per slot the four record macros give eight accesses. The
 worst event, a cancel, uses five (record read and two patches of two cycles each) and a walk at one release a
 cycle uses two more. A level's records lie in successive macros, so these accesses spread over the four macros
-and the queues drain between events. With all outputs ready, no queue reaches its stop level.
+and the queues drain between events. With all outputs ready, no queue reaches its stop level, except the work
+queue when its entries come faster than the sequencer ends them, for instance a marker in every slot behind a
+walk of six or more records (Release and gate).
 
 Releases. The walk issues one record read every cycle. The next address comes from the merged read data in the
 same cycle, the next level's head and the next work item's first head are ready in advance, and frees touch no
