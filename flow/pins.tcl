@@ -29,7 +29,7 @@ set_io_pin_constraint -pin_names $market -region top:[expr {$pin_corner_keepout 
 set_io_pin_constraint -pin_names $market -group -order
 
 # MATCHING CORE, EAST EDGE
-# Releases leave beside the sequencer and gate, east of the order store.
+# The release queue's head register is fenced beside these pins (flow/place.tcl).
 set matching [concat mc_release_valid mc_release_ready [bus mc_release_data 160]]
 set_io_pin_constraint -pin_names $matching -region right:[expr {$die_height * 0.15}]-[expr {$die_height * 0.55}]
 set_io_pin_constraint -pin_names $matching -group -order

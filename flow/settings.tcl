@@ -14,7 +14,7 @@ set core_spacing 2.16                        ;# core to die, eight rows
 set macro_halo 2.0                           ;# rows cut around every macro
 set ladder_channel 20.0                      ;# pin channel inside a facing pair
 set ladder_north_gap 2.16                    ;# macro row to core top
-set store_east_gap 40.0                      ;# room for the release sequencer and gate
+set store_east_gap 40.0                      ;# store flags and the release head register
 set store_south_gap 2.16
 set state_west_gap 12.0                      ;# room for the gateway's port logic
 
