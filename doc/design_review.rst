@@ -139,9 +139,11 @@ sequence number against the reference model.
        350 ps limit. With the ``clk`` pin at the south-west corner, 108 ps went into a 203 um trunk of three
        buffers, and the tree below the hub was deep everywhere.
      - medium
-     - ``clk`` pin moved to the middle of the south edge, trunk of 130 um with two buffers, larger macro clock
-       buffers. The pin plan and integration notes changed with it.
-     - run record *Closure of the 770 MHz stepping*, clock report, floorplan check
+     - Release 1.0 moved the ``clk`` pin to the middle of the south edge, where the chip cannot deliver the
+       clock. Release 1.1 puts it back at the corner and keeps the margin inside the block: the tree is
+       balanced in LVT and its buffers are then swapped to SLVT, about 15% faster a stage, and the macro clock
+       buffers are BUFx12f. The pin plan and integration notes changed with it.
+     - run records *Closure of the 770 MHz stepping* and *Release 1.1*, clock report, floorplan check
    * - P2
      - Hold at FF read +0.9 ps at sign-off after repair with a 6 ps margin at global route, so the frozen
        layout rested on a sub-picosecond figure.
@@ -155,6 +157,21 @@ sequence number against the reference model.
      - Slew repaired on the routed wires with the case analysis lifted, and the leakage recovery times the
        scan-enable tree.
      - run record *Closure of the 770 MHz stepping*, sign-off electrical
+   * - P4
+     - Sustained workload at seed 13 (a probe outside the bench's list): 2,998 events in 6,000 cycles with all
+       outputs ready. A resume waiting behind a walk of four records, with two items queued behind it, raised
+       the work queue's stop flag while four entries were still free, and the ingress lost two slots.
+     - high
+     - The flag rises when fewer than four entries are free, which is what the three events in flight and the
+       new one can push (a change after freeze, release 1.1).
+     - test=spacing (its work-queue step), test=workload seeds 7 and 13, run record *Release 1.1*
+   * - P5
+     - Sign-off found no fanout limit in Liberty or the SDC, so its electrical check judged no fanout. 260 data
+       nets of release 1.0 had 41 to 81 loads.
+     - low
+     - Maximum fanout 40 in the constraints of both modes, the gated tree's cluster size, which synthesis,
+       placement repair and the tree builder work to.
+     - sign-off electrical and sdc, run record *Release 1.1*
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

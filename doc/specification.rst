@@ -540,6 +540,12 @@ delays are counted from the mean clock arrival.
      - 586
      - -24
 
+Fanout is limited to 40 loads in both modes. The tree builder clusters at most 40 registers under a gate and 32
+under a leaf of the main tree, which keeps a leaf within 50 to 60 um and its slew near 33 ps at the registers. A
+data net with more loads spreads beyond such a cluster, so placement's repair splits it at the same 40, at the
+cost of one buffer stage on that net. In release 1.0, without a limit, 260 data nets had 41 to 81 loads, 233 of
+them driven by buffers or inverters that timing repair had added.
+
 No port output depends combinationally on a port input. Outputs come from registers, and the readies are
 gated only by the synchronized reset.
 
@@ -561,13 +567,14 @@ The first full layout pass (run record *First full layout pass at 12 levels*, on
 Vt plan
 ~~~~~~~
 
-- LVT for flip-flops, clock gates, clock buffers and the logic while the layout is built. RVT is barred in
-  every stage before the leakage recovery.
+- LVT for flip-flops, clock gates and the logic while the layout is built. RVT is barred in every stage before
+  the leakage recovery.
+- SLVT for the clock buffers, swapped in once the tree is balanced (Clock tree).
 - SLVT only on paths that placed timing shows to need it. At 770 MHz we aim to keep SLVT below 15% of cells,
   which leaves the ECO 13 points under the 28% cap.
 - RVT for every logic cell whose slack allows it, swapped in by the leakage recovery on the routed layout
-  (Leakage recovery). Flip-flops, clock cells and gates stay LVT, because the ECO rounds keep registers and the
-  tree as frozen and could not bring a register back.
+  (Leakage recovery). Flip-flops and gates stay LVT and clock buffers SLVT, because the ECO rounds keep
+  registers and the tree as frozen and could not bring a register back.
 
 The SLVT share is measured after every stage and every ECO round. Run 7 of the first full pass ended at 1.84%.
 
@@ -586,8 +593,10 @@ placed by the macro script, and every macro is turned R180 or MX.
   their macros.
 - The order store is two facing pairs, built like the ladder pairs, 2.16 um above the core's bottom and 40 um
   from its east edge (106.9 x 84 um).
-- The release sequencer and gate sit in the 40 um between the order store and the east edge, where releases
-  leave.
+- The release queue's head register, which drives ``mc_release_*``, is fenced in an 8 um strip beside those
+  pins on the east edge, and the placer brings the queue's ring next to it. The release sequencer and the rest
+  of the gate are left to the placer, which puts the sequencer in the west beside the state macro and the
+  gate's stages between the state macro, the ladder engine and the store.
 - The ingress, the last-print table and the state macro sit in the west centre, next to the gateway pins. The
   state macro is 12 um from the west edge at mid-height, with its pins to the east.
 - The register port, reset synchronizers and the south pins (register port, resets, scan, ``cfg_clk``) sit on
@@ -597,6 +606,16 @@ placed by the macro script, and every macro is turned R180 or MX.
 
 Each macro has its signal and clock pins on M4 along one long side, with the clock at one end, and obstructs M1
 to M4 only.
+
+The plan put the sequencer and the gate in the 40 um between the order store and the east edge. The placer
+chose the west centre instead: every cycle the sequencer reads pending heads and halt state from the state
+macro at the west edge and records from the store, and the gate checks bands from the same state. Only the
+release queue talks to the east pins. Left to the placer, its head register sat up to 150 um from them, and the
+output paths to ``mc_release_*`` had 22 ps to spare at 1.25 ns on the recovered layout of release 1.0, through
+six repeaters. With the head register fenced beside the pins, those paths gain about 130 ps at placement, and
+the 160-bit bus crosses the die into the queue, between registers and in a whole cycle.
+Global routing shows no crowding in the east quarter, since the crowded edges lie between the ladder engine and
+the store in the centre.
 
 .. list-table::
    :header-rows: 1
@@ -625,27 +644,42 @@ does not need.
 Clock tree
 ~~~~~~~~~~
 
-Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins included.
+Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins included. ``clk`` enters at the
+south-west corner, where the chip's tree delivers it and balances the block against the gateway and the
+matching core.
 
-- Each clock gate is moved to the centre of its registers, and each macro clock pin gets a buffer of its own
+- Each clock gate is moved to the centre of its registers, and each macro clock pin gets a BUFx12f of its own
   beside it.
-- A trunk with double width and spacing runs from the ``clk`` pin at the middle of the south edge north on M7
-  and across on M6 to a hub at the mean location of the sinks, with a buffer at the pin, one at the hub and
-  others spread evenly along the way, at most 130 um apart.
+- A trunk with double width and spacing runs from the ``clk`` pin north on M7 and east on M6 to a hub at the
+  mean location of the sinks, with a buffer at the pin, one at the hub and others spread evenly along the way,
+  at most 130 um apart. From the corner this is 190 um and three buffers.
 - The gated branches and ``cfg_clk`` are built first and the hub's tree second, so the hub's tree sees the delay
   behind each gate. Tree levels above the leaves route on M6 and M7.
-- SLVT clock cells are barred while the tree is built, and clock nets and cells are held after it, so the tree
-  stays LVT through timing repair.
+- The tree is built from LVT buffers, with SLVT barred, so that it is balanced on one flavour. Every buffer of
+  the trunk, the trees and the macros is then swapped to its SLVT twin, which has the same footprint and pins.
+  Gates stay LVT. Clock nets and cells are held from then on, so timing repair, the leakage recovery and the ECO
+  rounds leave the tree as built.
 
-With the pin at the south-west corner, insertion was 330 to 360 ps at SS depending on placement (run records
-*First full layout pass at 12 levels* and *Second whole sign-off of the 770 MHz layout, and the 800 MHz ECO
-round*), against the 350 ps limit. No branch was late on its own: the arrivals spread over only 25 ps, and the
-tree was deep everywhere. Of the 348 ps at the latest sink, 108 ps were in the three trunk buffers and 203 um of
-trunk, 91 um of it running east from the corner. The pin therefore moved to the middle of the south edge, the
-trunk to the hub is 130 um with two buffers, and insertion fell to 310.7 ps at SS with 44.8 ps of skew (run
-record *Closure of the 770 MHz stepping*). The latest sinks are then the last-print rows in the north-west. The
-macro clock buffers are BUFx12f, since a BUFx6f took 47 ps to drive the 25 fF macro pin and made the
-macros the latest sinks. The project's clock report measures both figures at SS, TT and FF.
+Of the 350 ps, the trunk from the corner takes about 100 ps at SS in LVT (three stages of 28 ps and 10 ps of
+wire on each 90 um leg), and the hub's tree takes the rest in five to seven levels of 30 to 45 ps. The tree
+is deep everywhere, and the builder pads the early branches to the deepest one, so the latest sink moves
+between the last-print rows in the north-west, the ladder banks and the store's far corner from one build to
+the next. A faster stage is what shortens every branch at once. The SLVT buffers are about 15% faster, which
+takes about 45 ps off the latest sink at the tree stage. With the corner pin and LVT buffers the tree stage
+read 334 ps at SS, and with SLVT buffers 288 ps. On the routed layout the project's clock report reads 280.8 ps
+with 39.5 ps of skew at SS (run record *Release 1.1*). The swap adds about 1,220 SLVT cells (1.7 points of the
+SLVT share) and 0.06 mW of leakage at TT, 4% of the block's leakage.
+
+Two other changes were tried at the tree stage and not kept (run record *Release 1.1*). Gates with up to 40
+registers drove them directly, without a tree of their own, which gained 3 ps, because four gates of the record
+buffer with 118 registers spread over 110 by 130 um had trees of 105 to 120 ps, and everything was padded to
+them. Copying those gates, one copy for every 20 registers within 40 um, removed the deep gated trees and gained
+12 to 14 ps, but the enables then reached copies across the die, setup after repair fell from 138 to 69 ps, and
+hold repair needed 1,000 more buffers.
+
+The pin sat at the middle of the south edge in release 1.0, which cut the trunk to 130 um and two buffers and gave
+310.7 ps at SS (run record *Closure of the 770 MHz stepping*). The chip's tree cannot deliver the clock there,
+so the pin is back at the corner.
 
 Power grid
 ~~~~~~~~~~
@@ -714,6 +748,10 @@ core of 223.6 x 223.8 um at 45.9%, and its cells took 50.0% after layout.
 
 After freeze an RTL change needs a reason from a report, a review or a failing test, and the commit message of
 the change gives that reason.
+
+One change came after freeze, in release 1.1 (commit a79b263). The work queue's stop flag rose one entry early,
+and the sustained workload lost two slots at seed 13 (Release and gate). The fix changes one constant of the
+release sequencer. The outline stays as frozen. Synthesis with it and the fanout limit gives 61,629 cells.
 
 Closure of the first stepping
 -----------------------------
