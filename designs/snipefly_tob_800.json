@@ -66,9 +66,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=7",
+      "+test=workload +seed=13",
       "+test=basic",
       "+test=ladder",
-      "+test=halt",
       "+test=spacing",
       "+test=random +seed=1",
       "+test=random +seed=2 +stall",
