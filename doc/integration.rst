@@ -28,26 +28,26 @@ same in both revisions. ``make views`` writes the full order of each revision fr
      - south to north
      - ``gw_order_valid``, ``gw_order_ready``, ``gw_order_data[159:0]``, ``gw_ack_valid``, ``gw_ack_ready``,
        ``gw_ack_data[63:0]``
-     - y 96 to 118
+     - y 81 to 103
    * - north
      - west to east
      - ``md_print_valid``, ``md_print_ready``, ``md_print_data[63:0]``, ``md_state_valid``,
        ``md_state_ready``, ``md_state_data[95:0]``
-     - x 81 to 96
+     - x 42 to 58
    * - east
      - south to north
      - ``mc_release_valid``, ``mc_release_ready``, ``mc_release_data[159:0]``
-     - y 61 to 77
+     - y 39 to 54
    * - south
      - west to east
-     - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_addr[15:0]``,
-       ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, then
-       ``clk`` alone
-     - x 75 to 85, ``clk`` at x 116.2
+     - ``clk`` alone at the corner, then ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_ack``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk`` at x 5.0, the rest x 55 to 65
 
 The regions are 40 um either side of the west edge's middle, 10 um to 45% of the die width on the north edge,
 15% to 55% of the die height on the east edge, and 12 um to 40% of the die width on the south edge. ``clk``
-sits at the middle of the south edge, below the clock hub. The gateway pins face the ingress in the west
+sits at the south-west corner, 5.0 um from the west edge, where the chip's tree delivers it. The gateway pins face the ingress in the west
 centre, below the ladder macro row, and the market-data pins lie over the ladder row. Edge counts are 228
 (west), 164 (north), 162 (east) and 104 (south).
 
@@ -82,8 +82,8 @@ stay not ready for about 260 ``clk`` cycles while the block initializes its memo
 ready. The agent that drives ``rst_n`` or ``cfg_rst_n`` must follow the register-port rules for resets in the
 interface document.
 
-Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the middle of the south edge to a hub at
-the centre of its sinks (specification, Clock tree). The block's Liberty views carry its clock insertion delay,
+Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the south-west corner, north and then
+east to a hub at the centre of its sinks (specification, Clock tree). The block's Liberty views carry its clock insertion delay,
 so the top can balance the clocks of the gateway and the matching core against it. The ECO rounds leave the
 tree as built, so both revisions have the same insertion to within 0.1 ps. Figures from the project's clock
 report on the routed layouts, without the timing derates:
@@ -100,39 +100,39 @@ report on the routed layouts, without the timing derates:
      - Note
    * - ``clk``
      - SS
-     - 265.9
-     - 310.7
-     - 44.8
+     - 241.3
+     - 280.8
+     - 39.5
      - limit 350 ps insertion, 80 ps skew
    * - ``clk``
      - TT
-     - 202.9
-     - 237.2
-     - 34.3
+     - 191.4
+     - 220.2
+     - 28.8
      -
    * - ``clk``
      - FF
-     - 167.5
-     - 196.3
-     - 28.8
+     - 163.4
+     - 190.4
+     - 27.0
      -
    * - ``cfg_clk``
      - SS
-     - 56.5
-     - 62.3
-     - 5.8
+     - 57.3
+     - 62.4
+     - 5.1
      -
    * - ``cfg_clk``
      - TT
-     - 42.1
-     - 46.6
-     - 4.5
+     - 44.1
+     - 48.4
+     - 4.3
      -
    * - ``cfg_clk``
      - FF
-     - 34.3
-     - 37.9
-     - 3.6
+     - 37.0
+     - 40.8
+     - 3.8
      -
 
 Port budgets
@@ -203,8 +203,8 @@ bump on its M9 strap at three points 6 um apart.
 
 The static IR drop limit is 3% per rail (21 mV at 0.70 V), measured from the bumps on M9 to every cell and
 macro pin. The block is one level and is signed off against the whole 3% from its bumps. The drop from the
-package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release1``
-measured 2.39% (16.7 mV, VSS) at 770 MHz and 2.45% (17.1 mV, VSS) at 800 MHz.
+package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release11``
+measured 2.78% at 770 MHz and 2.85% at 800 MHz.
 
 Hand-off views
 --------------
@@ -259,3 +259,17 @@ and in the cells that the ECO rounds gave another threshold or size.
    * - Cells
      - leakage-recovered layout, most logic in RVT
      - the same cells, with the ECO rounds' Vt swaps and sizes (run records)
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes what the top sees in three ways. Both revisions change alike.
+
+- ``clk`` is back at the south-west corner (x 5.0 on the south edge), where release 1.0 had it at the middle
+  (x 116.2). The other groups keep their regions and order, and their spans moved by 15 to 40 um
+  along their edges with the new netlist (table above).
+- Insertion at the latest sink is 280.8 ps at SS, 220.2 ps at TT and 190.4 ps at FF, against 310.7, 237.2 and
+  196.3 ps in release 1.0. The tree's buffers are now SLVT (specification, Clock tree), so the insertion
+  changes less from SS to FF than before. The Liberty views carry the new figures.
+- The block's Liberty, LEF, netlist and SPEF come from a new layout, since the RTL changed in one constant of the
+  release sequencer (specification, RTL freeze). The ports and their budgets do not change.

@@ -26,6 +26,9 @@ ECO dry run at 1.25 ns      ECO           +10.0     0     +10.3     0          0
 close2_800 (1.25 ns)        sign-off      +17.9     0     +10.1     0          0         11,556      007
 release1, 770 MHz           sign-off      +46.9     0     +10.1     0          0         11,556      008
 release1, 800 MHz (1.25 ns) sign-off      +17.9     0     +10.1     0          0         11,556      008
+trial770                    sign-off part +49.7     0     +10.1     0          0         11,473      009
+release11 770 MHz           sign-off      +41.9     0     +10.2     0          0         11,431      009
+release11 800 MHz (1.25 ns) sign-off      +16.7     0     +10.2     0          0         11,432      009
 =========================== ============= ========= ===== ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the

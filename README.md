@@ -17,62 +17,57 @@ white, unnamed logic grey), brighter where denser. `scripts/floorplan_picture.py
 
 ## Status
 
-**Release 1.0, signed off at both clocks** in run `release1`: one `make signoff THREADS=8` from a clean checkout
-of commit `2993df2`, which rebuilt both revisions from the RTL and ran the sign-off command with `--record` on
-both configurations, then the project's own checks.
+**Release 1.1, signed off at both clocks** in run `release11`: one `make signoff THREADS=8` from a clean checkout
+of commit `f0b0936` beside the locked limits, which rebuilt both revisions from the RTL and ran the sign-off
+command with `--record` on both configurations, then the project's own checks (all pass).
 
-- 770 MHz (`signoff/snipefly_tob.toml`): `SIGNOFF PASS snipefly_tob: 27 passed; not applicable: lock, frozen,
-  antenna, rebuilt, levels, faults, record`
-- 800 MHz (`signoff/snipefly_tob_800.toml`): `SIGNOFF PASS snipefly_tob_800: 28 passed; not applicable: lock,
-  antenna, rebuilt, levels, faults, record`
-- Own checks (`make own-checks`): floorplan, clock report, SLVT share, scan shift through all eight chains,
-  four-state reset check and ECO change report all pass; the leakage report is a measurement.
+- 770 MHz (`signoff/snipefly_tob.toml`): `SIGNOFF PASS snipefly_tob: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record`
+- 800 MHz (`signoff/snipefly_tob_800.toml`): `SIGNOFF PASS snipefly_tob_800: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record`
 
-`lock` is not applicable in a clone without the locked limits beside it; `signoff lock` in the working tree
-with the same sign-off files passes. `record` wrote `runs/signoff.csv`. The run record *Release 1.0* in `runs/`
-has the details, and `runs/excerpts/` short excerpts of both runs' timing and IR reports.
-
-Closed in this release: clock insertion margin at SS (39 ps under the limit), hold at FF (+10.1 ps), leakage
-recovery of the 770 MHz layout, the 800 MHz ECO round with the `frozen` check judging a changed layout, and 29 of
-30 mutants caught.
+Changed for chip integration since release 1.0: `clk` is back at the south-west corner (x 5.0 on the south
+edge, was x 116.2), and the insertion at the latest sink is 280.8 ps at SS, 220.2 ps at TT and 190.4 ps at FF
+(was 310.7, 237.2 and 196.3 ps). The tree's buffers are now SLVT. The other pin groups keep their regions and
+order. The RTL changed in one constant of the release sequencer (the work queue's stop flag rose one entry early
+and lost two event slots at workload seed 13), and the constraints limit fanout to 40. The run record
+*Release 1.1* in `runs/` has the details, and `runs/excerpts/` short excerpts of both runs' reports.
 
 Open:
 
 - The mutant that makes the ack merge prefer other acks over a band reject survives. The interface leaves the
   order of those acks free (interface, Where requests meet), so no test can tell.
-- A probe run outside the bench's list (`+test=workload +seed=13`) counts 2,998 events in the 6,000-cycle
-  sustained phase, where the bench requires one per two-cycle slot (3,000). The lost slot is not diagnosed. It
-  stands in `signoff/pending`.
 - The recovery swaps threshold flavours only. Sizing down was not tried: after the swaps the standard cells hold
-  4% of the block's leakage at TT, and every resized cell would need its nets routed again.
+  8% of the block's leakage at TT, and every resized cell would need its nets routed again.
 - Slack through a macro, power and IR drop rest on the macros' typical-only views and stated power, so they are
   estimates. The protocol pipeline model leaves out the state port and halt, park and resume.
+- The halt test runs inside the basic bench run, since the sign-off command takes at most 12 runs.
 
-RTL is frozen at commit `8bd4c16`. The outline is fixed from the 46% starting utilization of that RTL's first
-synthesis (specification, RTL freeze).
+The RTL was frozen at commit `8bd4c16` and changed once after freeze, at commit `a79b263`. The outline is fixed
+from the 46% starting utilization of the frozen RTL's first synthesis (specification, RTL freeze).
 
 ## Targets and results
 
-Figures are from run `release1` (commit `2993df2`): the 770 MHz configuration, the 800 MHz configuration where
+Figures are from run `release11` (commit `f0b0936`): the 770 MHz configuration, the 800 MHz configuration where
 a row says so, and the project's own checks on the same build. The runs and their records are in `runs/`.
 
 | target | limit | 770 MHz | 800 MHz |
 |---|---|---|---|
-| clock `clk` | 1.298 ns / 1.25 ns | setup +46.9 ps at SS, hold +10.1 ps at FF | setup +17.9 ps at SS, hold +10.1 ps at FF |
+| clock `clk` | 1.298 ns / 1.25 ns | setup +41.9 ps at SS, hold +10.2 ps at FF | setup +16.7 ps at SS, hold +10.2 ps at FF |
 | register-port clock | 10 ns | met in both modes | met in both modes |
 | setup / hold uncertainty | 39 ps / 8 ps | as limited (`constraints/func.sdc`) | as limited |
 | OCV | 5% early and late, 10% on macros | applied | applied |
-| clock insertion at SS | at most 350 ps | 310.7 ps (`clock-check`) | tree as frozen (`frozen` passes) |
-| clock skew | at most 80 ps | 44.8 ps (`clock-check`), 25 ps by sign-off | 25 ps by sign-off |
-| SLVT share of cells | at most 28% | 1.04% (`vt-check`) | 1.21% (`eco-report`) |
-| ECO instances added or moved | at most 4% | - | 6 of 73,055 (0.01%), 458 swapped in place |
-| static IR drop, block from its bumps | at most 3% per rail | 2.39% (16.7 mV) | 2.45% (17.1 mV) |
-| power at TT (estimate) | - | 62.85 mW, leakage 1.483 mW | 64.39 mW |
+| clock insertion at SS | at most 350 ps | 280.8 ps (`clock-check`), pin at the south-west corner | tree as frozen (`frozen` passes) |
+| clock skew | at most 80 ps | 39.5 ps (`clock-check`) | tree as frozen |
+| SLVT share of cells | at most 28% | 4.62% (`vt-check`) | 4.69% (`eco-report`) |
+| ECO instances added or moved | at most 4% | - | 4 of 71,718 (0.01%), 319 swapped in place |
+| static IR drop, block from its bumps | at most 3% per rail | 2.78% | 2.85% |
+| power at TT (estimate) | - | 63.76 mW | 65.33 mW |
 | die area (outline goal) | at most 54,043 um2 | 54,042 um2 (232.47 um square) | same |
-| utilization at the floorplan | 46% | 46.0% (51.0% after layout) | same |
+| utilization at the floorplan | 46% | 46.5% by the floorplan check (outline fixed at 46.0% at freeze) | same |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7 | M2 to M7 |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same |
-| planned size | about 46,000 cells | 60,886 cells at synthesis (ceiling 92,000) | same |
+| planned size | about 46,000 cells | 61,618 cells at synthesis (ceiling 92,000) | same |
 | `events_per_kcycle` | at least 500 | 500 | 500 |
 | `releases_per_kcycle` | at least 1,000 | 1,000 | 1,000 |
 | `print_to_release_cycles` | at most 10 | 10 | 10 |
@@ -80,10 +75,9 @@ a row says so, and the project's own checks on the same build. The runs and thei
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same bench |
 | scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | same chains |
 
-Leakage recovery on the 770 MHz layout moved 53,333 logic cells to RVT, which cut the standard cells' leakage by
-38% at TT (0.097 to 0.060 mW) and 37% at SS (0.935 to 0.592 mW), and the block's power at TT from 63.06 to
-62.85 mW, since the macros' stated leakage (1.418 mW) does not change (run record *Closure of the 770 MHz
-stepping*).
+Leakage recovery on the 770 MHz layout moved 51,983 logic cells to RVT. The SLVT clock buffers of release 1.1
+add about 0.06 mW of leakage at TT, so the standard cells leak 0.123 mW at TT against the macros' stated
+1.418 mW (`make leakage-report`, run record *Release 1.1*).
 
 ## Using it
 
