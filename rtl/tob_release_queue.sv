@@ -38,6 +38,14 @@ module tob_release_queue #(
     end
   end
 
+  // A push into a full ring would overwrite the oldest waiting item. The sequencer's stop flag leaves exactly
+  // enough room, so this must never fire.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && !pop && count == COUNT_W'(DEPTH)));
+    end
+  end
+
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     always_ff @(posedge clk) begin
