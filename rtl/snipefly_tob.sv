@@ -398,6 +398,7 @@ module snipefly_tob
   tob_state_port u_state (
     .clk                  (clk),
     .rst                  (core_rst),
+    .scan_en              (scan_en),
     .init_done            (state_init_done),
     .st_req               (st_req),
     .st_we                (st_we),

@@ -93,12 +93,13 @@ module tob_ladder
 
   for (genvar m = 0; m < LADDER_MACROS; m++) begin : g_macro
     tob_sram_256x128 u_row (
-      .clk   (clk),
-      .ce    (macro_ce),
-      .we    (row_write),
-      .addr  (macro_addr),
-      .wdata (back_row[2*m+1:2*m]),
-      .rdata (macro_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (row_write),
+      .addr    (macro_addr),
+      .wdata   (back_row[2*m+1:2*m]),
+      .rdata   (macro_rdata[m])
     );
   end
 

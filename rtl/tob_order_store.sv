@@ -226,6 +226,7 @@ module tob_order_store
 
     tob_store_bank u_bank (
       .clk            (clk),
+      .scan_en        (scan_en),
       .cancel_req     (cancel_rd_valid & (cancel_macro == 2'(m))),
       .cancel_addr    (cancel_rd_idx[IDX_W-1:2]),
       .walk_req       (walk_rd_grant & (walk_macro == 2'(m))),

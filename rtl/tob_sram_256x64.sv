@@ -1,6 +1,7 @@
 // Single-port 256x64 memory behind the kit's macro.
 module tob_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,21 @@ module tob_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  // CLOCK GATE
+  // The macro's clock pin costs the same energy on every edge, accessed or not, so the macro is clocked only in
+  // cycles with an access. Its read data then holds in idle cycles, where it is never used.
+  logic macro_clk;
+
+  tob_clock_gate u_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  // MACRO
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -4,6 +4,7 @@ module tob_state_port
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   output logic                  init_done,
 
   // CORE CLIENT
@@ -54,12 +55,13 @@ module tob_state_port
   end
 
   tob_sram_256x64 u_mem (
-    .clk   (clk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (mem_wdata),
+    .rdata   (mem_rdata)
   );
 
   assign st_rdata = mem_rdata;

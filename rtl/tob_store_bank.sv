@@ -3,6 +3,7 @@ module tob_store_bank
   import tob_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
 
   // READ CLIENTS, CANCEL FIRST
   input  logic             cancel_req,
@@ -38,12 +39,13 @@ module tob_store_bank
   logic [127:0] macro_rdata;
 
   tob_sram_256x128 u_macro (
-    .clk   (clk),
-    .ce    (macro_ce),
-    .we    (macro_we),
-    .addr  (macro_addr),
-    .wdata (macro_wdata),
-    .rdata (macro_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_ce),
+    .we      (macro_we),
+    .addr    (macro_addr),
+    .wdata   (macro_wdata),
+    .rdata   (macro_rdata)
   );
 
   assign read_data = record_t'(macro_rdata);
