@@ -29,6 +29,7 @@ proc load_centre {net} {
 # CLOCK GATES
 # Placement puts a gate near its enable logic, up to 60 um from the registers it clocks. Each gate moves to the
 # centre of its registers, so its own tree stays short and the gate is clocked later, which helps the enable.
+# A macro's gate drives only the macro's clock pin, so it lands beside that pin.
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -41,33 +42,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $gates] clock gates moved to their registers"
 
-# MACRO CLOCK BUFFERS
-# A macro clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a buffer of its own
-# beside the pin. The tree then balances the buffer's input with the register pins.
-set clk_net [[$block findBTerm clk] getNet]
-set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set macro_buffers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne $clk_net} continue
-  set index [llength $macro_buffers]
-  set buffer [odb::dbInst_create $block $macro_buffer_master "clk_macro_buf_$index"]
-  set net [odb::dbNet_create $block "clk_macro_$index"]
-  $net setSigType CLOCK
-  $pin disconnect
-  $pin connect $net
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $clk_net
-  lassign [$pin getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers $buffer
-}
-puts "cts: [llength $macro_buffers] macro clock buffers"
-
 # TRUNK
 # The hub sits at the mean of the clock's end points: registers, registers behind gates and macro pins.
+set clk_net [[$block findBTerm clk] getNet]
 set sum_x 0
 set sum_y 0
 set count 0
@@ -75,8 +52,6 @@ foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   if {$inst in $gates} {
     lassign [load_centre [[$inst findITerm GCLK] getNet]] x y loads
-  } elseif {$inst in $macro_buffers} {
-    lassign [load_centre [[$inst findITerm Y] getNet]] x y loads
   } else {
     lassign [$iterm getAvgXY] found x y
     set loads 1
@@ -154,9 +129,8 @@ clock_tree_synthesis -clk_nets [list [$hub_net getName]] -root_buf $cts_root_buf
 unset_dont_use $slvt_clock_cells
 
 # SLVT CLOCK BUFFERS
-# Every buffer of the trunk and the trees, macro buffers included, becomes its SLVT twin once the tree is
-# balanced. Each stage is then about a sixth faster, which keeps the insertion from the south-west corner
-# under its limit. Gates stay LVT.
+# Every buffer of the trunk and the trees becomes its SLVT twin once the tree is balanced. Each stage is then
+# about a sixth faster, which keeps the insertion from the south-west corner under its limit. Gates stay LVT.
 set clock_swaps 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
