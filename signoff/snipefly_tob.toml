@@ -25,6 +25,17 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# POWER GOAL
+# At least 15% under the power of release 1.1 at TT on the same workload (specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 54.2
+
+# Static IR drop under release 1.1's 2.776%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.77
+
 # RESERVED FIELDS
 [[allow]]
 what = "constant_output"
