@@ -330,6 +330,7 @@ module snipefly_tob
   tob_release u_release (
     .clk                  (clk),
     .rst                  (core_rst),
+    .scan_en              (scan_en),
     .wq_push              (wq_push),
     .wq_kind              (wq_kind),
     .wq_instr             (wq_instr),

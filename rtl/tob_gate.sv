@@ -178,6 +178,7 @@ module tob_gate
   ) u_release_fifo (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (release_push),
     .push_data (release_entry),
     .pop       (mc_release_ready),
@@ -193,6 +194,7 @@ module tob_gate
   ) u_reject_fifo (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (reject_push),
     .push_data (reject_entry),
     .pop       (gate_ack_ready),

@@ -6,6 +6,7 @@ module tob_gate_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -55,12 +56,23 @@ module tob_gate_fifo #(
   end
 
   // RING
+  // A slot loads only on a push, so each slot has a clock gate of its own.
   for (genvar i = 0; i < RING; i++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (push & (write_ptr == COUNT_W'(i))) begin
-        slots[i] <= push_data;
-      end
+    logic             slot_clk;
+    logic [WIDTH-1:0] data;
+
+    tob_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push & (write_ptr == COUNT_W'(i))),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= push_data;
     end
+
+    assign slots[i] = data;
   end
 
   always_comb begin

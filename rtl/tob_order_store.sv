@@ -262,6 +262,7 @@ module tob_order_store
     ) u_alloc (
       .clk        (clk),
       .rst        (rst),
+      .scan_en    (scan_en),
       .pop        (st_wr_valid & (st_wr_idx[1:0] == 2'(m))),
       .free_valid (free_valid),
       .free_addr  (free_addr),
@@ -325,6 +326,7 @@ module tob_order_store
   tob_store_live u_live (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .write_valid (st_wr_valid | st_live_clear_valid),
     .write_idx   (st_wr_valid ? st_wr_idx : st_live_clear_idx),
     .write_value (st_wr_valid),

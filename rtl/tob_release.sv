@@ -4,6 +4,7 @@ module tob_release
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   // WORK QUEUE
   input  logic                         wq_push,
@@ -131,6 +132,7 @@ module tob_release
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (ring_push),
     .push_data (push_item),
     .pop       (ring_pop),

@@ -4,6 +4,7 @@ module tob_store_alloc #(
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
   input  logic                           pop,           // head handed out
   input  logic [FREE_PORTS-1:0]          free_valid,
   input  logic [FREE_PORTS-1:0][7:0]     free_addr,
@@ -126,16 +127,29 @@ module tob_store_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++) begin
+  // A group changes only on a set or clear that names it, so each group has a clock gate of its own.
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic        group_clk;
+    logic [15:0] bits;
+
+    tob_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (set_group[g] | clear_group[0][g] | clear_group[1][g]),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       for (int b = 0; b < 16; b++) begin
         logic set;
         logic clear;
         set = set_group[g] & set_bit[b];
         clear = (clear_group[0][g] & clear_bit[0][b]) | (clear_group[1][g] & clear_bit[1][b]);
-        allocated[g * 16 + b] <= (allocated[g * 16 + b] | set) & ~clear;
+        bits[b] <= (bits[b] | set) & ~clear;
       end
     end
+
+    assign allocated[g * 16 +: 16] = bits;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module tob_store_live
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
   input  logic                           write_valid,     // set or clear from the ingress
   input  logic [IDX_W-1:0]               write_idx,
   input  logic                           write_value,
@@ -37,16 +38,29 @@ module tob_store_live
   end
 
   // UPDATE
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < STORE_MACROS; m++) begin
-      for (int a = 0; a < 256; a++) begin
-        if (clear_row[m * 16 + a / 16] && clear_col[a % 16]) begin
-          live[m][a] <= 1'b0;
-        end else if (write_row[m * 16 + a / 16] && write_col[a % 16]) begin
-          live[m][a] <= write_value;
+  // A row changes only on a write or clear that names it, so each row has a clock gate of its own.
+  for (genvar row = 0; row < 64; row++) begin : g_row
+    logic        row_clk;
+    logic [15:0] bits;
+
+    tob_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_row[row] | clear_row[row]),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      for (int c = 0; c < 16; c++) begin
+        if (clear_row[row] && clear_col[c]) begin
+          bits[c] <= 1'b0;
+        end else if (write_row[row] && write_col[c]) begin
+          bits[c] <= write_value;
         end
       end
     end
+
+    assign live[row / 16][(row % 16) * 16 +: 16] = bits;
   end
 
   // Sets only reach records that are free and clears only live ones (the cancel checks the
