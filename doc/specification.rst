@@ -92,6 +92,9 @@ one cycle only. The sign-off configuration names them. The kit has only a typica
 (218 ps clock to output), which sign-off derates by 10% to 240 ps. Every timing and power figure below that
 depends on the macros is an estimate for that reason.
 
+Each wrapper clocks its macro through a clock gate whose enable is the macro's chip enable, so the macro sees
+a clock edge only in a cycle with an access (Power). Read data then holds through idle cycles.
+
 Ladder row
 ~~~~~~~~~~
 
@@ -390,7 +393,9 @@ gate to drain behind a walk of four records, with items pushed in the next slots
 three entries queued, and the sustained workload lost two slots with all outputs ready (probe at seed 13, and
 seed 37). We now raise the flag one entry later. A step of the spacing test (``+test=work_queue`` runs it
 alone) offers a band update in every slot behind walks of 1 to 16 records: up to five records the ingress takes
-every slot, and at 16 the queue fills to its last entry.
+every slot, and at 16 the queue fills to its last entry. The ring asserts on a push while it is full, which
+would overwrite its oldest item. With the flag one entry later still (``QUEUE_ROOM`` at 3, in a scratch copy)
+the assertion fails in that step.
 
 The state port serves the sequencer before the register port. A read-modify-write holds the port for two
 consecutive cycles.
@@ -648,15 +653,15 @@ Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins inclu
 south-west corner, where the chip's tree delivers it and balances the block against the gateway and the
 matching core.
 
-- Each clock gate is moved to the centre of its registers, and each macro clock pin gets a BUFx12f of its own
-  beside it.
+- Each clock gate is moved to the centre of its registers. A macro's gate drives only the macro's clock pin,
+  so it stands beside that pin. Release 1.1 had a BUFx12f there, before the macros had gates.
 - A trunk with double width and spacing runs from the ``clk`` pin north on M7 and east on M6 to a hub at the
   mean location of the sinks, with a buffer at the pin, one at the hub and others spread evenly along the way,
   at most 130 um apart. From the corner this is 190 um and three buffers.
 - The gated branches and ``cfg_clk`` are built first and the hub's tree second, so the hub's tree sees the delay
   behind each gate. Tree levels above the leaves route on M6 and M7.
 - The tree is built from LVT buffers, with SLVT barred, so that it is balanced on one flavour. Every buffer of
-  the trunk, the trees and the macros is then swapped to its SLVT twin, which has the same footprint and pins.
+  the trunk and the trees is then swapped to its SLVT twin, which has the same footprint and pins.
   Gates stay LVT. Clock nets and cells are held from then on, so timing repair, the leakage recovery and the ECO
   rounds leave the tree as built.
 
@@ -753,6 +758,17 @@ One change came after freeze, in release 1.1 (commit a79b263). The work queue's 
 and the sustained workload lost two slots at seed 13 (Release and gate). The fix changes one constant of the
 release sequencer. The outline stays as frozen. Synthesis with it and the fanout limit gives 61,629 cells.
 
+Release 1.2 changed the RTL for power, each change with its line in the power report of run ``release11`` as
+its reason (Power). The outline stays as frozen.
+
+- Commit c1b9c34: a clock gate in each SRAM wrapper, enabled by the macro's chip enable. Each macro drew
+  2.07 mW on its clock pin whatever it did.
+- Commit b942049: clock gates on the work queue's ring slots, the gate's output ring slots, the live bits and
+  the allocation bitmaps, the largest register groups that were clocked in every cycle.
+- Commit 3716a50: an assertion on a push into a full work-queue ring (Release and gate).
+
+Synthesis of the release 1.2 RTL gives 57,989 cells.
+
 Closure of the first stepping
 -----------------------------
 
@@ -823,3 +839,134 @@ Setup is repaired to a 10 ps margin at SS, the extraction difference in the floo
 repaired only where the setup repair broke it.
 
 Macros, pins, outline, power grid and clock-tree levels stay fixed during the ECO.
+
+Power
+-----
+
+Power is signed off at TT on the sustained workload (``+test=workload +seed=7``), with the activity of a
+simulation of the final netlist. It adds up the cells, the macros' Liberty power and the stated macro power
+of 2.0 mW per 256x128 and 1.2 mW per 256x64, 21.2 mW in all. Static IR drop is computed from the same power.
+
+Breakdown of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run ``release11`` read 63.76 mW at 770 MHz and 65.33 mW at 800 MHz, with an IR drop of 2.78% and
+2.85%. ``scripts/power_breakdown.py`` splits the 770 MHz figure as follows (mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock buffers and gates
+     - 2.87
+     - 3.29
+     - 0.08
+     - 6.24
+   * - Flip-flops
+     - 8.00
+     - 0.18
+     - 0.04
+     - 8.22
+   * - Logic
+     - 0.82
+     - 2.28
+     - 0.02
+     - 3.12
+   * - Macros, Liberty
+     - 22.85
+     - 0.71
+     - 1.42
+     - 24.98
+   * - Macros, stated
+     - 
+     - 
+     - 
+     - 21.20
+   * - Total
+     - 34.54
+     - 6.46
+     - 1.56
+     - 63.76
+
+- The macros took 46.2 mW, more than twice their stated power. Their Liberty view charges 1.345 pJ on every
+  clock edge, accessed or not, which is 2.07 mW per macro at 770 MHz, and every macro was clocked in every
+  cycle. The activity probe (``tools/activity_probe.sh``) found the chip enable high in 39% of the workload's
+  active cycles on the ladder macros, 15% on the state macro and 7.5% on each record macro.
+- The flip-flops took 8.2 mW, nearly all of it on their clock pins. 7,956 of the 15,172 were behind a clock
+  gate, but those drew only 1.1 mW. Registers loaded under an enable were clocked in every cycle, and the
+  largest of them changed rarely: the work queue's ring (1,524 flip-flops, 1.45 mW, a slot loaded in 0.8% of
+  cycles), the live bits (1,035, 0.98 mW), the allocation bitmaps (1,024, 0.97 mW) and the gate's output rings
+  (474, 0.45 mW).
+- The clock tree's 1,222 buffers took 6.05 mW, 4.74 mW of it in the 359 leaf buffers that drive registers.
+- Logic took 3.1 mW, two thirds of it switching. Its internal power, which smaller cells would lower, is
+  0.82 mW.
+
+Target
+~~~~~~
+
+Release 1.2 must use at least 15% less power at TT than release 1.1 on the same workload, at most 54.2 mW at
+770 MHz and 55.5 mW at 800 MHz, with a lower IR drop in both revisions. Both configurations hold these as
+goals. The stated 21.2 mW cannot change, so the rest must fall from 42.6 to 33.0 mW at 770 MHz. The breakdown
+shows this in reach without losing function. Clocking each macro only in cycles with an access removes up to
+the 2.07 mW of every idle macro cycle, about 16 mW at the duties above.
+
+Clock gates
+~~~~~~~~~~~
+
+Two changes to the RTL came from the breakdown. Each was judged on a placed and routed trial, read by the
+sign-off power check alone (run record *Release 1.2*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Change
+     - Power (mW)
+     - IR drop
+     - Saving (mW)
+   * - Release 1.1 (run ``release11``)
+     - 63.76
+     - 2.78%
+     -
+   * - A clock gate in each SRAM wrapper, enabled by the macro's chip enable (trial ``macro-gates``)
+     - 46.22
+     - 2.34%
+     - 17.54
+   * - Clock gates on the work queue's ring slots, the gate's output ring slots, rows of 16 live bits and
+       groups of 16 allocation bits (trial ``register-gates``)
+     - 40.95
+     - 1.73%
+     - 5.27
+
+- A macro's gate takes the macro's chip enable and the scan enable, as every other gate does. Its read data
+  then holds through idle cycles, where the models return X, and no reader uses it there. Before the leakage
+  recovery the gates' enables had 200 ps of slack at SS or more (585 ps on the ladder, 200 ps on the record
+  macros, 275 ps on the state macro), and the new register gates 222 ps or more. The gate stands beside the macro's clock pin in place of the BUFx12f that
+  the pin had before (Clock tree).
+- A ring slot loads only on a push to it, and a row of live bits or a group of allocation bits only on a set or
+  clear that names it. Each of them now has its own gate with that enable, and reset opens the bitmap and live
+  gates through their clear ports. The gate's output rings take their enable from the push alone, so the late
+  ``mc_release_ready`` stays off it. Synthesis drops the enable multiplexers, 3,700 cells. The gated trees and
+  the scan hops between them need about 1,000 more hold buffers (0.05 mW).
+- After both changes 12,002 of the 15,172 flip-flops are behind a gate. The clock tree takes 4.8 mW, the
+  flip-flops 4.3 mW and the macros 29.0 mW, 21.2 of it stated.
+
+These were examined and not taken.
+
+- Sizing down on the routed layout. The kit's cells of one function and footprint with the same pins are only
+  INVxp33 and INVxp67, both barred, and the CKINVDC pairs, which the design does not use. Every other smaller
+  drive moves a pin, so its nets must be routed again. The logic's internal power, 0.72 mW after the gates, is
+  the most that sizing could act on directly.
+- LVT clock buffers in place of SLVT. Their leakage difference is about 0.06 mW at TT, and the insertion from
+  the corner would rise by about 45 ps (Clock tree).
+- Gates on the other registers loaded under an enable: the ladder's C4 operands (407 flip-flops), the ingress
+  ack queue (324) and the sequencer's active item (254). Together they draw about 0.8 mW, of which gating would
+  save perhaps 0.6 mW.
+- Ladder banks and macros of unused levels. The row read and write clock all six ladder macros and both row
+  registers' banks, though the workload's rows seldom reach the upper levels (banks 1 to 5 change in about 1.3%
+  of cycles). Skipping them needs a table of used levels per row, read ahead of the row.
