@@ -228,6 +228,7 @@ def main():
 
     # (a) groups, and the cross-check against report.json.
     out = [f"Power breakdown of {args.run}", "=" * (19 + len(str(args.run))), "",
+           "Written by scripts/power_breakdown.py from the run's power/instances.tsv, report.json and layout/final.v.", "",
            f"Stated macro power from {args.config}: " + ", ".join(f"{cell} {value:g} mW x {macros[cell]}" for cell, value in stated.items()), ""]
     macro_total = parts["macro"][3] + stated_w
     mine = {"clock": parts["clock"][3], "sequential": parts["sequential"][3], "combinational": parts["combinational"][3],
