@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 and recomputing its budgets. Only faults shown with a failing case are listed. R findings concern ordinary
 operation, limits and modes, B findings the budgets, and S findings the cycle-level event pipeline that
 replaced parts of the plan. T findings were found later by the testbench on the RTL, and P findings by the
-layout and sign-off runs. The design was changed as
+layout and sign-off runs. C findings come from reviews of later changes to a unit's structure, each by a
+reviewer who had no part in the change, and a C row with no failing case records what was checked. The design
+was changed as
 the fix column says, and the specification describes the result.
 
 The last column names the testbench runs (``test=`` with the seeds and options of the design description), the
@@ -141,8 +143,9 @@ sequence number against the reference model.
      - medium
      - Release 1.0 moved the ``clk`` pin to the middle of the south edge, where the chip cannot deliver the
        clock. Release 1.1 puts it back at the corner and keeps the margin inside the block: the tree is
-       balanced in LVT and its buffers are then swapped to SLVT, about 15% faster a stage, and the macro clock
-       buffers are BUFx12f. The pin plan and integration notes changed with it.
+       balanced in LVT and its buffers are then swapped to SLVT, about 15% faster a stage. The macro clock pins
+       had BUFx12f buffers of their own, and since release 1.2 each is driven by its wrapper's clock gate
+       through a one-stage BUFx12f tree. The pin plan and integration notes changed with it.
      - run records *Closure of the 770 MHz stepping* and *Release 1.1*, clock report, floorplan check
    * - P2
      - Hold at FF read +0.9 ps at sign-off after repair with a 6 ps margin at global route, so the frozen
@@ -172,6 +175,29 @@ sequence number against the reference model.
      - Maximum fanout 40 in the constraints of both modes, the gated tree's cluster size, which synthesis,
        placement repair and the tree builder work to.
      - sign-off electrical and sdc, run record *Release 1.1*
+   * - C1
+     - Review of the macro clock gates (release 1.2). The gates hold each macro's read data through idle
+       cycles, where the models used to give X. A state-port reader moved one cycle late, as a control mutant
+       in a scratch copy, passed test=regs up to cycle 17,499, where traffic first put a sequencer access
+       between the read and its use. Without the gates it failed at cycle 6,952, on the first state read
+       after reset.
+     - low
+     - None in release 1.2, listed as a weakness. No reader of the 11 macros uses data outside the cycle
+       after a read: in a scratch copy whose wrappers gave random read data in every other cycle, with
+       assertions at each reader, all 12 bench runs passed. The same random data under a simulation define
+       would make the bench catch such a reader again.
+     - every bench run in that scratch copy, test=regs, run record *Release 1.2*
+   * - C2
+     - Review of the register clock gates (release 1.2): whether each gate's enable covers every load of its
+       ring slot, live-bit row or bitmap group (both clear ports, a held free, reset beside other requests, a
+       write and a clear to one row), and whether an enable comes from a late port input or ``cfg_clk``.
+     - -
+     - A scratch copy kept the old free-running registers beside the gated ones and compared them at every
+       clock, with no mismatch in all 12 bench runs. Reset clears every bit on the same edge as before, and
+       every enable comes from ``clk`` registers. The review also showed that the store and ladder runs fail
+       with a live-bit row gate's enable inverted, which corrected the pending list's reason for that
+       surviving mutant.
+     - all 12 bench runs with the comparison, four-state reset check, run record *Release 1.2*
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

@@ -28,22 +28,22 @@ same in both revisions. ``make views`` writes the full order of each revision fr
      - south to north
      - ``gw_order_valid``, ``gw_order_ready``, ``gw_order_data[159:0]``, ``gw_ack_valid``, ``gw_ack_ready``,
        ``gw_ack_data[63:0]``
-     - y 81 to 103
+     - y 107 to 129
    * - north
      - west to east
      - ``md_print_valid``, ``md_print_ready``, ``md_print_data[63:0]``, ``md_state_valid``,
        ``md_state_ready``, ``md_state_data[95:0]``
-     - x 42 to 58
+     - x 46 to 62
    * - east
      - south to north
      - ``mc_release_valid``, ``mc_release_ready``, ``mc_release_data[159:0]``
-     - y 39 to 54
+     - y 83 to 99
    * - south
      - west to east
      - ``clk`` alone at the corner, then ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
        ``reg_ack``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
-     - ``clk`` at x 5.0, the rest x 55 to 65
+     - ``clk`` at x 5.0, the rest x 71 to 81
 
 The regions are 40 um either side of the west edge's middle, 10 um to 45% of the die width on the north edge,
 15% to 55% of the die height on the east edge, and 12 um to 40% of the die width on the south edge. ``clk``
@@ -86,7 +86,7 @@ Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the south-
 east to a hub at the centre of its sinks (specification, Clock tree). The block's Liberty views carry its clock insertion delay,
 so the top can balance the clocks of the gateway and the matching core against it. The ECO rounds leave the
 tree as built, so both revisions have the same insertion to within 0.1 ps. Figures from the project's clock
-report on the routed layouts, without the timing derates:
+report on the routed layouts of run ``release12``, without the timing derates:
 
 .. list-table::
    :header-rows: 1
@@ -100,39 +100,39 @@ report on the routed layouts, without the timing derates:
      - Note
    * - ``clk``
      - SS
-     - 241.3
-     - 280.8
-     - 39.5
+     - 261.6
+     - 302.8
+     - 41.2
      - limit 350 ps insertion, 80 ps skew
    * - ``clk``
      - TT
-     - 191.4
-     - 220.2
-     - 28.8
+     - 207.7
+     - 240.4
+     - 32.7
      -
    * - ``clk``
      - FF
-     - 163.4
-     - 190.4
-     - 27.0
+     - 179.8
+     - 209.6
+     - 29.8
      -
    * - ``cfg_clk``
      - SS
-     - 57.3
-     - 62.4
-     - 5.1
+     - 47.0
+     - 52.5
+     - 5.5
      -
    * - ``cfg_clk``
      - TT
-     - 44.1
-     - 48.4
-     - 4.3
+     - 36.3
+     - 40.5
+     - 4.2
      -
    * - ``cfg_clk``
      - FF
-     - 37.0
-     - 40.8
-     - 3.8
+     - 30.7
+     - 34.3
+     - 3.6
      -
 
 Port budgets
@@ -189,9 +189,10 @@ three reasons:
 
 - It is a usual pitch for fine-pitch flip-chip bumps. A coarse grid of 150 um or more would give the block
   one or two bumps per rail.
-- Sign-off run ``release1`` measured 62.85 mW at 770 MHz and 64.39 mW at 800 MHz at TT with the testbench's
-  activity, 46.1 mW of it in the macros (typical-only view, so an estimate). At 0.70 V, 64.4 mW is about
-  92 mA, or about 7 mA per VDD bump, far below any bump's limit.
+- Sign-off run ``release12`` measured 40.95 mW at 770 MHz and 41.59 mW at 800 MHz at TT with the testbench's
+  activity, 29.0 mW of it in the macros (typical-only view and stated power, so an estimate). Release 1.1 drew
+  63.76 and 65.33 mW. At 0.70 V, 65.3 mW is about 93 mA, or about 7 mA per VDD bump, far below any bump's
+  limit.
 - All four slices get the same mesh and bump pattern.
 
 The farthest points from a bump lie at the north-east corner, about 68 um from the nearest VDD bump and 100 um
@@ -203,8 +204,12 @@ bump on its M9 strap at three points 6 um apart.
 
 The static IR drop limit is 3% per rail (21 mV at 0.70 V), measured from the bumps on M9 to every cell and
 macro pin. The block is one level and is signed off against the whole 3% from its bumps. The drop from the
-package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release11``
-measured 2.78% at 770 MHz and 2.85% at 800 MHz.
+package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release12``
+measured 1.73% at 770 MHz and 1.77% at 800 MHz, against 2.78% and 2.85% in release 1.1.
+
+The block's Liberty views carry timing only, so the top takes the block's power from this note. Most of it
+follows the workload, since the macros and the larger register groups are clocked only in the cycles that use
+them (specification, Power). With no accesses the macros draw only their stated power and leakage.
 
 Hand-off views
 --------------
@@ -273,3 +278,19 @@ Release 1.1 changes what the top sees in three ways. Both revisions change alike
   changes less from SS to FF than before. The Liberty views carry the new figures.
 - The block's Liberty, LEF, netlist and SPEF come from a new layout, since the RTL changed in one constant of the
   release sequencer (specification, RTL freeze). The ports and their budgets do not change.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 lowers power and changes what the top sees in these ways. Both revisions change alike.
+
+- Power at TT on the workload is 40.95 mW at 770 MHz and 41.59 mW at 800 MHz, against 63.76 and 65.33 mW,
+  and static IR drop is 1.73% and 1.77%, against 2.78% and 2.85% (Power above).
+- Insertion at the latest sink is 302.8 ps at SS, 240.4 ps at TT and 209.6 ps at FF, against 280.8, 220.2 and 190.4 ps. The added gated
+  trees of the work queue, live bits and bitmaps hold the latest sinks. The Liberty views carry the new
+  figures.
+- The pins keep their edges and order, and their spans moved with the new netlist: west y 107 to 129 (was 81 to
+  103), north x 46 to 62 (was 42 to 58), east y 83 to 99 (was 39 to 54), south x 71 to 81 (was 55 to 65).
+  ``clk`` stays at x 5.0.
+- The port budgets do not change. The block's Liberty, LEF, netlist and SPEF come from a new layout, since the
+  RTL changed (specification, RTL freeze).

@@ -653,8 +653,9 @@ Insertion delay is at most 350 ps and skew at most 80 ps, macro clock pins inclu
 south-west corner, where the chip's tree delivers it and balances the block against the gateway and the
 matching core.
 
-- Each clock gate is moved to the centre of its registers. A macro's gate drives only the macro's clock pin,
-  so it stands beside that pin. Release 1.1 had a BUFx12f there, before the macros had gates.
+- Each clock gate is moved to the centre of its registers. A macro's gate has only the macro's clock pin as
+  its load, so it stands beside that pin, and the tree builder gives it a BUFx12f as its one-stage tree. In
+  release 1.1, before the macros had gates, the script put a BUFx12f of its own at each macro pin.
 - A trunk with double width and spacing runs from the ``clk`` pin north on M7 and east on M6 to a hub at the
   mean location of the sinks, with a buffer at the pin, one at the hub and others spread evenly along the way,
   at most 130 um apart. From the corner this is 190 um and three buffers.
@@ -674,6 +675,10 @@ takes about 45 ps off the latest sink at the tree stage. With the corner pin and
 read 334 ps at SS, and with SLVT buffers 288 ps. On the routed layout the project's clock report reads 280.8 ps
 with 39.5 ps of skew at SS (run record *Release 1.1*). The swap adds about 1,220 SLVT cells (1.7 points of the
 SLVT share) and 0.06 mW of leakage at TT, 4% of the block's leakage.
+
+Release 1.2 added 140 register gates with trees of their own and a gate at each macro (Power). The latest sinks
+then sit in the patch queues' and bitmaps' gated trees, and the clock report reads 302.8 ps with 41.2 ps of
+skew at SS (run record *Release 1.2*), 47 ps under the limit.
 
 Two other changes were tried at the tree stage and not kept (run record *Release 1.1*). Gates with up to 40
 registers drove them directly, without a tree of their own, which gained 3 ps, because four gates of the record
@@ -946,8 +951,8 @@ sign-off power check alone (run record *Release 1.2*).
 - A macro's gate takes the macro's chip enable and the scan enable, as every other gate does. Its read data
   then holds through idle cycles, where the models return X, and no reader uses it there. Before the leakage
   recovery the gates' enables had 200 ps of slack at SS or more (585 ps on the ladder, 200 ps on the record
-  macros, 275 ps on the state macro), and the new register gates 222 ps or more. The gate stands beside the macro's clock pin in place of the BUFx12f that
-  the pin had before (Clock tree).
+  macros, 275 ps on the state macro), and the new register gates 222 ps or more. The gate stands beside the macro's clock pin and drives it through one
+  BUFx12f (Clock tree).
 - A ring slot loads only on a push to it, and a row of live bits or a group of allocation bits only on a set or
   clear that names it. Each of them now has its own gate with that enable, and reset opens the bitmap and live
   gates through their clear ports. The gate's output rings take their enable from the push alone, so the late

@@ -29,9 +29,16 @@ release1, 800 MHz (1.25 ns) sign-off      +17.9     0     +10.1     0          0
 trial770                    sign-off part +49.7     0     +10.1     0          0         11,473      009
 release11 770 MHz           sign-off      +41.9     0     +10.2     0          0         11,431      009
 release11 800 MHz (1.25 ns) sign-off      +16.7     0     +10.2     0          0         11,432      009
+macro-gates                 power, IR     -         -     -         -          -         -           010
+register-gates              power, IR     -         -     -         -          -         -           010
+trial_mut                   bench part    -         -     -         -          -         -           010
+release12 770 MHz           sign-off      +51.4     0     +10.8     0          0         11,316      010
+release12 800 MHz (1.25 ns) sign-off      +17.1     0     +10.8     0          0         11,316      010
 =========================== ============= ========= ===== ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the
 sign-off command holds later runs to it. The record column names the run record by its number in this folder.
-``excerpts/`` holds short excerpts of the release run's timing and IR reports, written by
-``scripts/signoff_excerpts.py``.
+``excerpts/`` holds short excerpts of the release runs' timing and IR reports, written by
+``scripts/signoff_excerpts.py``, the power breakdowns of ``release11`` and ``release12``, written by
+``scripts/power_breakdown.py``, and the activity probe's output (``tools/activity_probe.sh``) at seed 7 on the
+RTL of both releases.

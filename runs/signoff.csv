@@ -3,33 +3,33 @@ snipefly_tob,bench_cycles,9981
 snipefly_tob,bench_events_per_kcycle,500
 snipefly_tob,bench_print_to_release_cycles,10
 snipefly_tob,bench_releases_per_kcycle,1000
-snipefly_tob,cell_area_um2,11431.3
+snipefly_tob,cell_area_um2,11316.4
 snipefly_tob,core_area_um2,52052.4
 snipefly_tob,die_area_um2,54042.3
 snipefly_tob,excepted_endpoints,340
 snipefly_tob,exceptions,16
-snipefly_tob,hold_slack_ns,0.010215
+snipefly_tob,hold_slack_ns,0.010762
 snipefly_tob,max_delays_ns,11.298
 snipefly_tob,period_ns,1.298
-snipefly_tob,power_mw,63.76
-snipefly_tob,setup_slack_ns,0.04186
-snipefly_tob,synth_cells,61618
-snipefly_tob,timed_endpoints,64688
-snipefly_tob,wire_length_um,875278
+snipefly_tob,power_mw,40.9504
+snipefly_tob,setup_slack_ns,0.051404
+snipefly_tob,synth_cells,57978
+snipefly_tob,timed_endpoints,64990
+snipefly_tob,wire_length_um,823218
 snipefly_tob_800,bench_cycles,9995
 snipefly_tob_800,bench_events_per_kcycle,500
 snipefly_tob_800,bench_print_to_release_cycles,10
 snipefly_tob_800,bench_releases_per_kcycle,1000
-snipefly_tob_800,cell_area_um2,11431.6
+snipefly_tob_800,cell_area_um2,11316.4
 snipefly_tob_800,core_area_um2,52052.4
 snipefly_tob_800,die_area_um2,54042.3
 snipefly_tob_800,excepted_endpoints,340
 snipefly_tob_800,exceptions,16
-snipefly_tob_800,hold_slack_ns,0.010215
+snipefly_tob_800,hold_slack_ns,0.010762
 snipefly_tob_800,max_delays_ns,11.25
 snipefly_tob_800,period_ns,1.25
-snipefly_tob_800,power_mw,65.3326
-snipefly_tob_800,setup_slack_ns,0.016735
-snipefly_tob_800,synth_cells,61618
-snipefly_tob_800,timed_endpoints,64688
-snipefly_tob_800,wire_length_um,875304
+snipefly_tob_800,power_mw,41.5903
+snipefly_tob_800,setup_slack_ns,0.017072
+snipefly_tob_800,synth_cells,57978
+snipefly_tob_800,timed_endpoints,64990
+snipefly_tob_800,wire_length_um,823224
