@@ -14,8 +14,8 @@ The verdict lines::
 
 ``lock`` passed in both, since the clone stood beside the locked limits and testbench. ``goals`` passed in both,
 with the power and IR drop goals of this release. ``record`` wrote the figures to ``runs/signoff.csv``. Make
-ended with exit 0 after 79 minutes, and ``make own-checks`` passed every check. The layout came out the same as
-the ``register-gates`` trial, cell for cell (48,328 cells to RVT, the same ECO round).
+ended with exit 0 after 79 minutes, and ``make own-checks`` passed every check. The rebuilt layout gave the same
+figures as the ``register-gates`` trial (48,328 cells to RVT, the same ECO round, 40.95 mW).
 
 Breakdown of release 1.1
 ------------------------
@@ -169,7 +169,7 @@ record macro 3 (record indices 579 to 639, every fourth). An independent review 
 bench in a scratch copy with that enable inverted: ``+test=store +seed=6`` sets the row 139 times and fails at
 cycle 2606, where a cancel of index 607 is refused, and ``+test=ladder`` fails at cycle 15368, where index 627
 is never released. The bench therefore does see the fault in those runs. Why the mutation run kept the mutant
-alive was not examined. The survivor stands in ``signoff/pending`` beside the old ack-merge survivor.
+alive was not examined. Both configurations of ``release12`` named the same two survivors. The survivor stands in ``signoff/pending`` beside the old ack-merge survivor.
 
 Figures
 -------
