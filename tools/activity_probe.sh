@@ -2,14 +2,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-simulator=${1:-verilator}
+simulator=${1:-poppy}
 out=${2:-build/activity_probe/$simulator}
 probe=${PROBE_SOURCE:-scripts/activity_probe.sv}
 seeds=${PROBE_SEEDS:-7 13}
 
 case "$simulator" in
-  verilator | poppy) ;;
-  *) echo "activity probe: usage: tools/activity_probe.sh [verilator|poppy] [OUT_DIR]" >&2; exit 2 ;;
+  poppy | verilator) ;;
+  *) echo "activity probe: usage: tools/activity_probe.sh [poppy|verilator] [OUT_DIR]" >&2; exit 2 ;;
 esac
 command -v "$simulator" > /dev/null || { echo "activity probe: $simulator is not on PATH" >&2; exit 1; }
 [ -f "$probe" ] || { echo "activity probe: no probe source $probe" >&2; exit 1; }

@@ -1,67 +1,59 @@
 # ECO ROUNDS
-# The 800 MHz stepping is made by timing ECO rounds (laypnr) on the routed 770 MHz layout.
-ECO_BUILD         ?= $(BUILD)/eco
-ECO_START         ?= $(FINAL_ODB)
-ECO_START_SPEF    ?= $(FINAL_SPEF)
-ECO_FROZEN_DEF    ?= $(FINAL_DEF)
+# Each faster grade is made by timing ECO rounds (laypnr) on the routed layout of the grade before it: 800 MHz
+# on the 770 MHz layout, 850 MHz on the 800 MHz one. Every round's budget of changed cells counts from the
+# frozen 770 MHz layout, and every round is proved equal to its netlist and to the RTL.
+ECO_FROZEN_DEF     ?= $(FINAL_DEF)
 ECO_FROZEN_NETLIST ?= $(FINAL_NETLIST)
-ECO_PERIOD_PS     ?= 1250
-ECO_MAX_ROUNDS    ?= 4
-ECO_ROUNDS        := $(shell seq 1 $(ECO_MAX_ROUNDS))
-ECO_FINAL          = $(ECO_BUILD)/final
+ECO_MAX_ROUNDS     ?= 4
+ECO_ROUNDS         := $(shell seq 1 $(ECO_MAX_ROUNDS))
 
 ifndef eq_run
 $(error tools/eco.mk uses the equivalence jobs of tools/eq.mk, which must be included first)
 endif
 
-.PHONY: eco eco-eq eco-eq-frozen eco-eq-rtl eco-gds eco-report eco-report-fault $(addprefix eco-,$(ECO_ROUNDS))
+.PHONY: eco eco-850 eco-report eco-report-850 eco-report-fault eco-rounds clock-check-850 leakage-report-850
 
-# FROZEN START
-# Round 0 is the frozen layout itself, linked in so that round N always reads round N-1.
-$(ECO_BUILD)/eco_0/eco_0.odb: $(ECO_START) $(ECO_START_SPEF) $(ECO_FROZEN_DEF)
-	mkdir -p $(ECO_BUILD)/eco_0
-	ln -sfn $(realpath $(ECO_START_SPEF)) $(ECO_BUILD)/eco_0/$(TOP).spef
-	ln -sfn $(realpath $(ECO_FROZEN_DEF)) $(ECO_BUILD)/eco_0/$(TOP).def
-	ln -sfn $(realpath $(ECO_START)) $@
-
-# ROUND
-# Each round may change what is left of the budget of 4% of the frozen cells, counted over all rounds.
-# eco_round: round, previous round
-define eco_round
-$(ECO_BUILD)/eco_$(1)/eco_$(1).odb: $(ECO_BUILD)/eco_$(2)/eco_$(2).odb flow/eco.tcl scripts/eco_report.py $(FLOW_COMMON)
-	mkdir -p $(ECO_BUILD)/eco_$(1)
-	budget=$$$$(python3 scripts/eco_report.py --remaining $(ECO_FROZEN_DEF) $(ECO_BUILD)/eco_$(2)/$(TOP).def) \
-	  && CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_ROUND=$(1) ECO_TOUCH_BUDGET=$$$$budget FLOW_BUILD=$(ECO_BUILD) \
-	  FLOW_THREADS=$(THREADS) $(LAYPNR) -exit flow/eco.tcl > $(ECO_BUILD)/eco_$(1)/eco.log 2>&1 || { tail -40 $(ECO_BUILD)/eco_$(1)/eco.log; exit 1; }
-	grep '^eco:' $(ECO_BUILD)/eco_$(1)/eco.log
-	python3 scripts/eco_report.py $(ECO_FROZEN_DEF) $(ECO_BUILD)/eco_$(1)/$(TOP).def > $(ECO_BUILD)/eco_$(1)/changes.txt \
-	  || { cat $(ECO_BUILD)/eco_$(1)/changes.txt; exit 1; }
-	cat $(ECO_BUILD)/eco_$(1)/changes.txt
-
-eco-$(1): $(ECO_BUILD)/eco_$(1)/eco_$(1).odb
+# START
+# Round 0 is the layout that the grade starts from, linked in so that round N always reads round N-1.
+# eco_start: folder, database, SPEF, DEF
+define eco_start
+$(1)/eco_0/eco_0.odb: $(2) $(3) $(4)
+	mkdir -p $(1)/eco_0
+	ln -sfn $$(realpath $(3)) $(1)/eco_0/$(TOP).spef
+	ln -sfn $$(realpath $(4)) $(1)/eco_0/$(TOP).def
+	ln -sfn $$(realpath $(4:.def=.v)) $(1)/eco_0/$(TOP).v
+	ln -sfn $$(realpath $(2)) $$@
 endef
 
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(shell echo $$(($(round) - 1))))))
+# ROUND
+# eco_round: folder, round, previous round, clk period in ps, equivalence folder prefix
+define eco_round
+$(1)/eco_$(2)/eco_$(2).odb: $(1)/eco_$(3)/eco_$(3).odb flow/eco.tcl scripts/eco_report.py $(FLOW_COMMON)
+	mkdir -p $(1)/eco_$(2)
+	budget=$$$$(python3 scripts/eco_report.py --remaining $(ECO_FROZEN_DEF) $(1)/eco_$(3)/$(TOP).def) \
+	  && CLK_PERIOD_PS=$(4) ECO_ROUND=$(2) ECO_TOUCH_BUDGET=$$$$budget FLOW_BUILD=$(1) \
+	  FLOW_THREADS=$(THREADS) $(LAYPNR) -exit flow/eco.tcl > $(1)/eco_$(2)/eco.log 2>&1 || { tail -40 $(1)/eco_$(2)/eco.log; exit 1; }
+	grep '^eco:' $(1)/eco_$(2)/eco.log
+	python3 scripts/eco_report.py $(ECO_FROZEN_DEF) $(1)/eco_$(2)/$(TOP).def > $(1)/eco_$(2)/changes.txt \
+	  || { cat $(1)/eco_$(2)/changes.txt; exit 1; }
+	cat $(1)/eco_$(2)/changes.txt
 
-# Rounds run until setup and hold are met or no budget is left; the last one becomes the final layout.
-eco:
-	@for round in $(ECO_ROUNDS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$$round || exit 1; \
-	  ln -sfn eco_$$round $(ECO_FINAL); \
-	  ln -sfn eco_$$round.odb $(ECO_BUILD)/eco_$$round/layout.odb; \
-	  grep -Eq '^eco: round [0-9]+ setup [0-9.]+ ps tns [-0-9.]+ ps hold [0-9.]+ ps' $(ECO_BUILD)/eco_$$round/eco.log && break; \
-	  test "$$(python3 scripts/eco_report.py --remaining $(ECO_FROZEN_DEF) $(ECO_BUILD)/eco_$$round/$(TOP).def)" -gt 0 || break; \
-	done
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-eq eco-gds eco-report
+$(1)/eco_$(2)/$(TOP).v $(1)/eco_$(2)/$(TOP).def: $(1)/eco_$(2)/eco_$(2).odb ;
 
-# EQUIVALENCE
-# The final netlist against the frozen one, register by register with scan in place, and against the RTL
-# as the other netlists are.
+$(eval $(call eco_eq_frozen,$(5)_$(2)_frozen,$(1)/eco_$(2)/$(TOP).v))
+$(eval $(call eq_stage,$(5)_$(2)_rtl,$(1)/eco_$(2)/$(TOP).v,$(1)/eco_$(2)/$(TOP).v))
+$(1)/eco_$(2)/proved: $(EQ_ROOT)/$(5)_$(2)_frozen/pass $(EQ_ROOT)/$(5)_$(2)_rtl/pass
+	touch $$@
+endef
+
+# EQUIVALENCE WITH THE FROZEN NETLIST
+# Register by register with scan in place.
+# eco_eq_frozen: folder, netlist
 define eco_eq_frozen
-$(EQ_ROOT)/eco_frozen/pass: $(ECO_FINAL)/$(TOP).v $(ECO_FROZEN_NETLIST)
-	rm -rf $(EQ_ROOT)/eco_frozen && mkdir -p $(EQ_ROOT)/eco_frozen/in
-	cp $(ECO_FROZEN_NETLIST) $(EQ_ROOT)/eco_frozen/in/frozen.v
-	cp $(ECO_FINAL)/$(TOP).v $(EQ_ROOT)/eco_frozen/in/eco.v
+$(EQ_ROOT)/$(1)/pass: $(2) $(ECO_FROZEN_NETLIST)
+	rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
+	cp $(ECO_FROZEN_NETLIST) $(EQ_ROOT)/$(1)/in/frozen.v
+	cp $(2) $(EQ_ROOT)/$(1)/in/eco.v
 	printf '%s\n' \
 	  "input_paths: ['in/frozen.v', 'in/eco.v']" \
 	  "verilog_design1_top: '$(TOP)'" \
@@ -72,27 +64,41 @@ $(EQ_ROOT)/eco_frozen/pass: $(ECO_FINAL)/$(TOP).v $(ECO_FROZEN_NETLIST)
 	  "control_rule: off" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQ_BUDGET)" \
-	  "report_json: report.json" > $(EQ_ROOT)/eco_frozen/job.yaml
-	$(call eq_run,eco_frozen,0)
+	  "report_json: report.json" > $(EQ_ROOT)/$(1)/job.yaml
+	$(call eq_run,$(1),0)
 	touch $$@
 endef
 
-$(eval $(call eco_eq_frozen))
-$(eval $(call eq_stage,eco_rtl,$(ECO_FINAL)/$(TOP).v,$(ECO_FINAL)/$(TOP).v))
+# GRADE
+# Rounds run until setup and hold are met or no budget is left; the last one becomes the grade's layout, which
+# is then proved, streamed to GDS and reported.
+# eco_grade: target, folder, start database, start SPEF, start DEF, clk period in ps, equivalence prefix
+define eco_grade
+$(call eco_start,$(2),$(3),$(4),$(5))
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(2),$(round),$(shell echo $$(($(round) - 1))),$(6),$(7))))
 
-eco-eq-frozen: $(EQ_ROOT)/eco_frozen/pass
-eco-eq-rtl: $(EQ_ROOT)/eco_rtl/pass
-eco-eq: eco-eq-frozen eco-eq-rtl
+$(1):
+	@for round in $(ECO_ROUNDS); do \
+	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(2)/eco_$$$$round/proved || exit 1; \
+	  ln -sfn eco_$$$$round $(2)/final; \
+	  ln -sfn eco_$$$$round.odb $(2)/eco_$$$$round/layout.odb; \
+	  grep -Eq '^eco: round [0-9]+ setup [0-9.]+ ps tns [-0-9.]+ ps hold [0-9.]+ ps' $(2)/eco_$$$$round/eco.log && break; \
+	  test "$$$$(python3 scripts/eco_report.py --remaining $(ECO_FROZEN_DEF) $(2)/eco_$$$$round/$(TOP).def)" -gt 0 || break; \
+	done
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(2)/final/$(TOP).gds $(1:eco%=eco-report%)
 
-# GDS MERGE
-$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/merge_gds.py
+$(2)/final/$(TOP).gds: $(2)/final/$(TOP).def flow/merge_gds.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
-	  -rd def_file=$(ECO_FINAL)/$(TOP).def -rd out=$@ > $(ECO_FINAL)/gds.log 2>&1 || { tail -20 $(ECO_FINAL)/gds.log; exit 1; }
-eco-gds: $(ECO_FINAL)/$(TOP).gds
+	  -rd def_file=$(2)/final/$(TOP).def -rd out=$$@ > $(2)/final/gds.log 2>&1 || { tail -20 $(2)/final/gds.log; exit 1; }
 
-# CHANGE REPORT
-eco-report:
-	python3 scripts/eco_report.py $(ECO_FROZEN_DEF) $(ECO_FINAL)/$(TOP).def
+$(1:eco%=eco-report%):
+	python3 scripts/eco_report.py $(ECO_FROZEN_DEF) $(2)/final/$(TOP).def
+endef
+
+ECO_BUILD    ?= $(BUILD)/eco
+ECO850_BUILD ?= $(BUILD)/eco850
+$(eval $(call eco_grade,eco,$(ECO_BUILD),$(FINAL_ODB),$(FINAL_SPEF),$(FINAL_DEF),1250,eco))
+$(eval $(call eco_grade,eco-850,$(ECO850_BUILD),$(ECO_BUILD)/final/layout.odb,$(ECO_BUILD)/final/$(TOP).spef,$(ECO_BUILD)/final/$(TOP).def,1176,eco850))
 
 # The report has to refuse a layout that changed too many cells and one over the SLVT share (exit 1).
 eco-report-fault:
@@ -101,4 +107,21 @@ eco-report-fault:
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/within.def
 
 # HAND-OFF VIEWS
-$(eval $(call rev_views,800,$(ECO_FINAL)/layout.odb,$(ECO_FINAL)/$(TOP).def,$(ECO_FINAL)/$(TOP).spef,$(ECO_FINAL)/$(TOP).v,$(ECO_FINAL)/$(TOP).gds,1250))
+$(eval $(call rev_views,800,$(ECO_BUILD)/final/layout.odb,$(ECO_BUILD)/final/$(TOP).def,$(ECO_BUILD)/final/$(TOP).spef,$(ECO_BUILD)/final/$(TOP).v,$(ECO_BUILD)/final/$(TOP).gds,1250))
+$(eval $(call rev_views,850,$(ECO850_BUILD)/final/layout.odb,$(ECO850_BUILD)/final/$(TOP).def,$(ECO850_BUILD)/final/$(TOP).spef,$(ECO850_BUILD)/final/$(TOP).v,$(ECO850_BUILD)/final/$(TOP).gds,1176))
+
+# ROUND REPORTS
+# Every round of both grades against the frozen layout: cells added, moved and resized, and the SLVT share.
+eco-rounds:
+	@status=0; for def in $(sort $(wildcard $(ECO_BUILD)/eco_[1-9]*/$(TOP).def $(ECO850_BUILD)/eco_[1-9]*/$(TOP).def)); do \
+	  echo "== $$def"; python3 scripts/eco_report.py $(ECO_FROZEN_DEF) $$def || status=1; \
+	done; test -n "$(wildcard $(ECO850_BUILD)/eco_1/$(TOP).def)" || { echo "eco-rounds: no 850 MHz round"; status=1; }; exit $$status
+
+# CLOCK TREE OF THE 850 MHZ GRADE
+# The rounds keep the tree, so its report should match the 770 MHz one.
+clock-check-850:
+	CLOCK_DESIGN=$(ECO850_BUILD)/final/$(TOP).def CLOCK_SPEF=$(ECO850_BUILD)/final/$(TOP).spef $(LAYPNR) -exit scripts/clock_report.tcl
+
+# LEAKAGE OF THE 850 MHZ GRADE
+leakage-report-850:
+	LEAKAGE_DEF=$(ECO850_BUILD)/final/$(TOP).def $(OPENROAD) -no_init -exit scripts/leakage_report.tcl
