@@ -6,7 +6,7 @@ CONFIG   := signoff/$(TOP).toml
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS   := $(wildcard models/*.v)
 
-.PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks config-800 \
+.PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
         ci-bench ci-early floorplan-check design-files
 
 all: check
@@ -57,17 +57,20 @@ xcheck:
 lock:
 	signoff lock
 
-# The whole sign-off: both steppings through the command, then the project's own checks of what it doesn't measure.
-signoff: final views picture eco views-800
+# The whole sign-off: the three grades through the command, then the project's own checks of what it doesn't
+# measure.
+GRADES := 800 850
+
+signoff: final views picture eco views-800 eco-850 views-850
 	signoff run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
-	signoff run signoff/$(TOP)_800.toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)_800
+	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)_$(grade) &&) true
 	$(MAKE) own-checks
 
-own-checks: floorplan-check clock-check vt-check scan-check xcheck eco-report leakage-report
+own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850
 
-config-800:
-	python3 scripts/make_800_config.py
-	git diff --exit-code signoff/$(TOP)_800.toml designs/$(TOP)_800.json
+configs:
+	python3 scripts/make_grade_configs.py
+	git diff --exit-code $(foreach grade,$(GRADES),signoff/$(TOP)_$(grade).toml designs/$(TOP)_$(grade).json)
 
 early: $(BUILD)/place/3_gpl.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place/3_gpl.def
@@ -82,7 +85,7 @@ check: lint lock xcheck
 
 # CONTINUOUS INTEGRATION
 # Each step passes or fails on its own, and a step whose target does not exist fails.
-CI_STEPS := lint lock config-800 ci-bench xcheck place-ci ci-early eq-place floorplan-check
+CI_STEPS := lint lock configs ci-bench xcheck place-ci ci-early eq-place floorplan-check
 CI_RESULTS := $(BUILD)/ci/results
 
 ci-bench:

@@ -1,14 +1,14 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCK CLK
-# CLK_PERIOD_PS selects the 800 MHz stepping (1250); the first stepping runs at 1298.
+# CLK_PERIOD_PS selects the 800 MHz grade (1250) or the 850 MHz grade (1176); the first grade runs at 1298.
 if {[info exists ::env(CLK_PERIOD_PS)]} {
   set clk_period $::env(CLK_PERIOD_PS)
 } else {
   set clk_period 1298
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-# Setup uncertainty is 3% of the first stepping's period, rounded up to 39 ps, and stays there at 800 MHz.
+# Setup uncertainty is 3% of the first grade's period, rounded up to 39 ps, and stays there at 800 and 850 MHz.
 set_clock_uncertainty -setup 39 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
