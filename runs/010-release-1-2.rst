@@ -209,5 +209,5 @@ commit in a clean clone with an empty HOME (9 passed, 0 failed, 875 s). The two 
 and IR checks alone, and the ``trial_mut`` run only by the bench checks. The reviews ran the bench in scratch
 copies with added assertions, shadow registers and control mutants, and one of them rebuilt and timed the
 layout of commit 21d9971. Neither reran the sign-off, the scan check or the ECO rounds. The activity probe's
-idle and toggle figures come from Verilator, and Poppy, which also passes it, was run on release 1.1's RTL
+idle and toggle figures come from Verilator. The simulator, which also passes it, was run on release 1.1's RTL
 only.
