@@ -10,8 +10,8 @@ a sequence number.
 
 The block is one flat level in ASAP7 with 11 SRAM macros. It is planned at about 53,500 cells, the count of the
 first synthesis at 12 levels (run record *Trial synthesis and the choice of LEVELS* gives 53,488). The frozen RTL, which adds a patch queue per record
-macro, synthesizes to 60,897 cells (RTL freeze). The first stepping is closed at 770 MHz and the second is
-raised to 800 MHz by timing ECO. Ports, fields, codes and registers are given in the interface document, and
+macro, synthesizes to 60,897 cells (RTL freeze). The first stepping is closed at 770 MHz, the second is
+raised to 800 MHz by timing ECO, and a third grade is raised from the second to 850 MHz the same way. Ports, fields, codes and registers are given in the interface document, and
 chip-level assumptions in the integration notes.
 
 Units
@@ -515,35 +515,42 @@ read-only, so the gate's halted flags and word 1 cannot disagree.
 Clocks and timing
 -----------------
 
-``clk`` runs at 1.298 ns (770 MHz) for the first stepping and 1.25 ns (800 MHz) after ECO. ``cfg_clk`` runs at
+``clk`` runs at 1.298 ns (770 MHz) for the first stepping, 1.25 ns (800 MHz) after ECO and 1.176 ns (850 MHz) in the
+third grade (Speed grades). ``cfg_clk`` runs at
 10 ns, asynchronous to ``clk``. Modes are ``func`` and ``shift``, and in ``shift`` both clocks run at 10 ns.
-Setup uncertainty is 39 ps, 3% of the 770 MHz period, at both clocks, and hold uncertainty is 8 ps. Port
+Setup uncertainty is 39 ps, 3% of the 770 MHz period, at both clocks and in every grade (3.3% at 850 MHz), and
+hold uncertainty is 8 ps. Port
 delays are counted from the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Budget (ps)
      - 770 MHz
      - 800 MHz
-     - change
+     - 850 MHz
+     - change from 800
    * - register to register (period less uncertainty)
      - 1,259
      - 1,211
-     - -48
+     - 1,137
+     - -74
    * - gateway (60% of the period less uncertainty)
      - 740
      - 711
-     - -29
+     - 667
+     - -44
    * - market data (55%, as above)
      - 675
      - 649
-     - -26
+     - 608
+     - -41
    * - matching core (50%, as above)
      - 610
      - 586
-     - -24
+     - 549
+     - -37
 
 Fanout is limited to 40 loads in both modes. The tree builder clusters at most 40 registers under a gate and 32
 under a leaf of the main tree, which keeps a leaf within 50 to 60 um and its slew near 33 ps at the registers. A
@@ -844,6 +851,216 @@ Setup is repaired to a 10 ps margin at SS, the extraction difference in the floo
 repaired only where the setup repair broke it.
 
 Macros, pins, outline, power grid and clock-tree levels stay fixed during the ECO.
+
+Speed grades
+------------
+
+Release 1.3 adds a third grade at 850 MHz (1.176 ns), made by ECO rounds on the routed 800 MHz database with the
+same rules as the clock raise. Its configuration ``signoff/snipefly_tob_850.toml`` is generated from the 770 MHz
+one like the 800 MHz configuration (``scripts/make_grade_configs.py``), and its ``[frozen]`` start is the frozen
+770 MHz layout, so the budget of 4% added or moved instances counts for the whole change from 770 MHz. It keeps the
+800 MHz grade's power and IR drop goals (55.5 mW, 2.84%). Port budgets stay shares of the period, so the outside
+world gets 470.6 ps at the gateway, 529.4 ps at market data and surveillance and 588.2 ps at the matching core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Grade
+     - Period
+     - Built from
+     - Configuration
+   * - 770 MHz
+     - 1.298 ns
+     - the RTL, with leakage recovery
+     - ``signoff/snipefly_tob.toml``
+   * - 800 MHz
+     - 1.25 ns
+     - ECO rounds on the 770 MHz layout
+     - ``signoff/snipefly_tob_800.toml``
+   * - 850 MHz
+     - 1.176 ns
+     - ECO rounds on the 800 MHz layout
+     - ``signoff/snipefly_tob_850.toml``
+
+Diagnosis at 850 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+The routed 800 MHz database of release 1.2, timed at 1.176 ns by the sign-off command's timing check alone (run
+``diag850``, its own extraction), misses setup at SS by 56.9 ps, with 3,202 of 32,245 endpoints failing and a TNS
+of -61.4 ns. Hold at FF stays at +10.8 ps, and no output port fails. ``scripts/path_classes.tcl`` read the same
+extraction and split the failing endpoints by class. It also counts the clock gates' enable checks, so it finds
+3,443 endpoints and -57.3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 8 8 8 8 14
+
+   * - Class (worst path)
+     - endpoints
+     - WNS (ps)
+     - TNS (ns)
+     - start (ps)
+     - cells (ps)
+     - wires (ps)
+     - skew (ps)
+     - RVT / LVT / SLVT
+   * - Gate capture to output rings
+     - 34
+     - -57.3
+     - -1.39
+     - 383.9
+     - 1,040.9
+     - 33.1
+     - -56.0
+     - 10 / 9 / 10
+   * - Ingress, register to register
+     - 15
+     - -56.7
+     - -0.74
+     - 375.7
+     - 1,062.8
+     - 26.7
+     - -43.5
+     - 10 / 1 / 16
+   * - Release sequencer
+     - 267
+     - -55.2
+     - -7.68
+     - 377.0
+     - 1,051.6
+     - 23.8
+     - -49.0
+     - 8 / 6 / 17
+   * - Clock-gate enables
+     - 153
+     - -52.6
+     - -3.04
+     - 363.1
+     - 911.9
+     - 39.7
+     - -122.0
+     - 15 / 3 / 1
+   * - Ladder compare and shift with its bypass
+     - 645
+     - -51.9
+     - -12.95
+     - 430.0
+     - 1,002.5
+     - 17.4
+     - -48.5
+     - 16 / 1 / 0
+   * - Through a macro (to a record macro's address)
+     - 110
+     - -51.6
+     - -2.29
+     - 370.8
+     - 1,014.7
+     - 42.6
+     - -32.3
+     - 13 / 8 / 0
+   * - Order store (records, patches, banks, live bits)
+     - 2,085
+     - -51.2
+     - -45.96
+     - 385.4
+     - 1,021.3
+     - 31.3
+     - -51.0
+     - 10 / 4 / 12
+   * - Ingress cancel copy
+     - 43
+     - -48.1
+     - -1.14
+     - 372.0
+     - 990.9
+     - 62.1
+     - -47.7
+     - 10 / 7 / 0
+   * - State port
+     - 2
+     - -45.7
+     - -0.08
+     - 384.1
+     - 1,058.0
+     - 18.4
+     - -43.6
+     - 15 / 3 / 4
+   * - Gate, register to register
+     - 20
+     - -33.7
+     - -0.32
+     - 400.2
+     - 966.2
+     - 58.1
+     - -38.4
+     - 11 / 3 / 1
+   * - Gateway inputs (west edge)
+     - 60
+     - -23.1
+     - -0.69
+     - 788.1
+     - 587.3
+     - 20.9
+     - n/a
+     - 8 / 3 / 1
+   * - Ladder, other register paths
+     - 9
+     - -21.0
+     - -0.14
+     - 397.4
+     - 1,022.7
+     - 20.0
+     - -40.3
+     - 11 / 5 / 0
+
+Start is the arrival at the path's first pin (launch clock and clock to output, or the input delay), and skew is
+the capture clock's latency less the launch clock's. The order store and release sequencer rows gather the
+script's rows of their sub-units. Market data and matching-core inputs and every output meet 1.176 ns.
+
+- Every class misses by 21 to 57 ps, and every worst path spends 900 to 1,060 ps in cells and only 12 to 62 ps in
+  wires. Cells set the period here, not wires, so buffering long wires would gain nothing.
+- Each worst path holds 8 to 16 RVT cells from the leakage recovery. On the worst path of all, an OA222x2 takes
+  50.9 ps as RVT, 36.9 ps as LVT and 32.3 ps as SLVT at SS. RVT back to LVT saves about 14 ps a cell, so four or
+  five cells close the largest miss, and it costs no SLVT budget. LVT to SLVT saves about 5 ps a cell and is left
+  for paths with no RVT cell in reach. Sizing serves the few stages with high fanout (an INVx6 driving 35 loads
+  on the worst path).
+- Skew costs 32 to 57 ps on register paths, because launch registers behind a gate are clocked later than
+  ungated capture registers, and 122 ps on clock-gate enables, whose check is at the gate's clock pin high in its
+  branch. The tree is frozen, so the logic must absorb it.
+- A flip-flop's own Vt swap would help too. An SDFHx1 clocks out in 72.9 ps as LVT and 59.1 ps as SLVT at SS (20
+  ps clock slew, 2.9 fF), 14 ps less. The rounds keep registers as frozen, since the logic alone has enough in
+  reach, and a register's swap would change the load on a leaf of the frozen tree.
+- The worst path carries three hold buffers (64 ps) that the FF corner needs, so they stay.
+- No class is out of reach of the ECO's rules by these figures.
+
+Rounds at 850 MHz
+~~~~~~~~~~~~~~~~~
+
+The rounds use the same script as the 800 MHz grade: Vt swaps and sizing, then buffering out of what is left of
+the budget, setup to a 10 ps margin at SS in the flow's extraction, and hold repaired only where the setup repair
+broke it. One round closed the grade (run record *Release 1.3*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Round at 1.176 ns
+     - setup at SS (ps)
+     - TNS (ns)
+     - hold at FF (ps)
+   * - Before, flow extraction / sign-off (``diag850``)
+     - -66.9 / -56.9
+     - -140.8 / -61.4
+     - +10.9 / +10.8
+   * - Round 1, flow extraction / sign-off (``r1_850``)
+     - +9.9 / +16.3
+     - 0 / 0
+     - +10.9 / +10.7
+
+Round 1 changed 1,628 cells in place and moved 22, and added or removed none. Of the changes, 1,267 were RVT to
+LVT, 214 LVT to SLVT, 86 RVT to SLVT, and about 60 were new sizes. Against the frozen 770 MHz layout, 1,972 cells
+are resized and 22 moved (0.03% of the 4%), and SLVT is 3,557 of 68,587 cells (5.19%).
 
 Power
 -----
