@@ -859,8 +859,9 @@ Release 1.3 adds a third grade at 850 MHz (1.176 ns), made by ECO rounds on the 
 same rules as the clock raise. Its configuration ``signoff/snipefly_tob_850.toml`` is generated from the 770 MHz
 one like the 800 MHz configuration (``scripts/make_grade_configs.py``), and its ``[frozen]`` start is the frozen
 770 MHz layout, so the budget of 4% added or moved instances counts for the whole change from 770 MHz. It keeps the
-800 MHz grade's power and IR drop goals (55.5 mW, 2.84%). Port budgets stay shares of the period, so the outside
-world gets 470.6 ps at the gateway, 529.4 ps at market data and surveillance and 588.2 ps at the matching core.
+800 MHz grade's power and IR drop goals (55.5 mW, 2.84%). Port budgets stay shares of the period, so at 1.176 ns
+the outside world gets 470.4 ps at the gateway, 529.2 ps at market data and surveillance and 588.0 ps at the
+matching core. The register port, ``cfg_clk`` and scan shift do not change.
 
 .. list-table::
    :header-rows: 1
