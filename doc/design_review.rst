@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 and recomputing its budgets. Only faults shown with a failing case are listed. R findings concern ordinary
 operation, limits and modes, B findings the budgets, and S findings the cycle-level event pipeline that
 replaced parts of the plan. T findings were found later by the testbench on the RTL, and P findings by the
-layout and sign-off runs. C findings come from reviews of later changes to a unit's structure, each by a
-reviewer who had no part in the change, and a C row with no failing case records what was checked. The design
+layout and sign-off runs. C findings come from reviews of later changes to a unit's structure and of a
+surviving mutant, each by a reviewer who had no part in the change, and a C row with no failing case records what was checked. The design
 was changed as
 the fix column says, and the specification describes the result.
 
@@ -198,6 +198,27 @@ sequence number against the reference model.
        with a live-bit row gate's enable inverted, which corrected the pending list's reason for that
        surviving mutant.
      - all 12 bench runs with the comparison, four-state reset check, run record *Release 1.2*
+   * - C3
+     - Why control mutant 97 (live-bit row 57's gate enable inverted) survives the mutation check (release
+       1.3). The check keeps the inversion, one term on that gate's enable. The frozen row cannot be cleared
+       by reset either, and the check starts every run with all registers at one, so the row stays live. No
+       bench run cancels an order of that row a second time or after its release, so a row that is always
+       live goes unseen. From zeros or a random start, the store run at seed 6 and the ladder run fail.
+     - low
+     - None in release 1.3, since the testbench is locked. Listed in ``signoff/pending`` with the step that
+       would catch it: cancel one order in each of the 64 rows twice, expecting an unknown-order ack the
+       second time.
+     - the mutation check alone, all 12 bench runs of the check's mutant from zeros, all ones and random
+       starts, run record *Release 1.3*
+   * - C4
+     - In a run started with every register at one, the allocation bitmap's overflow assertion fires at 1 ns.
+       It is guarded by the synchronized reset, which reaches the logic two cycles after ``rst_n`` falls, so
+       it sees the random start state.
+     - low
+     - None in release 1.3 (no RTL change). The guard should also wait for the first reset. The bench
+       starts from zeros and the mutation check builds without assertions, so neither stops on it today.
+       Listed in the README.
+     - seen in the C3 study, not examined further
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

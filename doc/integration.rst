@@ -62,7 +62,7 @@ Clocks and resets
      - Requirement
      - Notes
    * - ``clk``
-     - 1.298 ns (first stepping), 1.25 ns (second stepping), 10 ns in ``shift``
+     - 1.298 ns (770 MHz grade), 1.25 ns (800 MHz grade), 1.176 ns (850 MHz grade), 10 ns in ``shift``
      - insertion delay inside the block at most 350 ps, skew at most 80 ps
    * - ``cfg_clk``
      - 10 ns in both modes
@@ -85,8 +85,9 @@ interface document.
 Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the south-west corner, north and then
 east to a hub at the centre of its sinks (specification, Clock tree). The block's Liberty views carry its clock insertion delay,
 so the top can balance the clocks of the gateway and the matching core against it. The ECO rounds leave the
-tree as built, so both revisions have the same insertion to within 0.1 ps. Figures from the project's clock
-report on the routed layouts of run ``release12``, without the timing derates:
+tree as built, so the three grades have the same insertion to within 0.1 ps. Figures from the project's clock
+report on the routed 770 MHz layout of run ``release13``, without the timing derates (the 850 MHz layout reads
+0.1 ps later at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -143,31 +144,36 @@ registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 18 18 20
+   :widths: 20 12 16 16 16 16
 
    * - Ports
      - Clock
      - Outside share
      - 770 MHz (ps)
      - 800 MHz (ps)
+     - 850 MHz (ps)
    * - ``gw_*``
      - ``clk``
      - 40%
      - 519
      - 500
+     - 470
    * - ``md_*``
      - ``clk``
      - 45%
      - 584
      - 563
+     - 529
    * - ``mc_*``
      - ``clk``
      - 50%
      - 649
      - 625
+     - 588
    * - ``reg_*``
      - ``cfg_clk``
      - 40%
+     - 4,000
      - 4,000
      - 4,000
 
@@ -189,10 +195,10 @@ three reasons:
 
 - It is a usual pitch for fine-pitch flip-chip bumps. A coarse grid of 150 um or more would give the block
   one or two bumps per rail.
-- Sign-off run ``release12`` measured 40.95 mW at 770 MHz and 41.59 mW at 800 MHz at TT with the testbench's
-  activity, 29.0 mW of it in the macros (typical-only view and stated power, so an estimate). Release 1.1 drew
-  63.76 and 65.33 mW. At 0.70 V, 65.3 mW is about 93 mA, or about 7 mA per VDD bump, far below any bump's
-  limit.
+- Sign-off run ``release13`` measured 40.95 mW at 770 MHz, 41.59 mW at 800 MHz and 42.81 mW at 850 MHz at TT
+  with the testbench's activity, 29 to 30 mW of it in the macros (typical-only view and stated power, so an
+  estimate). Release 1.1 drew 63.76 and 65.33 mW. At 0.70 V, 65.3 mW is about 93 mA, or about 7 mA per VDD
+  bump, far below any bump's limit.
 - All four slices get the same mesh and bump pattern.
 
 The farthest points from a bump lie at the north-east corner, about 68 um from the nearest VDD bump and 100 um
@@ -204,8 +210,8 @@ bump on its M9 strap at three points 6 um apart.
 
 The static IR drop limit is 3% per rail (21 mV at 0.70 V), measured from the bumps on M9 to every cell and
 macro pin. The block is one level and is signed off against the whole 3% from its bumps. The drop from the
-package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release12``
-measured 1.73% at 770 MHz and 1.77% at 800 MHz, against 2.78% and 2.85% in release 1.1.
+package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release13``
+measured 1.73% at 770 MHz, 1.77% at 800 MHz and 1.83% at 850 MHz, against 2.78% and 2.85% in release 1.1.
 
 The block's Liberty views carry timing only, so the top takes the block's power from this note. Most of it
 follows the workload, since the macros and the larger register groups are clocked only in the cycles that use
@@ -214,8 +220,9 @@ them (specification, Power). With no accesses the macros draw only their stated 
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from its routed database, the 770 MHz layout after leakage
-recovery and the 800 MHz layout after the ECO rounds, in ``build/views/770`` and ``build/views/800``. The
+The Makefile builds these views for each grade from its routed database, the 770 MHz layout after leakage
+recovery and the 800 and 850 MHz layouts after their ECO rounds, in ``build/views/770``, ``build/views/800``
+and ``build/views/850`` (``make views views-800 views-850``). The
 router's M4 wire ends on the fakeram signal pins are pulled 16 nm outwards in the DEF, so that each lies 40 nm
 from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it.
 
@@ -245,25 +252,33 @@ from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 n
 Revisions
 ---------
 
-The two revisions share the outline, pins, macros, power grid and clock tree. They differ in the clock period
+The three grades share the outline, pins, macros, power grid and clock tree. They differ in the clock period
 and in the cells that the ECO rounds gave another threshold or size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Item
      - 770 MHz
      - 800 MHz
+     - 850 MHz
    * - ``clk`` period in ``func``
      - 1.298 ns
      - 1.25 ns
+     - 1.176 ns
    * - Port budgets outside the block
      - 770 MHz column above
      - 800 MHz column above
+     - 850 MHz column above
    * - Cells
      - leakage-recovered layout, most logic in RVT
-     - the same cells, with the ECO rounds' Vt swaps and sizes (run records)
+     - the same cells, with one ECO round's Vt swaps and sizes (393 cells)
+     - the 800 MHz cells, with one more round's Vt swaps and sizes (1,972 cells against 770 MHz, 22 moved)
+   * - Power at TT, IR drop
+     - 40.95 mW, 1.73%
+     - 41.59 mW, 1.77%
+     - 42.81 mW, 1.83%
 
 Changes since release 1.0
 -------------------------
@@ -294,3 +309,18 @@ Release 1.2 lowers power and changes what the top sees in these ways. Both revis
   ``clk`` stays at x 5.0.
 - The port budgets do not change. The block's Liberty, LEF, netlist and SPEF come from a new layout, since the
   RTL changed (specification, RTL freeze).
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 adds the 850 MHz grade. The 770 and 800 MHz grades are rebuilt from the same RTL and scripts and do
+not change.
+
+- The 850 MHz grade runs ``clk`` at 1.176 ns. Its port budgets are the same shares of the shorter period (table
+  above), so the top has 470 ps outside the block at the gateway, 529 ps at market data and 588 ps at the
+  matching core. The register port, ``cfg_clk`` and scan shift do not change.
+- Its pins, outline, macros, grid and clock tree are those of the other grades, and its insertion at the latest
+  sink is 302.9 ps at SS, 240.5 ps at TT and 209.7 ps at FF. Its Liberty views carry these figures.
+- It draws 42.81 mW at TT on the workload, with a static IR drop of 1.83%.
+- Its views are in ``build/views/850``. Its Liberty, netlist and SPEF differ from the 800 MHz ones only in the
+  cells that its ECO round swapped or sized.

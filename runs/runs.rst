@@ -4,41 +4,48 @@ Runs
 One row for each run that decided something; the records beside this table give the paths, causes and fixes.
 WNS and hold are at SS and FF at 1.298 ns unless a period is named; area is standard-cell area without macros.
 
-=========================== ============= ========= ===== ========= ========== ========= =========== ===============
-run                         stage reached WNS (ps)  TNS   hold (ps) overflow   DRC       area (um2)  record
-=========================== ============= ========= ===== ========= ========== ========= =========== ===============
-first synthesis, 16 levels  synthesis     est. +9   -     -         -          -         11,846      001
-trial synthesis, 12 levels  synthesis     est. +2   -     -         -          -         7,949       001
-clock r0 (16 levels)        CTS           -1.3      -3.2  +2.4      -          -         -           002
-clock r4 (16 levels)        CTS           +47.4     0     +16.5     -          -         -           002
-pass 1                      CTS           +150      -     +16.7     -          -         -           003
-pass 3                      finish        +169      0     +5.4      0          0         -           003
-pass 6                      views         +151      0     +0.8      0          0         -           003
-pass 7                      views         +172      0     +5.9      0          0         10,271      003
-full1                       sign-off      +162.7    0     +0.9      0          102 (M4)  11,616      004
-full2                       sign-off      +162.7    0     +0.9      0          0         11,616      005
-ECO round 1 at 1.25 ns      ECO           +104.3    0     +1.0      0          0         11,616      005
-full800 (1.25 ns)           sign-off      +114.7    0     +0.9      0          0         11,616      005
-close1                      sign-off      +47.2     0     +10.1     0          0         11,556      006
-before_recovery             power only    -         -     -         -          -         -           006
-close2                      sign-off      +46.9     0     +10.1     0          0         11,556      006
-ECO dry run at 1.25 ns      ECO           +10.0     0     +10.3     0          0         -           006
-close2_800 (1.25 ns)        sign-off      +17.9     0     +10.1     0          0         11,556      007
-release1, 770 MHz           sign-off      +46.9     0     +10.1     0          0         11,556      008
-release1, 800 MHz (1.25 ns) sign-off      +17.9     0     +10.1     0          0         11,556      008
-trial770                    sign-off part +49.7     0     +10.1     0          0         11,473      009
-release11 770 MHz           sign-off      +41.9     0     +10.2     0          0         11,431      009
-release11 800 MHz (1.25 ns) sign-off      +16.7     0     +10.2     0          0         11,432      009
-macro-gates                 power, IR     -         -     -         -          -         -           010
-register-gates              power, IR     -         -     -         -          -         -           010
-trial_mut                   bench part    -         -     -         -          -         -           010
-release12 770 MHz           sign-off      +51.4     0     +10.8     0          0         11,316      010
-release12 800 MHz (1.25 ns) sign-off      +17.1     0     +10.8     0          0         11,316      010
-=========================== ============= ========= ===== ========= ========== ========= =========== ===============
+=========================== ============= ========= ========= ========= ========== ========= =========== ===============
+run                         stage reached WNS (ps)  TNS       hold (ps) overflow   DRC       area (um2)  record
+=========================== ============= ========= ========= ========= ========== ========= =========== ===============
+first synthesis, 16 levels  synthesis     est. +9   -         -         -          -         11,846      001
+trial synthesis, 12 levels  synthesis     est. +2   -         -         -          -         7,949       001
+clock r0 (16 levels)        CTS           -1.3      -3.2      +2.4      -          -         -           002
+clock r4 (16 levels)        CTS           +47.4     0         +16.5     -          -         -           002
+pass 1                      CTS           +150      -         +16.7     -          -         -           003
+pass 3                      finish        +169      0         +5.4      0          0         -           003
+pass 6                      views         +151      0         +0.8      0          0         -           003
+pass 7                      views         +172      0         +5.9      0          0         10,271      003
+full1                       sign-off      +162.7    0         +0.9      0          102 (M4)  11,616      004
+full2                       sign-off      +162.7    0         +0.9      0          0         11,616      005
+ECO round 1 at 1.25 ns      ECO           +104.3    0         +1.0      0          0         11,616      005
+full800 (1.25 ns)           sign-off      +114.7    0         +0.9      0          0         11,616      005
+close1                      sign-off      +47.2     0         +10.1     0          0         11,556      006
+before_recovery             power only    -         -         -         -          -         -           006
+close2                      sign-off      +46.9     0         +10.1     0          0         11,556      006
+ECO dry run at 1.25 ns      ECO           +10.0     0         +10.3     0          0         -           006
+close2_800 (1.25 ns)        sign-off      +17.9     0         +10.1     0          0         11,556      007
+release1, 770 MHz           sign-off      +46.9     0         +10.1     0          0         11,556      008
+release1, 800 MHz (1.25 ns) sign-off      +17.9     0         +10.1     0          0         11,556      008
+trial770                    sign-off part +49.7     0         +10.1     0          0         11,473      009
+release11 770 MHz           sign-off      +41.9     0         +10.2     0          0         11,431      009
+release11 800 MHz (1.25 ns) sign-off      +16.7     0         +10.2     0          0         11,432      009
+macro-gates                 power, IR     -         -         -         -          -         -           010
+register-gates              power, IR     -         -         -         -          -         -           010
+trial_mut                   bench part    -         -         -         -          -         -           010
+release12 770 MHz           sign-off      +51.4     0         +10.8     0          0         11,316      010
+release12 800 MHz (1.25 ns) sign-off      +17.1     0         +10.8     0          0         11,316      010
+diag850 (1.176 ns)          timing only   -56.9     -61.4 ns  +10.8     -          -         11,316      011
+ECO round 1 at 1.176 ns     ECO           +9.9      0         +10.9     0          0         -           011
+r1_850 (1.176 ns)           timing only   +16.3     0         +10.7     -          -         11,317      011
+pw850                       power, IR     -         -         -         -          -         -           011
+release13 770 MHz           sign-off      +51.4     0         +10.8     0          0         11,316      011
+release13 800 MHz (1.25 ns) sign-off      +17.1     0         +10.8     0          0         11,316      011
+release13 850 MHz (1.176)   sign-off      +16.3     0         +10.7     0          0         11,317      011
+=========================== ============= ========= ========= ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the
 sign-off command holds later runs to it. The record column names the run record by its number in this folder.
 ``excerpts/`` holds short excerpts of the release runs' timing and IR reports, written by
-``scripts/signoff_excerpts.py``, the power breakdowns of ``release11`` and ``release12``, written by
-``scripts/power_breakdown.py``, and the activity probe's output (``tools/activity_probe.sh``) at seed 7 on the
-RTL of both releases.
+``scripts/signoff_excerpts.py``, the power breakdowns of ``release11``, ``release12`` and the 850 MHz grade of
+``release13``, written by ``scripts/power_breakdown.py``, and the activity probe's output
+(``tools/activity_probe.sh``) at seed 7 on the RTL of releases 1.1 and 1.2 (release 1.3 has the same RTL).

@@ -33,3 +33,20 @@ snipefly_tob_800,setup_slack_ns,0.017072
 snipefly_tob_800,synth_cells,57978
 snipefly_tob_800,timed_endpoints,64990
 snipefly_tob_800,wire_length_um,823224
+snipefly_tob_850,bench_cycles,10010
+snipefly_tob_850,bench_events_per_kcycle,500
+snipefly_tob_850,bench_print_to_release_cycles,10
+snipefly_tob_850,bench_releases_per_kcycle,1000
+snipefly_tob_850,cell_area_um2,11317.5
+snipefly_tob_850,core_area_um2,52052.4
+snipefly_tob_850,die_area_um2,54042.3
+snipefly_tob_850,excepted_endpoints,340
+snipefly_tob_850,exceptions,16
+snipefly_tob_850,hold_slack_ns,0.010725
+snipefly_tob_850,max_delays_ns,11.176
+snipefly_tob_850,period_ns,1.176
+snipefly_tob_850,power_mw,42.8071
+snipefly_tob_850,setup_slack_ns,0.016308
+snipefly_tob_850,synth_cells,57978
+snipefly_tob_850,timed_endpoints,64990
+snipefly_tob_850,wire_length_um,823351
