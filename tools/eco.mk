@@ -11,7 +11,7 @@ ifndef eq_run
 $(error tools/eco.mk uses the equivalence jobs of tools/eq.mk, which must be included first)
 endif
 
-.PHONY: eco eco-850 eco-report eco-report-850 eco-report-fault eco-rounds clock-check-850 leakage-report-850
+.PHONY: eco eco-850 eco-report eco-report-850 eco-report-fault eco-rounds clock-check-850 leakage-report-850 path-classes
 
 # START
 # Round 0 is the layout that the grade starts from, linked in so that round N always reads round N-1.
@@ -125,3 +125,10 @@ clock-check-850:
 # LEAKAGE OF THE 850 MHZ GRADE
 leakage-report-850:
 	LEAKAGE_DEF=$(ECO850_BUILD)/final/$(TOP).def $(OPENROAD) -no_init -exit scripts/leakage_report.tcl
+
+# FAILING PATHS BY CLASS
+# make path-classes CLASS_DB=... CLASS_SPEF=... CLASS_CORNER=slow|fast CLK_PERIOD_PS=... CLASS_OUT=...
+path-classes:
+	test -n "$(CLASS_DB)" -a -n "$(CLASS_SPEF)" -a -n "$(CLASS_CORNER)" -a -n "$(CLK_PERIOD_PS)" -a -n "$(CLASS_OUT)"
+	CLK_PERIOD_PS=$(CLK_PERIOD_PS) CLASS_CORNER=$(CLASS_CORNER) FLOW_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) \
+	  CLASS_OUT=$(CLASS_OUT) FLOW_THREADS=$(THREADS) $(LAYPNR) -exit scripts/path_classes.tcl
