@@ -35,8 +35,8 @@ diag850``, with ``build/eco850/final`` linked to the 800 MHz layout. Its extract
 Hold at FF, the electrical checks, the clocks and the SDC checks all passed. ``scripts/path_classes.tcl`` then
 read the same SPEF (``diag850/parasitics/SS.spef``) one corner a session::
 
-    CLK_PERIOD_PS=1176 CLASS_CORNER=slow FLOW_DB=build/eco/final/layout.odb \
-      CLASS_SPEF=diag850/parasitics/SS.spef CLASS_OUT=diag_slow.txt laypnr -exit scripts/path_classes.tcl
+    make path-classes CLASS_DB=build/eco/final/layout.odb CLASS_SPEF=diag850/parasitics/SS.spef \
+      CLASS_CORNER=slow CLK_PERIOD_PS=1176 CLASS_OUT=diag_slow.txt
 
 It found 3,443 failing endpoints at SS, since it also counts the clock gates' enable checks, and none at FF. The
 specification (Speed grades) gives its table by class. The worst path of all runs from the gate's capture

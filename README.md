@@ -130,8 +130,8 @@ equivalence proof of the placed netlist and the floorplan check) and ends with a
 - `make signoff` rebuilds the three grades, runs the sign-off command on the three configurations with
   `--record`, then the project's own checks (`floorplan-check`, `clock-check` and `clock-check-850`, `vt-check`,
   `scan-check`, `xcheck`, `eco-rounds`, `leakage-report` and `leakage-report-850`).
-- `scripts/path_classes.tcl` splits a layout's failing paths at one corner by class, as used for the 850 MHz
-  diagnosis (run record *Release 1.3* gives the command).
+- `make path-classes` (`scripts/path_classes.tcl`) splits a layout's failing paths at one corner by class, as
+  used for the 850 MHz diagnosis (run record *Release 1.3* gives the command).
 - `make model` runs the two protocol models (outside CI; needs Debian's `rumur`).
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. Neither faster grade
