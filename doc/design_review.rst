@@ -6,7 +6,9 @@ and recomputing its budgets. Only faults shown with a failing case are listed. R
 operation, limits and modes, B findings the budgets, and S findings the cycle-level event pipeline that
 replaced parts of the plan. T findings were found later by the testbench on the RTL, and P findings by the
 layout and sign-off runs. C findings come from reviews of later changes to a unit's structure and of a
-surviving mutant, each by a reviewer who had no part in the change, and a C row with no failing case records what was checked. The design
+surviving mutant, each by a reviewer who had no part in the change, and a C row with no failing case records what was checked. R14 findings
+come from a review of revision 800b's change (a writable SEQUENCE), made by reading the interface, the
+specification and the change before any patch was written. The design
 was changed as
 the fix column says, and the specification describes the result.
 
@@ -219,6 +221,29 @@ sequence number against the reference model.
        starts from zeros and the mutation check builds without assertions, so neither stops on it today.
        Listed in the README.
      - seen in the C3 study, not examined further
+   * - R14-1
+     - A SEQUENCE write that waits for the release port can wait without limit. With a release in the output
+       register and ``mc_release_ready`` held low, the write is never served, ``reg_ack`` never rises, and
+       every later access waits behind it, STATUS and the state words included.
+     - high
+     - The write is acked at once and held in the register port. The gate loads it when the output register
+       next loads or transfers (specification, Functional ECO).
+     - test=regs of the patched bench, the step with ready held low
+   * - R14-2
+     - Three planned checks (RELEASES through the writes, both counters 0 after a core reset, the ``cfg_clk``
+       reset) pass on the unpatched RTL, so they would never be shown to catch the faults they exist for. A
+       RELEASES gate enabled by the transfer alone would keep its count through a core reset.
+     - medium
+     - Each new step is shown failing on the unpatched RTL or on a named fault of the patched RTL, and the
+       ``cfg_clk`` reset case is made exact by running it with the core idle.
+     - fault runs of the patched bench, run record *Release 1.4*
+   * - R14-3
+     - Copying whole fan-in cones into the routed database would exceed the budget of 686 instances added,
+       removed or moved, by an estimated 720 to 1,010, most of it the register read multiplexer.
+     - medium
+     - Cones are patched at the changed terms, and copied whole only where they are new (specification,
+       Functional ECO).
+     - ``make eco-800b`` footprint, run record *Release 1.4*
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

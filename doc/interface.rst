@@ -291,7 +291,8 @@ Release (``mc_release_data``)
      - Values
    * - 159:128
      - sequence number
-     - 0 for the first release after a core reset, then +1 per release
+     - 0 for the first release after a core reset, then +1 per release (revision 800b: or the value
+       written to SEQUENCE, see Registers)
    * - 127:96
      - client order id
      -
@@ -457,7 +458,7 @@ read 0 and ignore writes. Writes to read-only registers are ignored and acked.
      - [0] init done: the init sweep has ended since the last core reset
    * - 0x0008
      - SEQUENCE
-     - R
+     - R (R/W in 800b)
      - 0
      - sequence number that the gate stamps next
    * - 0x000C
@@ -486,7 +487,19 @@ read 0 and ignore writes. Writes to read-only registers are ignored and acked.
      - see below
      - state words, ``reg_addr[10:4]`` instrument, ``[3]`` word, ``[2]`` half (0 for bits 31:0)
 
-SEQUENCE runs ahead of RELEASES by the releases that have been stamped but not yet transferred.
+The number is stamped at the transfer, so in the released grades SEQUENCE and RELEASES read the same count.
+
+In revision 800b SEQUENCE is writable, and RELEASES has its own counter.
+
+- A SEQUENCE write sets the number that the gate stamps next. It is acked as a SCRATCH write is, without
+  waiting for the release port.
+- A release that is in the output register when the core serves the write keeps the number that it shows.
+  The first release to enter the output register after that carries the written value, and numbering goes on
+  by +1 per release, wrapping at 2\ :sup:`32`.
+- Until the written value takes effect, a SEQUENCE read returns it. A later write replaces it.
+- RELEASES still counts transfers on ``mc_release``, and a write does not change it.
+- A core reset clears SEQUENCE, RELEASES and a written value not yet in effect. A ``cfg_clk`` reset changes
+  none of them.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +572,19 @@ Where requests meet
      - The order is free.
    * - Ack 10 and other acks
      - The order is free, even against the triggered ack of the same order.
+   * - 800b: a SEQUENCE write while a release waits with ``mc_release_ready`` low
+     - The write is acked without waiting. The waiting release keeps its number and data, and the next
+       release carries the written value.
+   * - 800b: a SEQUENCE write in the cycle of a transfer on ``mc_release``
+     - The transferred release keeps its number. The next release carries the written value.
+   * - 800b: two SEQUENCE writes before the first takes effect
+     - The second value is used, and SEQUENCE reads it until then.
+   * - 800b: a SEQUENCE write and a core reset
+     - A write served before the reset is cleared with SEQUENCE. A write held across the reset is served after
+       it and takes effect then.
+   * - 800b: a SEQUENCE write and a ``cfg_clk`` reset
+     - The write takes effect if the core has sampled its request, also when the reset comes before
+       ``reg_ack``, and is lost otherwise. SEQUENCE and RELEASES are not changed by the reset itself.
 
 Resets at the ports
 -------------------

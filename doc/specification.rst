@@ -1193,3 +1193,101 @@ These were examined and not taken.
 - Ladder banks and macros of unused levels. The row read and write clock all six ladder macros and both row
   registers' banks, though the workload's rows seldom reach the upper levels (banks 1 to 5 change in about 1.3%
   of cycles). Skipping them needs a table of used levels per row, read ahead of the row.
+
+Functional ECO (revision 800b)
+------------------------------
+
+Revision 800b makes SEQUENCE writable, so that a standby slice can start at the sequence number that the
+matching core last saw from a failed one. It is made as a functional ECO on the routed 800 MHz database. The
+RTL and testbench changes are patches under ``eco/800b/``, which make applies to a copy of ``rtl/`` and ``tb/``.
+The released RTL, scripts and databases of the 770, 800 and 850 MHz grades stay as they are. Register behaviour
+is given in the interface document (Registers, and Where requests meet).
+
+Behaviour
+~~~~~~~~~
+
+- A SEQUENCE write sets the number that the gate stamps next. It is acked as a SCRATCH write is, and never
+  waits for the release port.
+- The write is served in the ``clk`` cycle in which SCRATCH would be written. A release that is in the output
+  register in the next cycle keeps the number that it shows, because ``mc_release_data`` may not change while
+  ``mc_release_valid`` is high and ``mc_release_ready`` low. The first release to enter the output register
+  after that carries the written value, and numbering goes on by +1 per release, wrapping at 2\ :sup:`32`.
+- Until the written value takes effect, a SEQUENCE read returns it. A second write before then replaces it.
+- RELEASES counts transfers on ``mc_release`` modulo 2\ :sup:`32`, as before, and a write does not change it.
+- A core reset clears SEQUENCE, RELEASES and a written value not yet in effect. A write held across a core
+  reset is served after it and takes effect then. A ``cfg_clk`` reset changes none of them. A write takes
+  effect once the core has sampled its request, even when a ``cfg_clk`` reset comes before ``reg_ack``. A
+  write whose request the reset takes down before the core samples it is lost.
+- Reads of SEQUENCE and RELEASES are sampled in the cycle in which the core serves the read.
+
+Design
+~~~~~~
+
+Nothing inside the block bounds how long the matching core holds ``mc_release_ready`` low, so the write is
+taken at once and the gate applies it later. Three registers and one counter are added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Register
+     - Unit
+     - Contents
+   * - ``seq_written``
+     - Register port
+     - 32 bits, the written number in ``clk``'s domain, loaded from the frozen ``cfg_clk`` operand when the
+       write is served (no reset)
+   * - ``seq_pending``
+     - Gate
+     - set by the write, cleared when the number loads, cleared by a core reset
+   * - ``seq_next``
+     - Gate
+     - as before, and loaded from ``seq_written`` in a cycle with ``seq_pending`` set in which the output
+       register is empty or transfers
+   * - ``release_count``
+     - Gate
+     - 32-bit RELEASES counter behind its own clock gate, enabled by a transfer or the core reset
+
+- ``seq_written`` is sampled like SCRATCH, after the synchronized request, from operands that the ``cfg_clk``
+  side holds. It is the only new destination of the qualified crossing. The gate reads the ``clk``-domain
+  copy, so no new path crosses the block between domains.
+- The load condition keeps ``seq_next`` still while a release waits, so the release's data holds. When the
+  release transfers in the same cycle, it leaves with its own number and the next one gets the written value.
+- The read multiplexer returns ``seq_written`` for SEQUENCE while ``seq_pending`` is set, and the new counter
+  for RELEASES. In the released grades both addresses read ``seq_next``.
+- The counter's gate opens under reset, or a core reset would leave the count and the four-state check would
+  see it unknown. Like every ``tob_clock_gate`` it takes ``scan_en`` as its test enable, and its flip-flops
+  are scan flip-flops on a chain.
+
+ECO on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized by the same script and settings as the frozen netlist, so registers keep their
+names, and the ECO database is proved equal to that netlist and to the patched RTL. Instances added, removed or
+moved may be at most 1% of the 800 MHz layout's 68,587 (686).
+
+- Whole cones are copied from the patched netlist where the cone is new: ``seq_written``, ``seq_pending``, the
+  counter with its clock gate, and their enables. Their inputs join the existing nets of the same registers
+  and ports.
+- Existing cones are patched at the changed terms. ``seq_next`` keeps its incrementer and gets one
+  multiplexer a bit ahead of its D pin, selected by the load condition, because its old next state is still
+  the right one in every cycle without a load. The read multiplexer keeps its decode. Where ``seq_next`` enters
+  its SEQUENCE and RELEASES term, a new multiplexer a bit takes ``seq_written`` while pending, and the
+  counter for address 0x0010. Copying the whole read multiplexer would have removed and added some 250 cells
+  that do not change.
+- New cells are placed at the centre of the pins that they connect, with every other cell locked, so that
+  only new cells look for sites. The counter sits between the release handshake at the east edge and the
+  register port's read multiplexer in the south. Its 32 outputs go to the read multiplexer and only the
+  transfer comes from the east, so the placer brings it towards the register port.
+- The counter's clock gate hangs on the leaf net of the tree that drives the nearest existing register gate,
+  so its flip-flops arrive with the other gated registers. ``seq_written`` and ``seq_pending`` hang on the
+  nearest leaf nets of the ungated registers.
+- The new flip-flops are scan flip-flops, stitched into one existing ``clk`` chain next to the nearest
+  register of that chain, and ``scan_en`` reaches them from its own buffer tree.
+- Timing is repaired only on what the change touched, and only changed nets are routed again. Fill and GDS
+  follow as in the timing rounds.
+
+The configuration ``signoff/snipefly_tob_800b.toml`` signs it off at 1.25 ns with the 800 MHz grade's
+uncertainty, port budgets, fanout limit, and power and IR goals. Its ``[frozen]`` table starts from the routed
+800 MHz layout and keeps pins, pin order, outline, ports and the clock tree, with the new registers and their
+clock gate listed as exceptions.
