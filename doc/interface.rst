@@ -493,10 +493,14 @@ In revision 800b SEQUENCE is writable, and RELEASES has its own counter.
 
 - A SEQUENCE write sets the number that the gate stamps next. It is acked as a SCRATCH write is, without
   waiting for the release port.
-- A release that is in the output register when the core serves the write keeps the number that it shows.
-  The first release to enter the output register after that carries the written value, and numbering goes on
-  by +1 per release, wrapping at 2\ :sup:`32`.
-- Until the written value takes effect, a SEQUENCE read returns it. A later write replaces it.
+- A release that is in the output register in the cycle after the core serves the write keeps the number
+  that it shows, also one that entered at that edge. The first release to enter the output register after
+  that carries the written value, and numbering goes on by +1 per release, wrapping at 2\ :sup:`32`.
+- The serve cycle is not visible at the ports. Releases shown before ``reg_req`` rose keep their numbers.
+  Exactly one release shown between ``reg_req`` rising and ``reg_ack`` rising, or else the first one after,
+  carries the written value, and numbering is continuous on either side of it.
+- Until the written value takes effect, a SEQUENCE read returns it. A later write replaces it, also one
+  served in the cycle in which the earlier one takes effect.
 - RELEASES still counts transfers on ``mc_release``, and a write does not change it.
 - A core reset clears SEQUENCE, RELEASES and a written value not yet in effect. A ``cfg_clk`` reset changes
   none of them.
@@ -576,15 +580,19 @@ Where requests meet
      - The write is acked without waiting. The waiting release keeps its number and data, and the next
        release carries the written value.
    * - 800b: a SEQUENCE write in the cycle of a transfer on ``mc_release``
-     - The transferred release keeps its number. The next release carries the written value.
+     - The transferred release keeps its number, and so does a release that enters the output register at
+       that edge. The one after carries the written value.
    * - 800b: two SEQUENCE writes before the first takes effect
      - The second value is used, and SEQUENCE reads it until then.
    * - 800b: a SEQUENCE write and a core reset
-     - A write served before the reset is cleared with SEQUENCE. A write held across the reset is served after
-       it and takes effect then.
+     - A write whose handshake ended before the reset is cleared with SEQUENCE. A write whose handshake
+       overlaps the reset is served again after it, so the first release after the reset is numbered 0 or
+       the written value. Read SEQUENCE before repeating such a write, since a repeat renumbers from the
+       written value.
    * - 800b: a SEQUENCE write and a ``cfg_clk`` reset
      - The write takes effect if the core has sampled its request, also when the reset comes before
-       ``reg_ack``, and is lost otherwise. SEQUENCE and RELEASES are not changed by the reset itself.
+       ``reg_ack``, and is lost otherwise. The held address and data are not cleared by the reset, so the
+       value stored is the one written. SEQUENCE and RELEASES are not changed by the reset itself.
 
 Resets at the ports
 -------------------

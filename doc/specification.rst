@@ -470,9 +470,10 @@ Latency from print to first release, counted from C0 to the first cycle with ``m
    * - C7
      - record data, gate stage 1 (band check)
    * - C8
-     - gate stage 2 (conversion, sequence number)
+     - gate stage 2 (conversion)
    * - C9
-     - output register, ``mc_release_valid``
+     - output register, ``mc_release_valid``, sequence number shown from the counter and stamped at the
+       transfer
 
 The plan is 9 cycles against the limit of 10. A dead head in the first level costs one more cycle, which
 still meets 10. The first walk read falls on an even cycle and cancel record reads on odd ones, so a cancel
@@ -1212,7 +1213,11 @@ Behaviour
   register in the next cycle keeps the number that it shows, because ``mc_release_data`` may not change while
   ``mc_release_valid`` is high and ``mc_release_ready`` low. The first release to enter the output register
   after that carries the written value, and numbering goes on by +1 per release, wrapping at 2\ :sup:`32`.
-- Until the written value takes effect, a SEQUENCE read returns it. A second write before then replaces it.
+- Until the written value takes effect, a SEQUENCE read returns it. A second write before then replaces it,
+  also when it is served in the cycle in which the first one loads.
+- The serve cycle is not visible at the ports. Releases shown before ``reg_req`` rose keep their numbers, one
+  release between ``reg_req`` and ``reg_ack`` or the first after ``reg_ack`` carries the written value, and
+  numbering is continuous on either side of it.
 - RELEASES counts transfers on ``mc_release`` modulo 2\ :sup:`32`, as before, and a write does not change it.
 - A core reset clears SEQUENCE, RELEASES and a written value not yet in effect. A write held across a core
   reset is served after it and takes effect then. A ``cfg_clk`` reset changes none of them. A write takes
@@ -1239,7 +1244,8 @@ taken at once and the gate applies it later. Three registers and one counter are
        write is served (no reset)
    * - ``seq_pending``
      - Gate
-     - set by the write, cleared when the number loads, cleared by a core reset
+     - set by the write, cleared when the number loads (a write in that cycle sets it again), cleared by a
+       core reset
    * - ``seq_next``
      - Gate
      - as before, and loaded from ``seq_written`` in a cycle with ``seq_pending`` set in which the output
@@ -1283,7 +1289,8 @@ moved may be at most 1% of the 800 MHz layout's 68,587 (686).
   so its flip-flops arrive with the other gated registers. ``seq_written`` and ``seq_pending`` hang on the
   nearest leaf nets of the ungated registers.
 - The new flip-flops are scan flip-flops, stitched into one existing ``clk`` chain next to the nearest
-  register of that chain, and ``scan_en`` reaches them from its own buffer tree.
+  register of that chain, and ``scan_en`` reaches them from its own buffer tree. That chain becomes 65
+  flip-flops longer than the others in 800b (run record *Release 1.4* gives the lengths).
 - Timing is repaired only on what the change touched, and only changed nets are routed again. Fill and GDS
   follow as in the timing rounds.
 
