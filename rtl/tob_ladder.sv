@@ -80,12 +80,29 @@ module tob_ladder
     end
   end
 
+`ifndef SYNTHESIS
+  // RESET SEEN, SIMULATION ONLY
+  // The synchronized reset reaches the logic two cycles after rst_n falls, so before it the registers
+  // hold whatever the simulation started with. The assertions judge state only after the first reset.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Reads fall on the even cycle of a slot and writes on the odd one, so they never share a cycle.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(row_read && row_write));
     end
   end
+`endif
 
   // ROW MACROS
   level_t [LEVELS-1:0] back_row;
@@ -208,11 +225,13 @@ module tob_ladder
   end
 
   // Bypass only onto the row of the event one slot ahead
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && c3_read) begin
+    if (reset_seen && !rst && c3_read) begin
       assert (!(|c3_bypass) || (c5_read && (c3_row == c5_row)));
     end
   end
+`endif
 
   // COMPARE AND SHIFT
   logic [1:0]          rotation;

@@ -340,12 +340,29 @@ module tob_order_store
   assign walk_rd_live = read_live[walk_macro_q];
   assign cancel_rd_live = read_live[cancel_macro_q];
 
+`ifndef SYNTHESIS
+  // RESET SEEN, SIMULATION ONLY
+  // The synchronized reset reaches the logic two cycles after rst_n falls, so before it the registers
+  // hold whatever the simulation started with. The assertions judge state only after the first reset.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A new record and a cancel never finish in the same cycle, so they share the live bits'
   // write port.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(st_wr_valid && st_live_clear_valid));
     end
   end
+`endif
 
 endmodule

@@ -39,13 +39,30 @@ module tob_release_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // RESET SEEN, SIMULATION ONLY
+  // The synchronized reset reaches the logic two cycles after rst_n falls, so before it the registers
+  // hold whatever the simulation started with. The assertions judge state only after the first reset.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A push into a full ring would overwrite the oldest waiting item. The sequencer's stop flag leaves exactly
   // enough room, so this must never fire.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(push && !pop && count == COUNT_W'(DEPTH)));
     end
   end
+`endif
 
   // STORAGE
   // A slot loads only on a push, so each slot has a clock gate of its own.

@@ -56,11 +56,28 @@ module tob_store_alloc #(
     held_addr <= spill_addr;
   end
 
+`ifndef SYNTHESIS
+  // RESET SEEN, SIMULATION ONLY
+  // The synchronized reset reaches the logic two cycles after rst_n falls, so before it the registers
+  // hold whatever the simulation started with. The assertions judge state only after the first reset.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!overflow);
     end
   end
+`endif
 
   // BITMAP, ONE BIT PER ADDRESS
   logic [255:0] allocated;
