@@ -1434,6 +1434,79 @@ task automatic test_store();
   walk_versus_cancel(112);
   if (late_fault != "")
     fail(late_fault);
+  live_rows_twice(32);
+endtask
+
+// The live bits sit in 64 rows of 16, row {index[1:0], index[9:6]} (record macro and address bits 7:4), each
+// behind a clock gate of its own. The allocation search takes the lowest group of 16 addresses with a free
+// record, so only a full store places orders in every row. One order of each row, in a level that keeps other
+// orders, is then cancelled twice: the first cancel is done, and the second, once the first has cleared the
+// live bit, is acked as unknown. A row whose bits cannot change fails one of the two.
+task automatic live_rows_twice(int first_instrument);
+  int t[$];
+  int row;
+  int kept;
+  tob_order order;
+  tob_order pick[64];
+  tob_order candidates[$];
+  tob_instrument inst;
+  tob_level ladder[$];
+
+  for (int i = 0; i < 8; i++)
+    send_print(first_instrument + i, BASE_PRICE);
+  wait_quiet();
+  tick(100);
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(first_instrument + k % 8, 0, k % 2, k % 3 == 0, random_quantity(), rng.next(),
+                           BASE_PRICE + 10));
+  foreach (t[k]) begin
+    wait_tag(t[k], order);
+    if (order.ack_code != ACK_RESTING)
+      fail($sformatf("entry %0d of the full store for the live rows got code %0d", k, order.ack_code));
+    candidates.push_back(order);
+  end
+  wait_quiet();
+
+  // orders of this step first, then those that earlier steps left resting
+  foreach (model.by_index[i])
+    candidates.push_back(model.by_index[i]);
+  foreach (candidates[k]) begin
+    order = candidates[k];
+    row = ((order.index % STORE_MACROS) << 4) | (order.index >> 6);
+    if (pick[row] != null || order.state != ORDER_RESTING || order.is_head)
+      continue;
+    inst = model.instruments[order.instrument];
+    ladder = order.direction ? inst.falling : inst.rising;
+    foreach (ladder[j])
+      if (ladder[j].price == order.trigger && ladder[j].orders.size() > 2)
+        pick[row] = order;
+  end
+  kept = 0;
+  foreach (pick[r]) begin
+    if (pick[r] == null)
+      fail($sformatf("no resting order in live-bit row %0d with the store full", r));
+    if (pick[r].instrument < first_instrument || pick[r].instrument >= first_instrument + 8)
+      kept++;
+  end
+  $display("live rows: one order in each of the 64 rows, %0d of them left by earlier steps", kept);
+
+  t.delete();
+  foreach (pick[r])
+    t.push_back(send_cancel_of(pick[r]));
+  foreach (t[r])
+    expect_code(t[r], ACK_CANCELLED, $sformatf("first cancel in live-bit row %0d", r));
+  wait_quiet();
+  t.delete();
+  foreach (pick[r])
+    t.push_back(send_cancel_of(pick[r]));
+  foreach (t[r])
+    expect_code(t[r], ACK_CANCEL_UNKNOWN, $sformatf("second cancel in live-bit row %0d", r));
+  wait_quiet();
+  check_reg(REG_LIVE, model.live_records(), "after the live-row cancels, live records");
+  for (int i = 0; i < 8; i++)
+    send_print(first_instrument + i, BASE_PRICE + 20);
+  wait_quiet();
+  check_reg(REG_LIVE, model.live_records(), "after the live-row walks, live records");
 endtask
 // Every record on eight instruments, one level each, then a walk of the first level while the fifth
 // instrument's orders are cancelled at full rate: every cancel is served and no slot is lost. A lost
