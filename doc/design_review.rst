@@ -207,11 +207,14 @@ sequence number against the reference model.
        bench run cancels an order of that row a second time or after its release, so a row that is always
        live goes unseen. From zeros or a random start, the store run at seed 6 and the ladder run fail.
      - low
-     - None in release 1.3, since the testbench is locked. Listed in ``signoff/pending`` with the step that
-       would catch it: cancel one order in each of the 64 rows twice, expecting an unknown-order ack the
-       second time.
-     - the mutation check alone, all 12 bench runs of the check's mutant from zeros, all ones and random
-       starts, run record *Release 1.3*
+     - None in release 1.3, since the testbench was locked. After it, the store run fills the store, whose
+       allocation search reaches a row (record macro and address bits 7:4) only when the rows below it are
+       full, and cancels one order of each of the 64 rows twice, in a level that keeps other orders. The
+       first cancel must be done and the second, after the first has cleared the live bit, acked as unknown.
+       The mutation check, from all ones, now catches mutant 97 in test=store at seed 6 (second cancel of
+       record 579 acked as done), and the row left ``signoff/pending``.
+     - test=store at seed 6, the mutation check alone (29 of 30 and 20 of 20 caught, the same draw),
+       run record *Release 1.3*
    * - C4
      - In a run started with every register at one, the allocation bitmap's overflow assertion fires at 1 ns.
        It is guarded by the synchronized reset, which reaches the logic two cycles after ``rst_n`` falls, so
