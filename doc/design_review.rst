@@ -220,10 +220,13 @@ sequence number against the reference model.
        It is guarded by the synchronized reset, which reaches the logic two cycles after ``rst_n`` falls, so
        it sees the random start state.
      - low
-     - None in release 1.3 (no RTL change). The guard should also wait for the first reset. The bench
-       starts from zeros and the mutation check builds without assertions, so neither stops on it today.
-       Listed in the README.
-     - seen in the C3 study, not examined further
+     - None in release 1.3 (no RTL change). After it, each module with assertions (ladder, order store,
+       allocation bitmap, work queue) keeps a simulation-only flag, set while the synchronized reset is high,
+       and its assertions judge state only once the flag is set and the reset has fallen. The flag starts at
+       zero and stands with the assertions in an ``ifndef SYNTHESIS`` fence, so synthesis and the mutation check
+       never read it, and the synthesized netlist is the same as release 1.3's, byte for byte.
+     - all 12 bench runs from all ones (``+verilator+rand+reset+1``) and from zeros, with all five
+       assertions built in, synthesis compared with release 1.3's netlist
    * - R14-1
      - A SEQUENCE write that waits for the release port can wait without limit. With a release in the output
        register and ``mc_release_ready`` held low, the write is never served, ``reg_ack`` never rises, and
