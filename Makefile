@@ -14,7 +14,8 @@ all: check
 # CONTENT STAMPS
 # Every recipe below and in tools/tools.mk compares dates. Before make reads them, each input file whose
 # sha256 is unchanged gets its recorded date back and a changed one is dated now, so stages redo on content.
-STAMPED := design.json $(CONFIG) $(wildcard rtl/*.sv constraints/*.sdc flow/* tools/* models/* scripts/* tb/* tests/cases/*)
+STAMPED := design.json $(CONFIG) $(wildcard rtl/*.sv constraints/*.sdc flow/* tools/* models/* scripts/* tb/* tests/cases/* \
+             eco/*/*.patch eco/*/faults/*.patch)
 STAMPED := $(filter-out %.pyc,$(STAMPED))
 $(shell mkdir -p $(BUILD) && python3 scripts/content_dates.py $(BUILD)/content.json $(STAMPED))
 
