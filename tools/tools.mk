@@ -140,3 +140,6 @@ include tools/scan.mk
 
 # 800 MHZ ECO ROUNDS
 include tools/eco.mk
+
+# FUNCTIONAL ECO OF REVISION 800B
+include tools/eco800b.mk
