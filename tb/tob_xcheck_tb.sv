@@ -82,12 +82,18 @@ module tob_xcheck_tb;
   // synchronizer and the synchronous clear.
   bit core_armed = 1'b0;
   bit cfg_armed = 1'b0;
+
+  // In a netlist each scan_out is the last flip-flop of a real chain, which may hold data without a reset, so
+  // +netlist leaves the scan outputs out. The RTL ties them low.
+  logic [SCAN_CHAINS-1:0] scan_judged;
+
+  initial scan_judged = $test$plusargs("netlist") ? '0 : '1;
   int errors = 0;
   string phase = "power-up";
 
   always @(negedge clk) begin
     if (core_armed && $isunknown({gw_order_ready, gw_ack_valid, md_print_ready, md_state_ready, mc_release_valid,
-                                  scan_out[SCAN_CHAINS-2:0]})) begin
+                                  scan_out[SCAN_CHAINS-2:0] & scan_judged[SCAN_CHAINS-2:0]})) begin
       errors++;
       if (errors <= 10)
         $display("X at %0.3f ns (%s): gw_order_ready %b gw_ack_valid %b md_print_ready %b md_state_ready %b mc_release_valid %b scan_out %b",
@@ -96,7 +102,7 @@ module tob_xcheck_tb;
   end
 
   always @(negedge cfg_clk) begin
-    if (cfg_armed && $isunknown({reg_ack, scan_out[SCAN_CHAINS-1]})) begin
+    if (cfg_armed && $isunknown({reg_ack, scan_out[SCAN_CHAINS-1] & scan_judged[SCAN_CHAINS-1]})) begin
       errors++;
       if (errors <= 10)
         $display("X at %0.3f ns (%s): reg_ack %b scan_out[%0d] %b", $realtime, phase, reg_ack, SCAN_CHAINS - 1, scan_out[SCAN_CHAINS-1]);
