@@ -129,8 +129,13 @@ clock-check-800b:
 scan-check-800b:
 	tools/scan_check.sh $(B8_LAYOUT)/$(TOP).v $(BUILD)/scan_check_800b
 
-xcheck-800b: $(B8_SRC)/applied
-	XCHECK_OUT=$(BUILD)/xcheck_800b tools/xcheck.sh $(B8_RTL)
+# The four-state reset check runs on the patched RTL and on the ECO netlist, the latter with the cell models
+# that the scan check writes and without the scan outputs, which end real chains there.
+xcheck-800b: $(B8_SRC)/applied scan-check-800b
+	XCHECK_OUT=$(BUILD)/xcheck_800b/rtl tools/xcheck.sh $(abspath $(B8_RTL))
+	XCHECK_PLUSARGS=+netlist XCHECK_OUT=$(BUILD)/xcheck_800b/netlist tools/xcheck.sh \
+	  $(abspath $(B8_SRC)/rtl/tob_pkg.sv $(BUILD)/scan_check_800b/cells.v $(wildcard tb/ICG*.v) \
+	  $(BUILD)/scan_check_800b/netlist.v)
 
 # HAND-OFF VIEWS
 $(eval $(call rev_views,800b,$(B8_LAYOUT)/eco_800b.odb,$(B8_LAYOUT)/$(TOP).def,$(B8_LAYOUT)/$(TOP).spef,$(B8_LAYOUT)/$(TOP).v,$(B8_LAYOUT)/$(TOP).gds,1250))

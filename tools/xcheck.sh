@@ -17,7 +17,8 @@ fi
 command -v poppy > /dev/null || { echo "xcheck: poppy is not on PATH" >&2; exit 1; }
 
 status=0
-(cd "$out" && timeout 900 poppy sim --threads 1 --seed 1 --top tob_xcheck_tb \
+# XCHECK_PLUSARGS=+netlist leaves the scan outputs out, for a netlist with its chains.
+(cd "$out" && timeout 900 poppy sim --threads 1 --seed 1 --top tob_xcheck_tb ${XCHECK_PLUSARGS:-} \
   "$root"/models/*.v "${rtl[@]}" "$root/tb/tob_xcheck_tb.sv") > "$out/xcheck.log" 2>&1 || status=$?
 
 grep -E "^(X at|XCHECK|power-up|rst_n|cfg_rst_n|both)" "$out/xcheck.log" || true
