@@ -25,6 +25,10 @@ lint-800b: $(B8_SRC)/applied
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) scripts/lint_waivers.vlt $(MODELS) $(B8_RTL)
 	yosys -q -p "read_verilog -lib $(MODELS); read_slang $(B8_RTL) --top $(TOP); hierarchy -check -top $(TOP); check -assert"
 
+# Every run of the patched bench on the patched RTL, in Verilator.
+bench-800b: $(B8_SRC)/applied
+	BENCH_DESIGN=designs/$(TOP)_800b.json BENCH_BUILD=$(B8)/bench tools/run_bench.sh verilator
+
 # SYNTHESIS OF THE PATCHED RTL
 $(B8)/synth/$(TOP).v: $(B8_SRC)/applied tools/synth.tcl constraints/func.sdc
 	mkdir -p $(B8)/synth

@@ -1,18 +1,20 @@
 #!/bin/bash
 # Usage: tools/run_bench.sh [verilator|poppy] [plusargs entry ...], by default the entries of design.json
+# BENCH_DESIGN names another design description (revision 800b's), BENCH_BUILD its build folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
 shift || true
-build=build/bench/$simulator
+design=${BENCH_DESIGN:-design.json}
+build=${BENCH_BUILD:-build/bench}/$simulator
 mkdir -p "$build"
 
 # FILE LIST AND RUNS
-python3 - "$build" "$@" <<'EOF'
+python3 - "$build" "$design" "$@" <<'EOF'
 import glob, json, sys
-build, entries = sys.argv[1], sys.argv[2:]
-design = json.load(open("design.json"))
+build, design_file, entries = sys.argv[1], sys.argv[2], sys.argv[3:]
+design = json.load(open(design_file))
 bench = design["bench"]
 with open(f"{build}/files.f", "w") as out:
     for folder in design["inc"] + bench["inc"]:
