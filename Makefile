@@ -58,16 +58,17 @@ xcheck:
 lock:
 	signoff lock
 
-# The whole sign-off: the three grades through the command, then the project's own checks of what it doesn't
-# measure.
-GRADES := 800 850
+# The whole sign-off: the three grades and revision 800b through the command, then the project's own checks of
+# what it doesn't measure.
+GRADES := 800 850 800b
 
-signoff: final views picture eco views-800 eco-850 views-850
+signoff: final views picture eco views-800 eco-850 views-850 eco-800b views-800b
 	signoff run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
 	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)_$(grade) &&) true
 	$(MAKE) own-checks
 
-own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850
+own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
+            eco-report-800b clock-check-800b scan-check-800b xcheck-800b
 
 configs:
 	python3 scripts/make_grade_configs.py
@@ -86,7 +87,7 @@ check: lint lock xcheck
 
 # CONTINUOUS INTEGRATION
 # Each step passes or fails on its own, and a step whose target does not exist fails.
-CI_STEPS := lint lock configs ci-bench xcheck place-ci ci-early eq-place floorplan-check
+CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b place-ci ci-early eq-place floorplan-check
 CI_RESULTS := $(BUILD)/ci/results
 
 ci-bench:
