@@ -41,6 +41,7 @@ def main():
                         help="largest share of cells added, removed or moved, in percent")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="largest SLVT share in percent")
     parser.add_argument("--remaining", action="store_true", help="print only the cells that may still change")
+    parser.add_argument("--by-master", action="store_true", help="also list the added cells by master")
     args = parser.parse_args()
 
     try:
@@ -84,6 +85,13 @@ def main():
     print(f"{'touched':<10}{touched:>8}{touched_share:>8.2f}%  (added, removed or moved; limit {args.touch_limit:.2f}%, "
           f"{allowed} cells)")
     print(f"SLVT {slvt} of {len(cells)} standard cells, {slvt_share:.2f}% (limit {args.slvt_limit:.2f}%)")
+    if args.by_master:
+        counts = {}
+        for name in added:
+            counts[design[name][0]] = counts.get(design[name][0], 0) + 1
+        print("added by master:")
+        for master, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
+            print(f"  {count:>5}  {master}")
 
     faults = []
     if touched_share > args.touch_limit:
