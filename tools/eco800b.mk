@@ -124,7 +124,7 @@ eco-800b: $(B8_LAYOUT)/$(TOP).gds $(EQ_ROOT)/eco800b_synth/pass $(EQ_ROOT)/eco80
 
 # The change's footprint against the routed 800 MHz layout, within 1% of its cells.
 eco-report-800b:
-	python3 scripts/eco_report.py --touch-limit 1.0 $(ECO_BUILD)/final/$(TOP).def $(B8_LAYOUT)/$(TOP).def
+	python3 scripts/eco_report.py --touch-limit 1.0 --by-master $(ECO_BUILD)/final/$(TOP).def $(B8_LAYOUT)/$(TOP).def
 
 # OWN CHECKS OF THE ECO LAYOUT
 clock-check-800b:
