@@ -543,24 +543,34 @@ foreach {name inst} $new_cells {
 
 # SCAN
 # The new flops join one clk chain ahead of its scan flop nearest to them, the counter's first, in a
-# serpentine over 10 um bands, and take scan_en from the nearest net of its tree.
+# serpentine over 10 um bands. Each group gets its own scan_en buffer, since the tree's leaf nets have no room
+# for 65 more loads.
 set scan_en_net [[$block findBTerm scan_en] getNet]
-foreach inst [dict values $new_cells] {
-  set se [$inst findITerm SE]
-  if {$se ne "NULL"} { $se connect [source_net $scan_en_net 0 [inst_xy $inst]] }
-}
-set band 2160
+set band 10000
 set ordered {}
 foreach group [list {u_gate.release_count*} {u_gate.seq_pending*} {u_regport.seq_written*}] {
   set members {}
+  set x 0
+  set y 0
   foreach inst $scan_flops {
     if {[string match $group [$inst getName]]} {
-      lassign [inst_xy $inst] x y
-      set row [expr {int($y / $band)}]
-      lappend members [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      lassign [inst_xy $inst] flop_x flop_y
+      set row [expr {int($flop_y / $band)}]
+      lappend members [list $row [expr {$row % 2 ? -$flop_x : $flop_x}] $inst]
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
     }
   }
-  foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] { lappend ordered [lindex $member 2] }
+  set xy [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  set buffer [new_inst BUFx4f_ASAP7_75t_L [new_name scan_en] $xy]
+  [$buffer findITerm A] connect [source_net $scan_en_net 0 $xy]
+  set group_net [new_net [new_name scan_en]]
+  [$buffer findITerm Y] connect $group_net
+  foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+    set inst [lindex $member 2]
+    [$inst findITerm SE] connect $group_net
+    lappend ordered $inst
+  }
 }
 set x 0
 set y 0
