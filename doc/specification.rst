@@ -1282,15 +1282,20 @@ moved may be at most 1% of the 800 MHz layout's 68,587 (686).
   counter for address 0x0010. Copying the whole read multiplexer would have removed and added some 250 cells
   that do not change.
 - New cells are placed at the centre of the pins that they connect, with every other cell locked, so that
-  only new cells look for sites. The counter sits between the release handshake at the east edge and the
-  register port's read multiplexer in the south. Its 32 outputs go to the read multiplexer and only the
-  transfer comes from the east, so the placer brings it towards the register port.
-- The counter's clock gate hangs on the leaf net of the tree that drives the nearest existing register gate,
-  so its flip-flops arrive with the other gated registers. ``seq_written`` and ``seq_pending`` hang on the
-  nearest leaf nets of the ungated registers.
-- The new flip-flops are scan flip-flops, stitched into one existing ``clk`` chain next to the nearest
-  register of that chain, and ``scan_en`` reaches them from its own buffer tree. That chain becomes 65
-  flip-flops longer than the others in 800b (run record *Release 1.4* gives the lengths).
+  only new cells look for sites. The counter's 32 outputs go to the read multiplexer and only the transfer
+  strobe comes from the release handshake, so it lands beside the register port in the south (x 74 to 80 um,
+  y 16 to 25 um), next to ``seq_next``, which the placer had already put there. The strobe is one net from the
+  release ring at the east edge (x 218 um), and it already reached ``seq_next``'s enable.
+- The counter's clock gate hangs on the leaf net of the tree that drives the nearest register gate, and takes
+  that gate's size (ICGx6p67DC), so its flip-flops arrive with the other gated registers. With the patched
+  netlist's ICGx2 they came 37 ps after the latest sink of the 800 MHz layout (339.8 ps at SS, skew 78.2 ps)
+  and their clock slew was 93 ps at TT. ``seq_written`` and ``seq_pending`` hang on the nearest leaf nets of
+  the ungated registers, at most six each.
+- The new flip-flops are scan flip-flops, stitched into one existing ``clk`` chain ahead of the nearest
+  register of that chain, counter first. Each group takes ``scan_en`` through a buffer of its own from the
+  nearest net of its tree, because the tree's leaf nets had no room for them (the first trial hung them there,
+  and their enable pins saw 450 ps of slew). Chain 0 becomes 2,220 flip-flops long, 65 more than chains 1 to
+  6 (2,155 each).
 - Timing is repaired only on what the change touched, and only changed nets are routed again. Fill and GDS
   follow as in the timing rounds.
 
