@@ -213,8 +213,8 @@ sequence number against the reference model.
        first cancel must be done and the second, after the first has cleared the live bit, acked as unknown.
        The mutation check, from all ones, now catches mutant 97 in test=store at seed 6 (second cancel of
        record 579 acked as done), and the row left ``signoff/pending``.
-     - test=store at seed 6, the mutation check alone (29 of 30 and 20 of 20 caught, the same draw),
-       run record *Release 1.3*
+     - test=store at seed 6, the mutation check (29 of 30 and 20 of 20 caught, the same draw), run record
+       *Release 1.4*
    * - C4
      - In a run started with every register at one, the allocation bitmap's overflow assertion fires at 1 ns.
        It is guarded by the synchronized reset, which reaches the logic two cycles after ``rst_n`` falls, so
@@ -234,7 +234,8 @@ sequence number against the reference model.
      - high
      - The write is acked at once and held in the register port. The gate loads it when the output register
        next loads or transfers (specification, Functional ECO).
-     - test=regs of the patched bench, the step with ready held low
+     - test=regs of the patched bench (a release held with ready low for longer than the access), planted
+       fault ``write_while_waiting`` (``make faults-800b``)
    * - R14-2
      - Three planned checks (RELEASES through the writes, both counters 0 after a core reset, the ``cfg_clk``
        reset) pass on the unpatched RTL, so they would never be shown to catch the faults they exist for. A
@@ -242,14 +243,16 @@ sequence number against the reference model.
      - medium
      - Each new step is shown failing on the unpatched RTL or on a named fault of the patched RTL, and the
        ``cfg_clk`` reset case is made exact by running it with the core idle.
-     - fault runs of the patched bench, run record *Release 1.4*
+     - ``make faults-800b``: the patched bench on the unpatched RTL and on five planted faults of the
+       patched RTL (``eco/800b/faults/``), each failing at least one of test=regs, reset_core and reset_cfg,
+       run record *Release 1.4*
    * - R14-3
      - Copying whole fan-in cones into the routed database would exceed the budget of 686 instances added,
        removed or moved, by an estimated 720 to 1,010, most of it the register read multiplexer.
      - medium
      - Cones are patched at the changed terms, and copied whole only where they are new (specification,
        Functional ECO).
-     - ``make eco-800b`` footprint, run record *Release 1.4*
+     - ``make eco-800b``: 470 cells added, 2 moved, 0 removed (472 of 686), run record *Release 1.4*
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

@@ -150,7 +150,7 @@ registers.
      - Clock
      - Outside share
      - 770 MHz (ps)
-     - 800 MHz (ps)
+     - 800 MHz, 800b (ps)
      - 850 MHz (ps)
    * - ``gw_*``
      - ``clk``
@@ -182,7 +182,8 @@ Scan
 
 The block has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``cfg_clk``, and each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains are stitched one clock gate at a time (specification, Scan), and the
-``clk`` chains differ in length by at most six flip-flops. The lengths are reported with the hand-off. The top
+``clk`` chains differ in length by at most six flip-flops. In revision 800b chain 0 holds the 65 new flip-flops
+and is 2,220 long, against 2,155 for chains 1 to 6. The lengths are reported with the hand-off. The top
 connects the chains to its test controller and shifts at 100 MHz with both clocks at 10 ns.
 
 Power
@@ -221,8 +222,9 @@ Hand-off views
 --------------
 
 The Makefile builds these views for each grade from its routed database, the 770 MHz layout after leakage
-recovery and the 800 and 850 MHz layouts after their ECO rounds, in ``build/views/770``, ``build/views/800``
-and ``build/views/850`` (``make views views-800 views-850``). The
+recovery, the 800 and 850 MHz layouts after their ECO rounds and revision 800b's layout after its functional
+ECO, in ``build/views/770``, ``build/views/800``, ``build/views/850`` and ``build/views/800b`` (``make views
+views-800 views-850 views-800b``). The
 router's M4 wire ends on the fakeram signal pins are pulled 16 nm outwards in the DEF, so that each lies 40 nm
 from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it.
 
@@ -252,33 +254,45 @@ from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 n
 Revisions
 ---------
 
-The three grades share the outline, pins, macros, power grid and clock tree. They differ in the clock period
-and in the cells that the ECO rounds gave another threshold or size.
+The three grades and revision 800b share the outline, pins, macros, power grid and clock tree. The grades
+differ in the clock period and in the cells that the ECO rounds gave another threshold or size. Revision 800b is
+the 800 MHz grade with a writable SEQUENCE register and its own RELEASES counter (interface, Registers), added
+by a functional ECO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Item
      - 770 MHz
      - 800 MHz
      - 850 MHz
+     - 800b
    * - ``clk`` period in ``func``
      - 1.298 ns
      - 1.25 ns
      - 1.176 ns
+     - 1.25 ns
    * - Port budgets outside the block
      - 770 MHz column above
      - 800 MHz column above
      - 850 MHz column above
+     - 800 MHz column above
    * - Cells
      - leakage-recovered layout, most logic in RVT
      - the same cells, with one ECO round's Vt swaps and sizes (393 cells)
      - the 800 MHz cells, with one more round's Vt swaps and sizes (1,972 cells against 770 MHz, 22 moved)
+     - the 800 MHz cells and 470 new ones, 5 resized, 2 moved
+   * - Registers
+     - SEQUENCE read-only
+     - SEQUENCE read-only
+     - SEQUENCE read-only
+     - SEQUENCE writable, RELEASES its own counter
    * - Power at TT, IR drop
      - 40.95 mW, 1.73%
      - 41.59 mW, 1.77%
      - 42.81 mW, 1.83%
+     - 41.65 mW, 1.77%
 
 Changes since release 1.0
 -------------------------
@@ -324,3 +338,18 @@ not change.
 - It draws 42.81 mW at TT on the workload, with a static IR drop of 1.83%.
 - Its views are in ``build/views/850``. Its Liberty, netlist and SPEF differ from the 800 MHz ones only in the
   cells that its ECO round swapped or sized.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 adds revision 800b. The three grades are rebuilt from the same scripts, and their netlists equal
+release 1.3's (the only RTL change is in assertions, which synthesis does not read).
+
+- Software may write SEQUENCE in 800b to set the number of the next release, for instance when a standby slice
+  takes over from a failed one. The write is acked at once, also while ``mc_release_ready`` is held low.
+  RELEASES keeps counting transfers. Software cannot tell 800b from 800 by the ID register, which is the same.
+- Pins, pin order, outline, macros, grid, port budgets and clock tree are those of the 800 MHz grade. The
+  insertion at the latest sink is 302.8 ps at SS, 242.6 ps at TT and 211.9 ps at FF, and the skew 41.2 ps at SS.
+- Chain 0 is 65 flip-flops longer (Scan).
+- It draws 41.65 mW at TT on the workload, with a static IR drop of 1.77%.
+- Its views are in ``build/views/800b``, with the same pin order as the other revisions.
