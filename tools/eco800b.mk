@@ -96,7 +96,7 @@ $(EQ_ROOT)/eco800b_rtl/pass: $(B8_LAYOUT)/$(TOP).v $(EQ_ROOT)/ref800b/ref.v $(B8
 	rm -rf $(EQ_ROOT)/eco800b_rtl && mkdir -p $(EQ_ROOT)/eco800b_rtl/in
 	cp $(EQ_ROOT)/ref800b/ref.v $(EQ_ROOT)/ref800b/ref.v.boxes $(EQ_ROOT)/eco800b_rtl/in/
 	python3 tools/cut_scan_out.py $(B8_LAYOUT)/$(TOP).v $(EQ_ROOT)/eco800b_rtl/in/net.v
-	cp -r $(realpath $(B8))/synth/stages $(EQ_ROOT)/eco800b_rtl/in/stages
+	cp -r $$$$(realpath $(B8))/synth/stages $(EQ_ROOT)/eco800b_rtl/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
