@@ -7,7 +7,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        ci-bench ci-early floorplan-check design-files faults-800b
+        ci-bench ci-early floorplan-check design-files faults-800b unchanged-800b
 
 all: check
 
@@ -68,7 +68,12 @@ signoff: final views picture eco views-800 eco-850 views-850 eco-800b views-800b
 	$(MAKE) own-checks
 
 own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
-            eco-report-800b clock-check-800b scan-check-800b xcheck-800b faults-800b
+            eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b
+
+# UNCHANGED BY REVISION 800B
+# Outline, pins, macros and power grid of the ECO layout against the routed 800 MHz layout.
+unchanged-800b:
+	python3 scripts/check_unchanged.py build/eco/final/$(TOP).def build/eco800b/layout/$(TOP).def
 
 # FAULTS OF REVISION 800B
 # The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault.
