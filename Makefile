@@ -73,7 +73,7 @@ own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xche
 # UNCHANGED BY REVISION 800B
 # Outline, pins, macros and power grid of the ECO layout against the routed 800 MHz layout.
 unchanged-800b:
-	python3 scripts/check_unchanged.py build/eco/final/$(TOP).def build/eco800b/layout/$(TOP).def
+	python3 scripts/check_unchanged.py $(BUILD)/eco/final/$(TOP).def $(BUILD)/eco800b/layout/$(TOP).def
 
 # FAULTS OF REVISION 800B
 # The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault.
