@@ -33,6 +33,24 @@ snipefly_tob_800,setup_slack_ns,0.017072
 snipefly_tob_800,synth_cells,57978
 snipefly_tob_800,timed_endpoints,64990
 snipefly_tob_800,wire_length_um,823224
+snipefly_tob_800b,bench_cycles,9995
+snipefly_tob_800b,bench_events_per_kcycle,500
+snipefly_tob_800b,bench_print_to_release_cycles,10
+snipefly_tob_800b,bench_releases_per_kcycle,1000
+snipefly_tob_800b,cell_area_um2,11375.8
+snipefly_tob_800b,cells_touched,472
+snipefly_tob_800b,core_area_um2,52052.4
+snipefly_tob_800b,die_area_um2,54042.3
+snipefly_tob_800b,excepted_endpoints,468
+snipefly_tob_800b,exceptions,16
+snipefly_tob_800b,hold_slack_ns,0.010762
+snipefly_tob_800b,max_delays_ns,11.25
+snipefly_tob_800b,period_ns,1.25
+snipefly_tob_800b,power_mw,41.6512
+snipefly_tob_800b,setup_slack_ns,0.014857
+snipefly_tob_800b,synth_cells,60330
+snipefly_tob_800b,timed_endpoints,65252
+snipefly_tob_800b,wire_length_um,828233
 snipefly_tob_850,bench_cycles,10010
 snipefly_tob_850,bench_events_per_kcycle,500
 snipefly_tob_850,bench_print_to_release_cycles,10
