@@ -250,9 +250,14 @@ running number, as before.
 CI
 --
 
-``.ci/run`` in a clean clone of commit 508c012 with an empty HOME gave ``11 passed, 0 failed`` in 1,423 s. It ran
-beside the release run's build, which took 8 of the 15 cores; the 20-minute aim was met at release 1.3 (735 s) on
-an idle machine. The later commits change documents and records only.
+``.ci/run`` in a clean clone of commit 508c012 with an empty HOME gave ``11 passed, 0 failed`` in 1,423 s, beside
+the release run's build. Again in a clean clone of commit 7fce246 (this record's first commit), on an otherwise
+idle machine, it gave ``11 passed, 0 failed`` in 1,444 s. CI passes, but it misses its 20-minute aim by about 4
+minutes (release 1.3: 735 s). Only the total and the sign-off command's own step times were measured: in the
+second run the mutation check ended 486 s into the bench step and the early sign-off's constraint checks took 177
+s. The steps new in this release (the lint and the 12 bench runs of revision 800b's patched copy, and the store
+run's live-row step, which every mutant runs) were not timed one by one, so their shares of the rise are not
+known. Later commits change documents and records only.
 
 Not run or not checked
 ----------------------
@@ -260,4 +265,5 @@ Not run or not checked
 - The protocol models (``make model``, outside CI and sign-off).
 - ``so800b_a`` ran the checks named above only. The whole check set ran in ``so800b_b`` and ``release14``.
 - The text review of the change ran after the RTL patch was written, not before.
+- CI took 1,444 s, over its 20-minute aim; the steps were not timed one by one.
 - The ID register does not tell 800b from the 800 MHz grade.

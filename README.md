@@ -77,6 +77,7 @@ Open:
 - Slack through a macro, power and IR drop rest on the macros' typical-only views and stated power, so they are
   estimates. The protocol pipeline model leaves out the state port and halt, park and resume.
 - The halt test runs inside the basic bench run, since the sign-off command takes at most 12 runs.
+- CI passes but took 1,444 s in release 1.4, over its 20-minute aim (run record *Release 1.4*, CI).
 
 The RTL was frozen at commit `8bd4c16` and changed after freeze at commit `a79b263` (release 1.1) and at commits
 `3716a50`, `c1b9c34` and `b942049` (release 1.2). Release 1.4 changes only assertions in `rtl/` (commit
