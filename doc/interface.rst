@@ -450,15 +450,16 @@ read 0 and ignore writes. Writes to read-only registers are ignored and acked.
      - ID
      - R
      - 0x534E0100
-     - constant
+     - constant: [31:8] 0x534E01, [7:0] revision (see Revisions)
    * - 0x0004
      - STATUS
      - R
      - 0
-     - [0] init done: the init sweep has ended since the last core reset
+     - [0] init done: the init sweep has ended since the last core reset; [1] in 800c: a written SEQUENCE
+       value is waiting (0 in the grades and 800b)
    * - 0x0008
      - SEQUENCE
-     - R (R/W in 800b)
+     - R (R/W in 800b and 800c)
      - 0
      - sequence number that the gate stamps next
    * - 0x000C
@@ -530,6 +531,35 @@ In revision 800b SEQUENCE is writable, and RELEASES has its own counter.
      - zero
      - 0
 
+Revisions
+~~~~~~~~~
+
+ID[7:0] tells the revisions apart. Each bit is wired to a tie-high or a tie-low cell, so a later revision made
+by a change of metal alone can set it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Revision
+     - ID
+     - Differences
+   * - 770, 800 and 850 MHz grades
+     - 0x534E0100
+     - none
+   * - 800b
+     - 0x534E0101
+     - SEQUENCE writable, RELEASES its own counter
+   * - 800c
+     - 0x534E0102
+     - as 800b, and STATUS[1]
+
+In revision 800c STATUS[1] reads 1 from the cycle in which a SEQUENCE write is served until the written value
+takes effect, and 0 otherwise. It is 1 exactly when a SEQUENCE read served in the same cycle returns a written
+value that is still waiting, so software that reads STATUS[1] as 0 after a SEQUENCE write knows that the next
+release carries the written number or, if releases have left since, a later one. STATUS, like a counter, is
+sampled in the ``clk`` cycle in which the core serves the read. In the grades and in 800b STATUS[1] reads 0.
+
 Where requests meet
 -------------------
 
@@ -593,6 +623,24 @@ Where requests meet
      - The write takes effect if the core has sampled its request, also when the reset comes before
        ``reg_ack``, and is lost otherwise. The held address and data are not cleared by the reset, so the
        value stored is the one written. SEQUENCE and RELEASES are not changed by the reset itself.
+   * - 800c: STATUS[1] and a SEQUENCE write that is served
+     - STATUS[1] reads 1 in every read served after the write, until the written value takes effect. A read
+       served before the write reads 0 (if no earlier write waits).
+   * - 800c: STATUS[1] and a written value waiting behind a release held with ``mc_release_ready`` low
+     - STATUS[1] stays 1 while the release waits, also across any number of reads. The value loads in the
+       cycle in which the waiting release transfers.
+   * - 800c: STATUS[1] and the load of the written value
+     - STATUS[1] reads 1 in a read served in the cycle of the load and 0 from the next cycle on. SEQUENCE reads
+       the written value on both sides of the load.
+   * - 800c: STATUS[1] and a second SEQUENCE write
+     - STATUS[1] stays 1 until the second value takes effect. This holds also for a second write served in the
+       cycle in which the first value loads: the first value loads, and STATUS[1] stays 1 for the second.
+   * - 800c: STATUS[1] and a core reset
+     - The reset clears the waiting value and STATUS[1] reads 0. A write whose handshake overlaps the reset is
+       served again after it, and STATUS[1] reads 1 from that serve until it takes effect.
+   * - 800c: STATUS[1] and a ``cfg_clk`` reset
+     - The reset does not change STATUS[1]. A write whose request the core has sampled is served and sets it;
+       a write whose request the reset takes down before the core samples it is lost and leaves it as it was.
 
 Resets at the ports
 -------------------

@@ -1303,3 +1303,223 @@ The configuration ``signoff/snipefly_tob_800b.toml`` signs it off at 1.25 ns wit
 uncertainty, port budgets, fanout limit, and power and IR goals. Its ``[frozen]`` table starts from the routed
 800 MHz layout and keeps pins, pin order, outline, ports and the clock tree, with the new registers and their
 clock gate listed as exceptions.
+
+Spare cells
+-----------
+
+From release 1.5 the base carries spare cells, so that a fault found after the base layers are made can be
+mended by a change of metal and via masks alone (Metal-only ECO (revision 800c)). The spares are placed in
+every grade and revision alike, and no stage after their placement moves, resizes or removes them.
+
+Mix
+~~~
+
+Spares stand in clusters. Every cluster holds the cells below, all LVT, the flavour that synthesis maps to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Master
+     - Count
+     - Serves
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - the cluster's tie: every input of the cluster's spares sits on its output
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, and a small hold delay
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - decodes
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - decodes
+   * - ``AND2x2_ASAP7_75t_L``
+     - 1
+     - qualifiers such as a strobe
+   * - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - a term merged into an existing one
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer (with an inverter), or an AND term ORed into a D input
+   * - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - a gated hold term
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 2
+     - repair of slew, fanout and setup on a changed net, and hold with the inverters
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - one state bit, the design's only flip-flop
+   * - ``ICGx2_ASAP7_75t_L``
+     - 1 in every second cluster
+     - a clock gate for that flip-flop and its neighbours'
+
+A cluster therefore has 14 or 15 cells. The mix is the one that the changes so far would have called for on a
+small scale. Revision 800b's terms were multiplexers ahead of D pins and read-multiplexer inputs, which an AO22
+with an inverter builds. Its new registers (65 flip-flops and a clock gate) were too many for spares in any
+mix, and a change of that size stays a base-layer change like 800b. The ECO rounds of the grades only resized
+cells and added none.
+
+Grid
+~~~~
+
+Clusters stand on a 25 um grid over the core. The grid has nine columns and nine rows at 14.075 + 25 k um from
+the core's lower-left corner (k = 0 to 8), centred on the 228.15 um core, so that a full grid leaves no point of
+the core more than 19.9 um from a grid point.
+
+- A grid point inside a macro with its 2 um cut, inside the release head's fence, or within 1.5 um of the
+  core edge, moves to the nearest free point within 12.5 um in x and in y. A point with no free point in that
+  square gets no cluster.
+- Grid points in the macros' pin channels keep their cluster. The channels' soft blockages keep only global
+  placement out: on release 1.4's 770 MHz layout, repair and legalization had put 149 to 356 cells into each of
+  the five channels (1,445 in all), and the ladder channels' cells would otherwise lie up to 76 um from the
+  nearest cluster. The channels' routing is on M5 and M7, above the spares' pins.
+- Counted on release 1.4's 770 MHz layout this gives 57 clusters and leaves every standard cell within 18.8 um
+  of one. The figure of the rebuilt layout is in the spare-cell report (run record *Release 1.5*).
+
+Every standard cell lies within 20 um of its nearest cluster, measured from the cell's centre to the centre of
+the cluster's cells' bounding box.
+
+Names and tie scheme
+~~~~~~~~~~~~~~~~~~~~
+
+Cluster ``spare_C_R`` stands at grid column C and row R (two digits each). Its cells are
+``spare_C_R_tie`` (the TIELO), ``spare_C_R_inv0``, ``_inv1``, ``_nand0``, ``_nand1``, ``_nor0``, ``_nor1``,
+``_and``, ``_or``, ``_ao22``, ``_oa21``, ``_buf0``, ``_buf1``, ``_dff`` and ``_icg``. Its tie net is
+``spare_C_R_lo``.
+
+- Every input pin of a spare, a flip-flop's D, SI, SE and CLK and a clock gate's ENA, SE and CLK included, is on
+  its cluster's tie net. Every output is open. A spare so switches nothing and has no timing path, and its
+  flip-flop has no clock.
+- A tie net serves only its own cluster. An ECO that takes a spare lifts its inputs off the tie net, so the
+  other spares of the cluster stay tied.
+
+Stage
+~~~~~
+
+The spare stage runs inside placement, after global placement and its checks and before port buffering,
+repair and detailed placement. It finds the macros, the fence and the core by query, creates the clusters at
+their grid points with their cells side by side, ties them and saves its own database. Detailed placement then
+legalizes them with the rest, and they are fixed at once after it. Combinational spares and the ties are set
+dont_touch when they are created. The spare flip-flops and clock gates are set dont_touch only after the clock
+tree, because a dont_touch flip-flop stops the tree builder.
+
+Every stage and script that walks cells by master leaves ``spare_*`` out by name:
+
+- the clock-tree stage's clock-gate loop (a spare clock gate's GCLK has no net) and the tree builder;
+- the scan stitching and the scan-chain check, which count spare flip-flops apart and require their inputs on
+  a tie net;
+- the floorplan check;
+- the leakage recovery and the timing rounds of the grades, where spares are dont_touch anyway;
+- revision 800b's ECO stage: its dont_touch clearing, its chain search and its sweep of dead gates, which would
+  otherwise take every spare for a dead gate.
+
+The ECO change reports fail when the spare count changes or a spare moves or changes master, except where the
+metal-only ECO lists the spares that it used.
+
+Spare-cell report
+~~~~~~~~~~~~~~~~~
+
+The project's own report (``scripts/spare_report.py``) reads a layout's DEF and gives the count of spares by
+master and by cluster, the largest distance from a standard cell to its nearest cluster, and the spares whose
+inputs are not all on their cluster's tie net. It fails when a spare lies on a scan chain or a clock net, when
+an unused spare has an input off its tie net, when the largest distance is over 20 um, and, given a reference
+layout, when any spare is missing, added, moved or of another master. The 800, 850, 800b and 800c layouts are
+checked against the 770 MHz one, the spares used by 800c being named.
+
+Revision cells
+--------------
+
+ID[7:0] is the revision field (interface, Registers). Each of its bits comes from a wrapper,
+``tob_revision_bit``, that holds one ``TIEHIx1_ASAP7_75t_L`` and one ``TIELOx1_ASAP7_75t_L`` side by side. The
+bit's net is on one of them and the other's output is open, so that a change of metal alone moves the net to
+the other cell and flips the bit.
+
+- The wrappers stand in the register port as ``u_regport.g_revision[i].u_bit``, with cells ``u_hi`` and
+  ``u_lo``, for i = 0 to 7. Their value comes from the package's ``REVISION`` (0x00 in the grades).
+- Synthesis keeps both cells of every wrapper (set_dont_touch), and the read multiplexer reads each bit as a
+  net, so that the ID decode is built for the eight bits and no constant is folded into it.
+- The spare stage puts the unused cell of each pair beside the used one, which placement put next to the read
+  multiplexer, since a cell with an open output has no pull of its own in global placement.
+- This is an RTL change after freeze. Its reason is release 1.4's listed item that the ID register did not
+  tell revision 800b from the 800 MHz grade. The ID value of the grades does not change, and the new
+  synthesized netlist is proved equal in function to release 1.4's by the equivalence check (run record
+  *Release 1.5*).
+
+Metal-only ECO (revision 800c)
+------------------------------
+
+Revision 800c is made from the routed 800b database by a change of wiring alone. No cell is added, removed,
+moved or resized, fill and taps stay, and only the changed nets are routed again.
+
+Behaviour
+~~~~~~~~~
+
+- ID reads 0x534E0102.
+- STATUS[1] shows that a written SEQUENCE value is waiting. It reads 1 from the cycle in which a SEQUENCE
+  write is served until the written value takes effect, and 0 otherwise. A STATUS read is sampled in the
+  ``clk`` cycle in which the core serves it, like a counter, so STATUS[1] is 1 in a read exactly when a
+  SEQUENCE read served in the same cycle would return the written value that is still waiting. Once it reads 0,
+  the next release carries the written number (or a later one, if releases have already left). The interface
+  document gives its value at each point (Where requests meet).
+- Everything else behaves as in 800b.
+
+Design
+~~~~~~
+
+In the RTL, STATUS reads ``{30'd0, seq_pending, init_done}`` and ``REVISION`` is 0x02. The RTL, bench and fault
+patches of ``eco/800c/`` apply on top of 800b's to a copy of ``rtl/`` and ``tb/``. The patched copy is
+synthesized with the frozen script, and that netlist is the configuration's ``files.synth``.
+
+In the layout, ``core_rdata`` holds through its D pin: its D is the load strobe's multiplexer of the read
+value, the state-word value and its own output. The new term is therefore
+
+  D'(``core_rdata[1]``) = D(``core_rdata[1]``) | (``seq_pending`` & STATUS decode & load strobe)
+
+where the load strobe is the signal that loads ``core_rdata`` from the read multiplexer (the core serves a
+register access that is not a state read). Without the strobe the register would load 1 in a hold cycle while
+a write waits, and both equivalence checks would fail (design review R15-4). In a cycle with the strobe, the
+800b D is the read multiplexer's bit 1, which is 0 for STATUS, so the OR gives the new read value; in every
+other cycle the term is 0 and D is unchanged.
+
+The term is built from two spares of one cluster near the register port: an AND2 of ``seq_pending`` and the
+decode, and an AO22 whose first pair is that AND and the strobe and whose second pair is the old D net on
+both inputs. The decode is taken from an existing net of the read multiplexer where one equals the STATUS
+decode qualified by the strobe or alone. The nets where the term joins, as named in the 800b netlist, are
+listed in the run record *Release 1.5* and the stage's report; where no net of the multiplexer serves, the
+decode is built from spare NAND2, NOR2 and AND2 cells and the report lists them.
+
+The revision field moves bits 0 and 1 (0x01 in 800b to 0x02): bit 0's net goes from the TIEHI to the TIELO of
+its wrapper, bit 1's from the TIELO to the TIEHI.
+
+ECO on the layout
+~~~~~~~~~~~~~~~~~
+
+The stage (``make eco-800c``) reads the routed 800b database and finds every object by query: the revision
+cells by name, the register, its D net and the strobe and decode nets through the pins they reach, and the
+nearest cluster with free AND2 and AO22 cells by distance from the register's D pin.
+
+- Only connections change. The spares' inputs are lifted off their tie net and put on the functional nets,
+  their outputs joined, and the register's D pin moved to the AO22's output.
+- Timing, slew and hold may be repaired only with spare buffers and inverters, placed as they stand.
+- Only the changed nets are routed again. Every other net is held, so that the layers above M4 stay as they
+  were and only the lower masks change. The routing session reads the 800b DEF, makes every held net special
+  with its shapes as special wires, routes the changed nets up to M4, and the new wiring of those nets is
+  spliced into the patched DEF. The stage reports the layers whose shapes changed.
+- The configuration ``signoff/snipefly_tob_800c.toml`` keeps base layers, placement, pins, pin order, outline,
+  ports and the clock tree of the routed 800b layout, and M5 and up with their vias, and has a goal of 0 on
+  cells added, removed, moved and resized.
+
+Limits
+~~~~~~
+
+- A metal-only change can use only what the clusters hold. A term wider than a few gates, a new register of
+  more than one bit or a new clock gate beyond one a cluster needs a base-layer change.
+- Spare cells are LVT. A path that needs SLVT cannot be mended by metal.
+- A spare reached by a long wire adds that wire's delay. Each cluster is within 20 um of every cell, so a
+  change of a few gates near one place adds at most about 40 um of wire.
+- STATUS[1] is built in the layout from the strobe and decode of 800b's netlist, so 800c's netlist differs from
+  a fresh synthesis of its RTL in structure, not in function, which both equivalence checks prove.
