@@ -158,6 +158,8 @@ package tob_pkg;
   localparam logic [15:0] REG_LIVE = 16'h0014;
   localparam logic [15:0] REG_SCRATCH = 16'h0018;
   localparam logic [15:0] REG_STATE_BASE = 16'h1000;   // 0x1000 to 0x17FC: {instrument, word, half}
-  localparam logic [31:0] ID_VALUE = 32'h534E_0100;
+  localparam logic [23:0] ID_BASE = 24'h534E01;
+  localparam logic [7:0] REVISION = 8'h00;            // ID[7:0], one tie cell a bit
+  localparam logic [31:0] ID_VALUE = {ID_BASE, REVISION};
 
 endpackage

@@ -132,6 +132,17 @@ module tob_regport
     end
   end
 
+  // REVISION FIELD
+  logic [7:0]  revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    tob_revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
+
   // ADDRESS DECODE
   logic        sel_state;
   logic        sel_scratch;
@@ -143,7 +154,7 @@ module tob_regport
 
   always_comb begin
     case (core_addr)
-      REG_ID:       read_value = ID_VALUE;
+      REG_ID:       read_value = {ID_BASE, revision};
       REG_STATUS:   read_value = {31'd0, init_done};
       REG_SEQUENCE: read_value = seq_next;
       REG_EVENTS:   read_value = events_count;
