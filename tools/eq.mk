@@ -91,3 +91,28 @@ eq-fault: $(BUILD)/synth/$(TOP).v $(EQ_ROOT)/ref/ref.v tools/cut_scan_out.py too
 endef
 
 $(eval $(call eq_fault))
+
+# AGAINST AN EARLIER SYNTHESIS
+# make eq-previous PREVIOUS_NETLIST=... proves this synthesis equal to an earlier one register by register, for
+# an RTL change that must not change function (the revision cells of release 1.5 against release 1.4).
+define eq_previous
+eq-previous: $(BUILD)/synth/$(TOP).v
+	test -f "$(PREVIOUS_NETLIST)" || { echo "eq-previous: PREVIOUS_NETLIST names no file"; exit 1; }
+	rm -rf $(EQ_ROOT)/previous && mkdir -p $(EQ_ROOT)/previous/in
+	cp $(PREVIOUS_NETLIST) $(EQ_ROOT)/previous/in/previous.v
+	cp $(BUILD)/synth/$(TOP).v $(EQ_ROOT)/previous/in/current.v
+	printf '%s\n' \
+	  "input_paths: ['in/previous.v', 'in/current.v']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(EQ_LIB_LIST)]" \
+	  "registers: paired" \
+	  "clock: [clk, cfg_clk]" \
+	  "control_rule: off" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET)" \
+	  "report_json: report.json" > $(EQ_ROOT)/previous/job.yaml
+	$(call eq_run,previous,0)
+endef
+
+$(eval $(eq_previous))
