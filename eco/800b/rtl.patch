@@ -1,6 +1,6 @@
 diff -ru a/rtl/snipefly_tob.sv b/rtl/snipefly_tob.sv
---- a/rtl/snipefly_tob.sv	2026-12-24 02:19:44.463217263 +0000
-+++ b/rtl/snipefly_tob.sv	2026-12-24 02:19:51.816131298 +0000
+--- a/rtl/snipefly_tob.sv	2026-12-24 15:16:51.124131909 +0000
++++ b/rtl/snipefly_tob.sv	2026-12-24 15:16:51.131797758 +0000
 @@ -156,6 +156,9 @@
    logic [SEQ_W-1:0]     seq_next;
    logic [31:0]          release_count;
@@ -34,8 +34,8 @@ diff -ru a/rtl/snipefly_tob.sv b/rtl/snipefly_tob.sv
      .reg_st_addr          (reg_st_addr),
      .reg_st_ack           (reg_st_ack),
 diff -ru a/rtl/tob_gate.sv b/rtl/tob_gate.sv
---- a/rtl/tob_gate.sv	2026-12-24 02:19:44.463306741 +0000
-+++ b/rtl/tob_gate.sv	2026-12-24 02:19:51.813616511 +0000
+--- a/rtl/tob_gate.sv	2026-12-24 15:16:51.124236574 +0000
++++ b/rtl/tob_gate.sv	2026-12-24 15:16:51.132073594 +0000
 @@ -29,7 +29,12 @@
    input  logic                   gate_ack_ready,
    output logic [63:0]            gate_ack_data,
@@ -106,9 +106,21 @@ diff -ru a/rtl/tob_gate.sv b/rtl/tob_gate.sv
  
    // CREDIT
    // A high ready promises room for a record in the next cycle, whatever the
+diff -ru a/rtl/tob_pkg.sv b/rtl/tob_pkg.sv
+--- a/rtl/tob_pkg.sv	2026-12-24 15:16:51.124806321 +0000
++++ b/rtl/tob_pkg.sv	2026-12-24 15:17:09.984719033 +0000
+@@ -159,7 +159,7 @@
+   localparam logic [15:0] REG_SCRATCH = 16'h0018;
+   localparam logic [15:0] REG_STATE_BASE = 16'h1000;   // 0x1000 to 0x17FC: {instrument, word, half}
+   localparam logic [23:0] ID_BASE = 24'h534E01;
+-  localparam logic [7:0] REVISION = 8'h00;            // ID[7:0], one tie cell a bit
++  localparam logic [7:0] REVISION = 8'h01;            // ID[7:0], one tie cell a bit
+   localparam logic [31:0] ID_VALUE = {ID_BASE, REVISION};
+ 
+ endpackage
 diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
---- a/rtl/tob_regport.sv	2026-12-24 02:19:44.463711911 +0000
-+++ b/rtl/tob_regport.sv	2026-12-24 02:19:51.815230268 +0000
+--- a/rtl/tob_regport.sv	2026-12-24 15:16:51.124861795 +0000
++++ b/rtl/tob_regport.sv	2026-12-24 15:17:09.973681113 +0000
 @@ -22,6 +22,11 @@
    input  logic [31:0]           release_count,
    input  logic [IDX_W:0]        live_count,
@@ -121,7 +133,7 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
    // STATE WORDS, CLK
    output logic                  reg_st_req,
    output logic [ROW_ADDR_W-1:0] reg_st_addr,
-@@ -135,17 +140,19 @@
+@@ -146,17 +151,19 @@
    // ADDRESS DECODE
    logic        sel_state;
    logic        sel_scratch;
@@ -135,14 +147,14 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
  
    always_comb begin
      case (core_addr)
-       REG_ID:       read_value = ID_VALUE;
+       REG_ID:       read_value = {ID_BASE, revision};
        REG_STATUS:   read_value = {31'd0, init_done};
 -      REG_SEQUENCE: read_value = seq_next;
 +      REG_SEQUENCE: read_value = seq_pending ? seq_written : seq_next;
        REG_EVENTS:   read_value = events_count;
        REG_RELEASES: read_value = release_count;
        REG_LIVE:     read_value = {{(31 - IDX_W){1'b0}}, live_count};
-@@ -217,6 +224,16 @@
+@@ -228,6 +235,16 @@
      end
    end
  
