@@ -25,6 +25,7 @@
     "rtl/tob_gate_fifo.sv",
     "rtl/tob_gate.sv",
     "rtl/tob_state_port.sv",
+    "rtl/tob_revision_bit.sv",
     "rtl/tob_regport.sv",
     "rtl/snipefly_tob.sv"
   ],

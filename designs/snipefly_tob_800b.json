@@ -25,6 +25,7 @@
     "build/eco800b/src/rtl/tob_gate_fifo.sv",
     "build/eco800b/src/rtl/tob_gate.sv",
     "build/eco800b/src/rtl/tob_state_port.sv",
+    "build/eco800b/src/rtl/tob_revision_bit.sv",
     "build/eco800b/src/rtl/tob_regport.sv",
     "build/eco800b/src/rtl/snipefly_tob.sv"
   ],
