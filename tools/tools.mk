@@ -143,3 +143,6 @@ include tools/eco.mk
 
 # FUNCTIONAL ECO OF REVISION 800B
 include tools/eco800b.mk
+
+# METAL-ONLY ECO OF REVISION 800C
+include tools/eco800c.mk
