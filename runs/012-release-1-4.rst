@@ -141,8 +141,8 @@ swept. From its log::
 Before repair, the load condition drove 64 pins from one AND3 and the pending flag 64 more, which gave the
 -575 ps. ``repair_design`` buffered them (6 buffers), ``repair_timing`` resized 4 cells, and hold repair to the
 flow's 6 ps margin added 15 buffers on the scan hops into and out of the new chain segment. Then only the 629
-changed nets were routed again, with no router violation. The equivalence check proved the result equal to the patched
-netlist, register by register, and to the patched RTL.
+changed nets were routed again, with no router violation. The equivalence check proved the result equal to the
+patched netlist, register by register, and to the patched RTL.
 
 Footprint against the routed 800 MHz layout (``make eco-report-800b``, sign-off figures)::
 
