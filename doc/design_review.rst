@@ -8,9 +8,9 @@ replaced parts of the plan. T findings were found later by the testbench on the 
 layout and sign-off runs. C findings come from reviews of later changes to a unit's structure and of a
 surviving mutant, each by a reviewer who had no part in the change, and a C row with no failing case records what was checked. R14 findings
 come from a review of revision 800b's change (a writable SEQUENCE), made by reading the interface, the
-specification and the change before any patch was written. The design
-was changed as
-the fix column says, and the specification describes the result.
+specification and the change before any patch was written. R15 findings come from reading release 1.5's
+change (spare cells, revision cells and revision 800c) against the flow scripts before it was built. The
+design was changed as the fix column says, and the specification describes the result.
 
 The last column names the testbench runs (``test=`` with the seeds and options of the design description), the
 protocol-model runs and the run records that cover each fix. Every bench run checks each ack, release and
@@ -253,6 +253,36 @@ sequence number against the reference model.
      - Cones are patched at the changed terms, and copied whole only where they are new (specification,
        Functional ECO).
      - ``make eco-800b``: 470 cells added, 2 moved, 0 removed (472 of 686), run record *Release 1.4*
+   * - R15-1
+     - Spare clock cells stop the clock-tree stage. A spare clock gate's GCLK has no net, so the stage's loop
+       over clock gates fails on it, and a spare flip-flop that is dont_touch stops the tree builder.
+     - high
+     - The stage and the tree builder skip ``spare_*`` by name, and the spare flip-flops and clock gates are set
+       dont_touch only after the tree (specification, Spare cells).
+     - the 770 MHz rebuild's tree stage, run record *Release 1.5*
+   * - R15-2
+     - Spare flip-flops fail the project's scan-chain and floorplan checks: about 50 scan flip-flops on no chain,
+       with a scan enable that does not come from ``scan_en``. The four-state check of 800b, which needs the
+       chain check's models, then never runs.
+     - medium
+     - The checks count spares apart and require every spare input on its cluster's tie net.
+     - each check seen failing on a spare with an input off its tie, run record *Release 1.5*
+   * - R15-3
+     - Revision 800b's stage clears dont_touch on every cell, its chain search fails on a spare flip-flop whose
+       clock is a tie net, and its sweep of dead gates removes some 500 spares with open outputs. 800b then
+       breaks its limit of 686 touched instances, and 800c finds no spares.
+     - high
+     - The stage leaves ``spare_*`` and the revision cells out of all three, and the change reports fail when a
+       spare is missing, added, moved or changed.
+     - ``make eco-800b`` on the rebuilt base, its footprint and spare count, run record *Release 1.5*
+   * - R15-4
+     - A STATUS[1] term ORed into ``core_rdata[1]``'s D pin without the load strobe loads 1 in a hold cycle
+       while a written value waits, since ``core_rdata`` holds through its D pin. Both equivalence checks of
+       800c then fail on that register.
+     - medium
+     - The term is ANDed with the strobe that loads ``core_rdata`` from the read multiplexer (specification,
+       Metal-only ECO (revision 800c)).
+     - equiv and rtl of the 800c sign-off run, run record *Release 1.5*
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop
