@@ -7,6 +7,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
+        release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions own-checks-lane \
         ci-bench ci-early floorplan-check design-files faults-800b unchanged-800b
 
 all: check
@@ -58,14 +59,32 @@ xcheck:
 lock:
 	signoff lock
 
-# The whole sign-off: the three grades and revision 800b through the command, then the project's own checks of
-# what it doesn't measure.
-GRADES := 800 850 800b
+# The whole sign-off. The layouts are built one after the other, since each grade and revision starts from the
+# one before. Their sign-off runs then go in two lanes side by side, beside a third lane with the fault runs
+# and the other own checks, so that at most two sign-off runs share the memory.
+GRADES          := 800 850 800b 800c
+SIGNOFF_THREADS ?= 6
+CHECK_THREADS   ?= 3
 
-signoff: final views picture eco views-800 eco-850 views-850 eco-800b views-800b
-	signoff run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)
-	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP)_$(grade) &&) true
-	$(MAKE) own-checks
+signoff: release-layouts
+	$(MAKE) -j 3 signoff-lane-grades signoff-lane-revisions own-checks-lane
+
+release-layouts: final views picture eco views-800 eco-850 views-850 eco-800b views-800b eco-800c views-800c
+
+signoff-770:
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(TOP)
+signoff-%:
+	signoff run signoff/$(TOP)_$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(TOP)_$*
+
+signoff-lane-grades:
+	$(MAKE) signoff-770
+	$(MAKE) signoff-800
+	$(MAKE) signoff-850
+signoff-lane-revisions:
+	$(MAKE) signoff-800b
+	$(MAKE) signoff-800c
+own-checks-lane:
+	$(MAKE) THREADS=$(CHECK_THREADS) own-checks
 
 own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b

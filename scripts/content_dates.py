@@ -39,9 +39,11 @@ def main():
             os.utime(path, (now, now))
         record[path] = [sha, os.stat(path).st_mtime]
     os.makedirs(os.path.dirname(record_path) or ".", exist_ok=True)
-    with open(record_path + ".next", "w") as handle:
+    # Sub-makes of one run read and write the record side by side, so each writes a file of its own first.
+    scratch = f"{record_path}.next.{os.getpid()}"
+    with open(scratch, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
-    os.replace(record_path + ".next", record_path)
+    os.replace(scratch, record_path)
 
 
 if __name__ == "__main__":
