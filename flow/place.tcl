@@ -88,6 +88,9 @@ if {[info exists ::env(FLOW_STOP_AFTER)] && $::env(FLOW_STOP_AFTER) eq "global"}
   exit 0
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own next to the pin. Clock inputs and scan_en, which is held by
 # case analysis and has its own tree, are left out.
@@ -98,6 +101,29 @@ puts "place: [llength [get_cells -quiet input*]] input and [llength [get_cells -
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spares and revision cells are fixed where legalization put them, so that no later stage moves them. Repair
+# must have left every spare and every tie as the spare stage made them.
+set fixed 0
+set tied 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    set tie_net [regsub {_[a-z0-9]+$} $name _lo]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getName] eq $tie_net} { incr tied }
+    }
+  } elseif {![string match u_regport.g_revision* $name]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  incr fixed
+}
+puts "place: $fixed spare and revision cells fixed, $tied spare inputs on their tie nets"
+if {$fixed != $spare_count + 16 || $tied != $spare_inputs} {
+  error "place: repair changed the spares, $fixed cells and $tied tied inputs against $spare_count + 16 and $spare_inputs"
+}
 improve_placement
 check_placement -verbose
 check_power_grid -net VDD
