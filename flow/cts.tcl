@@ -29,10 +29,10 @@ proc load_centre {net} {
 # CLOCK GATES
 # Placement puts a gate near its enable logic, up to 60 um from the registers it clocks. Each gate moves to the
 # centre of its registers, so its own tree stays short and the gate is clocked later, which helps the enable.
-# A macro's gate drives only the macro's clock pin, so it lands beside that pin.
+# A macro's gate drives only the macro's clock pin, so it lands beside that pin. Spare gates clock nothing.
 set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set centre [load_centre [[$inst findITerm GCLK] getNet]]
   if {$centre eq {}} continue
   lassign $centre x y
@@ -163,6 +163,16 @@ foreach gate $gates {
   $gate setDoNotTouch 1
 }
 puts "cts: $clock_cells clock cells and [llength $gates] gates kept as built"
+
+# SPARE CELLS
+# Spare flip-flops and clock gates are held only from here on, because the tree builder stops on a held flop.
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr spare_count
+}
+puts "cts: $spare_count spare cells kept as placed"
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.

@@ -42,7 +42,7 @@ proc net_pins {net} {
 
 # KEEP OUT
 # The clock tree, its gates, the registers and the macros stay as frozen, so no clock pin sees a new load
-# and the tree keeps its LVT cells.
+# and the tree keeps its LVT cells. Spares and revision cells stay for a metal-only change.
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -54,6 +54,7 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(ICG|SDF|DFF|DHL|DLL|ASYNC)} [$master getName]]} { $inst setDoNotTouch 1 }
+  if {[regexp {^(spare_|u_regport\.g_revision)} [$inst getName]]} { $inst setDoNotTouch 1 }
   if {[$inst isDoNotTouch]} { incr kept }
 }
 puts "eco: $kept cells kept as they are"

@@ -22,6 +22,7 @@ puts [format "recover: start, setup %.1f ps at SS, floor %.1f ps, %d slew or cap
 # CANDIDATES
 # Logic cells in LVT whose RVT twin has the same footprint. The clock tree, its gates and the registers keep
 # their LVT cells: the ECO rounds leave registers as frozen, so a register moved to RVT could not come back.
+# Spares stay LVT, the flavour that a metal-only change expects of them.
 proc twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem]} { return "" }
   set cell [get_lib_cells -quiet */${stem}_ASAP7_75t_R]
@@ -32,6 +33,7 @@ set candidates [dict create]
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {[regexp {^(ICG|SDF|DFF|DHL|DLL|ASYNC|TAP|FILL|DECAP)} $master]} continue
+  if {[string match spare_* [get_full_name $cell]]} continue
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
   set faster [lindex [get_lib_cells */$master] 0]
