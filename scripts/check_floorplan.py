@@ -274,7 +274,8 @@ def check_chains(placed, faults):
                 found.append((inst, pin))
         return found
 
-    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops stay off the chains, with their scan pins tied.
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not n.startswith("spare_")}
     plain = [n for n, c in components.items() if c["master"].startswith(("DFF", "DLL", "DHL"))]
     if plain:
         faults.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")

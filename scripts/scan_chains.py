@@ -10,6 +10,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE = re.compile(r"^spare_")
 NO_PINS = re.compile(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\s*$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},.;:=]")
 
@@ -229,6 +231,8 @@ def main():
             continue
         domains = set()
         for flop in flops:
+            if SPARE.match(flop):
+                errors.append(f"chain {chain} passes through the spare {flop}")
             if flop in owner:
                 errors.append(f"{flop} is on chains {owner[flop]} and {chain}")
             owner[flop] = chain
@@ -237,15 +241,28 @@ def main():
             errors.append(f"chain {chain} mixes clocks {sorted(domains)}")
         rows.append((chain, len(flops), inverted, ",".join(sorted(domains)), flops))
 
-    scan_flops = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    # Spare flops stand apart from the chains, with every input on a tie cell's net.
+    scan_flops = [name for name, (master, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(master) and not SPARE.match(name)]
+    spare_flops = [name for name, (master, _) in netlist.instances.items()
+                   if SCAN_FLOP.match(master) and SPARE.match(name)]
     unchained = [name for name in scan_flops if name not in owner]
     if unchained:
         errors.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
+    for name in spare_flops:
+        for pin in ("CLK", "D", "SE", "SI"):
+            try:
+                source, _ = driver(netlist, single_net(netlist.instances[name][1], pin, name))
+            except ValueError as error:
+                errors.append(f"spare {error}")
+                continue
+            if source not in netlist.instances or not TIE.match(netlist.instances[source][0]):
+                errors.append(f"spare {name} has {pin} on a net that no tie cell drives")
 
     print(f"{'chain':>5} {'length':>7} {'inverted':>8}  clock")
     for chain, length, inverted, domain, _ in rows:
         print(f"{chain:>5} {length:>7} {inverted:>8}  {domain}")
-    print(f"scan flops: {len(scan_flops)}, chained: {len(owner)}")
+    print(f"scan flops: {len(scan_flops)}, chained: {len(owner)}, spare flops apart: {len(spare_flops)}")
 
     if errors:
         for error in errors:
