@@ -100,11 +100,17 @@ ECO850_BUILD ?= $(BUILD)/eco850
 $(eval $(call eco_grade,eco,$(ECO_BUILD),$(FINAL_ODB),$(FINAL_SPEF),$(FINAL_DEF),1250,eco))
 $(eval $(call eco_grade,eco-850,$(ECO850_BUILD),$(ECO_BUILD)/final/layout.odb,$(ECO_BUILD)/final/$(TOP).spef,$(ECO_BUILD)/final/$(TOP).def,1176,eco850))
 
-# The report has to refuse a layout that changed too many cells and one over the SLVT share (exit 1).
+# The report has to refuse a layout that changed too many cells, one over the SLVT share, and one whose spares
+# moved, changed master or were rewired without being named as used (exit 1).
 eco-report-fault:
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/too_many.def; test $$? = 1
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/slvt.def; test $$? = 1
 	python3 scripts/eco_report.py tests/cases/eco_report/frozen.def tests/cases/eco_report/within.def
+	python3 scripts/eco_report.py tests/cases/spare_report/good.def tests/cases/spare_report/moved.def; test $$? = 1
+	python3 scripts/eco_report.py tests/cases/spare_report/good.def tests/cases/spare_report/swapped.def; test $$? = 1
+	python3 scripts/eco_report.py tests/cases/spare_report/good.def tests/cases/spare_report/untied.def; test $$? = 1
+	python3 scripts/eco_report.py --used-spares spare_00_00_ao22 tests/cases/spare_report/good.def \
+	  tests/cases/spare_report/untied.def
 
 # HAND-OFF VIEWS
 $(eval $(call rev_views,800,$(ECO_BUILD)/final/layout.odb,$(ECO_BUILD)/final/$(TOP).def,$(ECO_BUILD)/final/$(TOP).spef,$(ECO_BUILD)/final/$(TOP).v,$(ECO_BUILD)/final/$(TOP).gds,1250))
