@@ -7,7 +7,8 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        ci-bench ci-early floorplan-check design-files faults-800b unchanged-800b
+        ci-bench ci-early floorplan-check design-files faults-800b unchanged-800b spare-report spare-report-grades \
+        spare-report-fault
 
 all: check
 
@@ -68,7 +69,32 @@ signoff: final views picture eco views-800 eco-850 views-850 eco-800b views-800b
 	$(MAKE) own-checks
 
 own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
-            eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b
+            eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \
+            spare-report spare-report-grades spare-report-fault eco-report-fault
+
+# SPARE CELLS
+# The 770 MHz layout on its own; any other layout (SPARE_DEF) against it, with the spares that a metal-only ECO
+# used in SPARE_USED.
+SPARE_DEF  ?= $(FINAL_DEF)
+SPARE_USED ?=
+
+spare-report:
+	python3 scripts/spare_report.py $(SPARE_DEF) $(if $(filter-out $(FINAL_DEF),$(SPARE_DEF)),--reference $(FINAL_DEF)) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
+
+spare-report-grades:
+	python3 scripts/spare_report.py $(ECO_BUILD)/final/$(TOP).def --reference $(FINAL_DEF)
+	python3 scripts/spare_report.py $(ECO850_BUILD)/final/$(TOP).def --reference $(FINAL_DEF)
+
+# The report has to refuse a moved spare, a spare of another master, an unused spare off its tie net, a spare on
+# a scan chain and a cell too far from every cluster (exit 1).
+spare-report-fault:
+	python3 scripts/spare_report.py tests/cases/spare_report/good.def --reference tests/cases/spare_report/good.def
+	@for case in moved swapped untied chained far; do \
+	  python3 scripts/spare_report.py tests/cases/spare_report/$$case.def --reference tests/cases/spare_report/good.def \
+	    > $(BUILD)/spare_report_$$case.txt; status=$$?; grep '^FAIL' $(BUILD)/spare_report_$$case.txt; \
+	  test $$status = 1 || { echo "spare-report-fault: $$case gave exit $$status, not 1"; exit 1; }; \
+	done
 
 # UNCHANGED BY REVISION 800B
 # Outline, pins, macros and power grid of the ECO layout against the routed 800 MHz layout.
