@@ -165,7 +165,8 @@ foreach gate $gates {
 puts "cts: $clock_cells clock cells and [llength $gates] gates kept as built"
 
 # SPARE CELLS
-# Spare flip-flops and clock gates are held only from here on, because the tree builder stops on a held flop.
+# Spare flip-flops and clock gates are held only from here on. The tree builder has been seen to stop on a held
+# spare flop (ODB-0370), so they stay free until it has run.
 set spare_count 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
