@@ -119,8 +119,8 @@ for {set column 0} {$column < $spare_points} {incr column} {
       }
     }
 
-    # The flip-flop and the clock gate are held only after the clock tree, because a held flop stops the tree
-    # builder. Unheld, repair would remove the other spares, whose outputs have no load.
+    # The tie and the gates are held at once: with the tie free, repair gave each spare input a tie cell of its
+    # own. The flip-flop and the clock gate are held only after the clock tree.
     set row_width [expr {$width / 2}]
     set left [expr {$x - $row_width / 2}]
     set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
@@ -148,8 +148,8 @@ if {[llength $dropped]} { puts "spares: no cluster at [join $dropped {, }]" }
 
 # REVISION CELLS
 # Global placement leaves a cell with an open output anywhere, so the open cell of each revision pair is put
-# beside the one that carries the bit, where a metal change can reach both. Both are held, or repair would
-# remove the open one.
+# beside the one that carries the bit, where a metal change can reach both. Both are held, or repair removes
+# tie cells whose loads a neighbouring tie can serve.
 for {set bit 0} {$bit < 8} {incr bit} {
   set pair {}
   foreach side {hi lo} {
