@@ -1377,8 +1377,11 @@ the core more than 19.9 um from a grid point.
   placement out: on release 1.4's 770 MHz layout, repair and legalization had put 149 to 356 cells into each of
   the five channels (1,445 in all), and the ladder channels' cells would otherwise lie up to 76 um from the
   nearest cluster. The channels' routing is on M5 and M7, above the spares' pins.
-- Counted on release 1.4's 770 MHz layout this gives 57 clusters and leaves every standard cell within 18.8 um
-  of one. The figure of the rebuilt layout is in the spare-cell report (run record *Release 1.5*).
+- On this floorplan the grid gives 72 clusters: 59 points are free, 13 move off a macro's cut, and 9 deep
+  inside the ladder and store rows get none. The 72 clusters hold 1,046 cells (38 with a clock gate), about 1.5%
+  of the layout's cells. The first estimate of about 50 clusters left out the 15 points in the pin channels.
+- On the rebuilt 770 MHz layout the farthest standard cell lies 18.4 um from its nearest cluster (spare-cell
+  report, run record *Release 1.5*).
 
 Every standard cell lies within 20 um of its nearest cluster, measured from the cell's centre to the centre of
 the cluster's cells' bounding box.
@@ -1402,16 +1405,23 @@ Stage
 
 The spare stage runs inside placement, after global placement and its checks and before port buffering,
 repair and detailed placement. It finds the macros, the fence and the core by query, creates the clusters at
-their grid points with their cells side by side, ties them and saves its own database. Detailed placement then
-legalizes them with the rest, and they are fixed at once after it. Combinational spares and the ties are set
-dont_touch when they are created. The spare flip-flops and clock gates are set dont_touch only after the clock
-tree, because a dont_touch flip-flop stops the tree builder.
+their grid points with their cells side by side in two rows, ties them and saves its own database. Detailed
+placement then legalizes them with the rest, and they are fixed at once after it, as are the revision cells.
+Combinational spares and the ties are set dont_touch when they are created, since repair would otherwise
+remove spares whose outputs have no load and give each spare input a tie cell of its own. The spare
+flip-flops and clock gates are set dont_touch only after the clock tree, because a dont_touch flip-flop can
+stop the tree builder. A trial here with them held before the tree built without that stop, but the order is
+kept.
+
+Scan flip-flops are swapped in and stitched before the spare stage, so the spares never reach a chain. The
+clusters shift the placement a little, and the tree and finish stages add more hold buffers than before
+(4,043 in the rebuilt 770 MHz layout against 3,266 in the same flow without spares), which costs about
+1.5 ps of hold slack at FF (run record *Release 1.5*).
 
 Every stage and script that walks cells by master leaves ``spare_*`` out by name:
 
 - the clock-tree stage's clock-gate loop (a spare clock gate's GCLK has no net) and the tree builder;
-- the scan stitching and the scan-chain check, which count spare flip-flops apart and require their inputs on
-  a tie net;
+- the scan-chain check, which counts spare flip-flops apart and requires their inputs on a tie net;
 - the floorplan check;
 - the leakage recovery and the timing rounds of the grades, where spares are dont_touch anyway;
 - revision 800b's ECO stage: its dont_touch clearing, its chain search and its sweep of dead gates, which would
