@@ -1,6 +1,8 @@
 #!/bin/bash
 # Usage: tools/run_bench.sh [verilator|poppy] [plusargs entry ...], by default the entries of design.json
 # BENCH_DESIGN names another design description (revision 800b's), BENCH_BUILD its build folder.
+# BENCH_BUILD_JOBS (default 4) compiles the bench with that many jobs; BENCH_JOBS (default 1) runs that many runs
+# side by side. Each run writes its own log, and the lines come out in the order of the runs when all have ended.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,18 +30,19 @@ with open(f"{build}/runs.txt", "w") as out:
 EOF
 
 # BUILD
+# Unoptimized: the bench's main initial block becomes one C++ coroutine of about 176,000 lines, which g++ took
+# over 12 minutes to compile at -Os (or -O1), and about one minute unoptimized; the runs then take about five
+# times longer (about 40 s for all twelve, one at a time).
 if [ "$simulator" = verilator ]; then
-  verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j "${BENCH_BUILD_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' \
     --top-module tob_tb -f "$build/files.f" --Mdir "$build/obj" -o tob_tb > "$build/build.log" 2>&1 \
     || { tail -20 "$build/build.log"; exit 1; }
 fi
 
 # RUNS
-status=0
-number=0
-while read -r plusargs; do
-  number=$((number + 1))
-  log=$build/run.$number.log
+run_one() {
+  local number=$1 plusargs=$2 log=$build/run.$1.log start
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
@@ -48,10 +51,34 @@ while read -r plusargs; do
     # shellcheck disable=SC2086
     poppy sim -f "$build/files.f" --top tob_tb --threads 1 $plusargs > "$log" 2>&1 || true
   fi
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
-  figures=$(grep -E "^FIGURE " "$log" | sed 's/^FIGURE //' | paste -sd, - || true)
+  echo "$(date +%s.%N) - $start" | bc > "$build/run.$number.seconds"
+}
+
+jobs=${BENCH_JOBS:-1}
+[ "$jobs" -ge 1 ] || jobs=1
+mapfile -t runs < "$build/runs.txt"
+rm -f "$build"/run.*.log "$build"/run.*.seconds
+running=0
+for index in "${!runs[@]}"; do
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+  run_one $((index + 1)) "${runs[$index]}" &
+  running=$((running + 1))
+done
+wait
+
+status=0
+for index in "${!runs[@]}"; do
+  number=$((index + 1))
+  plusargs=${runs[$index]}
+  log=$build/run.$number.log
+  seconds=$(cat "$build/run.$number.seconds" 2> /dev/null || echo 0)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" 2> /dev/null | tail -1 || true)
+  figures=$(grep -E "^FIGURE " "$log" 2> /dev/null | sed 's/^FIGURE //' | paste -sd, - || true)
   printf '%-40s %6.1f s  %s  %s\n' "$plusargs" "$seconds" "${verdict:-no verdict}" "$figures"
   [ "${verdict:-}" = "BENCH PASS" ] || status=1
-done < "$build/runs.txt"
+done
+[ "${#runs[@]}" -gt 0 ] || { echo "no bench runs" >&2; status=1; }
 exit $status
