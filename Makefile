@@ -96,9 +96,23 @@ floorplan-check:
 check: lint lock xcheck
 
 # CONTINUOUS INTEGRATION
-# Each step passes or fails on its own, and a step whose target does not exist fails.
+# Each step passes or fails on its own, and a step whose target does not exist fails. Each step of CI_ALONE runs in
+# a lane of its own, beside one lane of all other steps, one after another in the order of CI_STEPS. Each step
+# writes build/ci/STEP.log, printed whole when the step ends and followed by its verdict and wall time
+# (PASS lint 5 s), which build/ci/results keeps; a step that leaves no line fails. Threads are pinned for each step
+# (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
+# busy, 4 for ci-early, whose two audits wait for each other below 4, and CI_THREADS for the others: about 6 cores.
 CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b place-ci ci-early eq-place floorplan-check
 CI_RESULTS := $(BUILD)/ci/results
+CI_ALONE := ci-bench
+CI_THREADS := 2
+CI_THREADS_ci-bench := 4
+CI_THREADS_ci-early := 4
+ci_space := $(subst ,, )
+ci_comma := ,
+ci_lane = $(subst $(ci_space),$(ci_comma),$(foreach step,$(1),$(step):$(or $(CI_THREADS_$(step)),$(CI_THREADS))))
+CI_LANES = $(foreach step,$(filter $(CI_ALONE),$(CI_STEPS)),$(call ci_lane,$(step))) \
+           $(call ci_lane,$(filter-out $(CI_ALONE),$(CI_STEPS)))
 
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench
@@ -107,10 +121,26 @@ ci-early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
 
 ci:
-	@mkdir -p $(dir $(CI_RESULTS)) && rm -f $(CI_RESULTS)
-	@for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $$step" | tee -a $(CI_RESULTS); \
-	done
+	@mkdir -p $(dir $(CI_RESULTS)) && rm -f $(CI_RESULTS) $(dir $(CI_RESULTS))*.log && touch $(CI_RESULTS)
+	@began=$$(date +%s); \
+	lane() { \
+	  local item step threads start result; \
+	  for item in $$1; do \
+	    step=$${item%:*}; threads=$${item##*:}; start=$$(date +%s); \
+	    if BENCH_BUILD_JOBS=$$threads BENCH_JOBS=$$threads $(MAKE) --no-print-directory THREADS=$$threads $$step \
+	         > $(dir $(CI_RESULTS))$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    { flock 9 || true; \
+	      echo "=== $$step (threads $$threads)"; cat $(dir $(CI_RESULTS))$$step.log; \
+	      echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
+	    } 9> $(dir $(CI_RESULTS)).print; \
+	  done; \
+	}; \
+	for steps in $(CI_LANES); do IFS=, lane "$$steps" & done; wait; \
+	echo "=== step times"; \
+	for step in $(CI_STEPS); do \
+	  line=$$(awk -v step=$$step '$$2 == step' $(CI_RESULTS)); \
+	  [ -n "$$line" ] || { line="FAIL $$step left no result"; echo "$$line" >> $(CI_RESULTS); }; \
+	  echo "  $$line"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - began )) s in all"
 	@! grep -q '^FAIL' $(CI_RESULTS)
