@@ -129,7 +129,14 @@ The test command, which CI runs, is
 It runs `make ci` (lint, lock, the bench with mutants and coverage through the sign-off command, the four-state
 reset check, the lint and all bench runs of revision 800b's patched copy, synthesis to global placement with its
 checks, the early sign-off of constraints and taps, the equivalence proof of the placed netlist and the floorplan
-check) and ends with a `N passed, N failed` line.
+check) and ends with a `N passed, N failed` line. The sign-off command's bench, mutants and coverage (`ci-bench`)
+run in a lane of their own beside the other steps, which run one after another. Each step writes
+`build/ci/STEP.log`, printed when the step ends and followed by its verdict and wall time (`PASS lint 6 s`), and
+the run ends with every step's time. Threads are pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the
+`Makefile`), about 6 cores in all. In a clean clone of commit `771e896`, CI took 542 s (release 1.4: 1,444 s;
+release 1.3: 735 s), bounded by `ci-bench` (539 s) with the other lane done after about 430 s. Most of release
+1.4's rise was the build of revision 800b's bench, whose main initial block g++ took over 12 minutes to optimize;
+the bench runner now builds it unoptimized, in about a minute.
 
 - `make final views picture` builds the 770 MHz layout (with its leakage recovery), its GDS and hand-off views
   under `build/views/770`.
