@@ -30,6 +30,8 @@ foreach {corner tag} $corners {
 if {$from_stage eq "synth"} {
   read_verilog $build/synth/snipefly_tob.v
   link_design snipefly_tob
+} elseif {[info exists ::env(FLOW_DEF)]} {
+  read_def $::env(FLOW_DEF)
 } elseif {[info exists ::env(FLOW_DB)]} {
   read_db $::env(FLOW_DB)
 } else {

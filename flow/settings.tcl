@@ -57,6 +57,7 @@ set hold_margin 6                            ;# ps, over the 8 ps of hold uncert
 
 # ROUTING
 set route_layer_adjustment 0.25
+set eco_signal_layers M2-M4                  ;# metal-only ECO, under the held M5 and up
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
   FILLERxp5_ASAP7_75t_SL}
 
