@@ -174,12 +174,14 @@ puts [format "eco-800c: cluster %s at (%.2f, %.2f) um, %.1f um from the D pin of
   [expr {[distance $cluster_xy $d_xy] / 1000.0}] $term_register]
 
 set outputs {}
+set used {}
 set index 0
 foreach op $recipe {
   set kind [lindex $op 0]
   set cells [dict get $free $kind]
   set cell [lindex $cells 0]
   dict set free $kind [lrange $cells 1 end]
+  lappend used [$cell getName]
   foreach pin [dict get $input_pins $kind] source [lrange $op 1 end] {
     switch [lindex $source 0] {
       net { set net [$block findNet [lindex $source 1]] }
@@ -215,6 +217,9 @@ foreach net [$block getNets] {
 }
 close $changed
 puts "eco-800c: $count nets changed"
+set spares [open $out/used_spares.txt w]
+puts $spares [join $used \n]
+close $spares
 
 write_def $out/patched.def
 write_verilog $out/patched.v
