@@ -46,7 +46,7 @@ B9_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 B9_REWIRED  := 'spare_*' 'u_regport.g_revision*' 'u_regport.core_rdata*'
 
-.PHONY: eco-800c eco-report-800c clock-check-800c scan-check-800c xcheck-800c
+.PHONY: eco-800c eco-report-800c clock-check-800c scan-check-800c xcheck-800c check-faults-800c
 
 # The read-multiplexer nets of the STATUS[1] term, found by their function in the 800b netlist.
 $(B9)/terms.tcl: $(B8_LAYOUT)/$(TOP).v scripts/status_terms.py scripts/scan_chains.py
@@ -180,3 +180,13 @@ xcheck-800c: $(B9_SRC)/applied scan-check-800c
 
 # HAND-OFF VIEWS
 $(eval $(call rev_views,800c,$(B9_LAYOUT)/eco_800c.odb,$(B9_LAYOUT)/$(TOP).def,$(B9_LAYOUT)/$(TOP).spef,$(B9_LAYOUT)/$(TOP).v,$(B9_LAYOUT)/$(TOP).gds,1250))
+
+# FAULTS OF THE OWN CHECKS
+# The footprint report must refuse a moved cell, a resized spare, a removed filler and a changed M5 wire, the
+# splice a changed net left off its list, and the term search a netlist that already has the term.
+check-faults-800c: $(B9_LAYOUT)/$(TOP).def $(B9_LAYOUT)/$(TOP).v scripts/check_faults_800c.py
+	python3 scripts/check_faults_800c.py $(B8_LAYOUT)/$(TOP).def $(B9_LAYOUT)/$(TOP).def \
+	  --nets $(B9_LAYOUT)/changed_nets.txt --routed $(B9_LAYOUT)/routed.patch.def \
+	  $$(test ! -f $(B9_LAYOUT)/routed.again.def || echo --routed $(B9_LAYOUT)/routed.again.def) \
+	  --netlist $(B9_LAYOUT)/$(TOP).v $(foreach lef,$(B9_LEFS),--lef $(lef)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  --held $(B9_HELD) $(foreach pattern,$(B9_REWIRED),--rewired $(pattern)) --out $(B9)/check_faults
