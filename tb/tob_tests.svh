@@ -900,9 +900,12 @@ task automatic test_regs();
   instruments = '{0, 1, 63, 64, 127};
 
   check_reg(REG_ID, ID_VALUE, "ID");
+  check_reg(REG_ID, ID_EXPECTED, "ID against the interface");
   reg_read(REG_STATUS, data);
   if (data[0] !== 1'b1)
     fail($sformatf("status read %h, init not done", data));
+  if (data[31:1] !== 31'h0)
+    fail($sformatf("status read %h, bits 31 to 1 not zero", data));
   check_counters("after reset");
   check_scratch("scratch after reset");
 
@@ -1056,6 +1059,8 @@ task automatic first_access_after_reset();
       reg_read(REG_ID, data);
       if (data !== ID_VALUE)
         fail($sformatf("ID read %h right after a core reset", data));
+      if (data !== ID_EXPECTED)
+        fail($sformatf("ID read %h right after a core reset, the interface gives %h", data, ID_EXPECTED));
     end
   join
   if (first_cycle_accepts == 0)
@@ -1137,6 +1142,8 @@ task automatic test_reset_cfg();
         reg_read(REG_ID, data);
         if (data !== ID_VALUE)
           fail($sformatf("ID read %h right after a cfg reset", data));
+        if (data !== ID_EXPECTED)
+          fail($sformatf("ID read %h right after a cfg reset, the interface gives %h", data, ID_EXPECTED));
       end
     join
     check_scratch("scratch after a cfg reset");
