@@ -136,7 +136,16 @@ diff -ru a/tb/tob_ref_pkg.sv b/tb/tob_ref_pkg.sv
 diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
 --- a/tb/tob_tb.sv
 +++ b/tb/tob_tb.sv
-@@ -181,6 +181,8 @@
+@@ -82,7 +82,7 @@
+   localparam int INIT_LOW_CYCLES = 250;           // readies stay low this long after rst_n rises (sweep of 256)
+   localparam int INIT_LIMIT_CYCLES = 600;
+   localparam int REG_TIMEOUT = 400;               // cfg_clk cycles
+-  localparam logic [31:0] ID_EXPECTED = 32'h534E_0100;  // interface, Revisions
++  localparam logic [31:0] ID_EXPECTED = 32'h534E_0101;  // interface, Revisions
+   localparam logic [31:0] SCRATCH_RESET = 32'h0;
+   localparam logic [31:0] BASE_PRICE = 32'd100000;
+ 
+@@ -182,6 +182,8 @@
    logic [31:0]  scratch_allowed[$];
    bit           scratch_write_open;
    logic [31:0]  scratch_write_value;
@@ -145,7 +154,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
    bit           req_raised;
  
    // FAILURE AND END
-@@ -305,6 +307,8 @@
+@@ -306,6 +308,8 @@
      latency_max = 0;
      scratch_write_open = 0;
      scratch_write_value = 0;
@@ -154,7 +163,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      req_raised = 0;
      finished = 0;
      core_phase = PHASE_INIT;
-@@ -396,6 +400,8 @@
+@@ -397,6 +401,8 @@
      if (release_waiting && (mc_release_valid !== 1'b1 || mc_release_data !== release_waiting_data))
        fail($sformatf("mc_release_valid dropped or its data changed before the transfer (was %h)",
                       release_waiting_data));
@@ -163,7 +172,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      ack_waiting = gw_ack_valid === 1'b1 && !ack_take;
      ack_waiting_data = gw_ack_data;
      release_waiting = mc_release_valid === 1'b1 && !release_take;
-@@ -474,8 +480,11 @@
+@@ -475,8 +481,11 @@
      endcase
    endfunction
  
@@ -175,7 +184,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      tag_order.delete();
      cancel_pool.delete();
      latency_wait = 0;
-@@ -1104,6 +1113,11 @@
+@@ -1105,6 +1114,11 @@
        scratch_write_open = 1;
        scratch_write_value = wdata;
      end
@@ -187,7 +196,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      guard = 0;
      do begin
        @(posedge cfg_clk);
-@@ -1111,6 +1125,7 @@
+@@ -1112,6 +1126,7 @@
          reg_req <= 1'b0;
          req_raised = 0;
          scratch_write_open = 0;
@@ -195,7 +204,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
          return;
        end
        guard++;
-@@ -1118,6 +1133,8 @@
+@@ -1119,6 +1134,8 @@
          fail($sformatf("no reg_ack for the access to %h", address));
      end while (reg_ack !== 1'b1);
      rdata = reg_rdata;
@@ -204,7 +213,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
  
      // a requester may keep its request up after the acknowledge, which must then stay up
      for (int i = 0; i < hold; i++) begin
-@@ -1125,6 +1142,7 @@
+@@ -1126,6 +1143,7 @@
        if (cfg_rst_n !== 1'b1) begin
          reg_req <= 1'b0;
          req_raised = 0;
@@ -212,7 +221,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
          return;
        end
        if (reg_ack !== 1'b1 || reg_rdata !== rdata)
-@@ -1137,6 +1155,7 @@
+@@ -1138,6 +1156,7 @@
      reg_addr <= 16'(rng.next());
      reg_wdata <= rng.next();
      req_raised = 0;
@@ -220,7 +229,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      if (write && address == REG_SCRATCH && scratch_write_open) begin
        scratch_allowed.push_back(wdata);
        scratch_write_open = 0;
-@@ -1198,7 +1217,7 @@
+@@ -1199,7 +1218,7 @@
    endfunction
  
    task automatic check_counters(string what);
@@ -232,7 +241,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
 diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 --- a/tb/tob_tests.svh
 +++ b/tb/tob_tests.svh
-@@ -924,7 +924,7 @@
+@@ -927,7 +927,7 @@
    reg_write(REG_EVENTS, 32'h55);
    reg_write(REG_RELEASES, 32'h55);
    reg_write(REG_LIVE, 32'h55);
@@ -241,7 +250,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SCRATCH, value, "scratch after other writes");
    foreach (unmapped[i]) begin
      reg_write(unmapped[i], 32'hDEAD_BEEF);
-@@ -1022,6 +1022,11 @@
+@@ -1025,6 +1025,12 @@
    gen_enable = 0;
    wait_quiet();
    check_counters("after traffic");
@@ -249,11 +258,12 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 +  sequence_write_in_burst(40, 32'h4000_0000);
 +  sequence_write_waiting(41, 32'h5000_0000);
 +  sequence_write_twice(42, 32'h6000_0000, 32'h7000_0000);
++  sequence_write_at_load(44);
 +  sequence_core_reset(43);
  endtask
  
  // RESETS
-@@ -1119,6 +1124,10 @@
+@@ -1124,6 +1130,10 @@
    gen_enable = 1;
    tick(1000);
    gen_enable = 0;
@@ -264,16 +274,17 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_cfg();
-@@ -1146,6 +1155,8 @@
+@@ -1153,6 +1163,9 @@
    gen_enable = 0;
    wait_quiet();
    check_counters("after cfg resets");
 +
++  sequence_cfg_reset_waiting(40);
 +  sequence_cfg_reset();
  endtask
  
  task automatic test_reset_both();
-@@ -1165,6 +1176,244 @@
+@@ -1172,6 +1185,403 @@
    gen_enable = 0;
  endtask
  
@@ -290,6 +301,17 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 +    void'(send_mit(instrument, 0, BASE_PRICE + 10));
 +  wait_quiet();
 +  send_print(instrument, BASE_PRICE + 20);
++endtask
++
++task automatic wait_release_shown(int limit);
++  int guard;
++  guard = 0;
++  while (mc_release_valid !== 1'b1) begin
++    tick();
++    guard++;
++    if (guard > limit)
++      fail($sformatf("bench: no release shown within %0d cycles", limit));
++  end
 +endtask
 +
 +task automatic hold_releases(int instrument, int orders);
@@ -355,6 +377,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 +  released = model.released_count;
 +  reg_write(REG_SEQUENCE, value);
 +  check_sequence("written while a release waits");
++  check_reg(REG_STATUS, 32'h1, "STATUS while a written value waits");
 +  if (mc_release_valid !== 1'b1 || mc_release_data !== shown || model.released_count != released)
 +    fail($sformatf("waiting release %h left or changed during a SEQUENCE write", shown));
 +  release_ready_pct = 100;
@@ -391,7 +414,16 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 +  gen_enable = 1;
 +  for (int i = 0; i < writes; i++) begin
 +    tick(150 + rng.below(150));
++
++    // every other write is served while a release waits with ready low, whatever the seed
++    if (i % 2 == 1) begin
++      release_ready_pct = 0;
++      wait_release_shown(2000);
++    end
 +    reg_write(REG_SEQUENCE, 32'h8000_0000 + (i << 24) + rng.below(1 << 16));
++    if (i % 2 == 1 && mc_release_valid !== 1'b1)
++      fail("bench: the release held for a SEQUENCE write in traffic left");
++    release_ready_pct = 20;
 +  end
 +  tick(200);
 +  gen_enable = 0;
@@ -447,6 +479,144 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 +  cross_level(instrument, 2);
 +  wait_quiet();
 +  check_counters("releases after a write held across a core reset");
++endtask
++
++// Cycle of the first clk edge after the cfg_clk edge that first sees the request just raised. Two
++// accesses started alike are served the same number of cycles after it.
++task automatic request_anchor(output longint anchor);
++  wait (req_raised);
++  @(posedge cfg_clk);
++  @(cycle_done);
++  anchor = cycle;
++endtask
++
++// Cycles from the anchor of a read to its acknowledge, with the core quiet.
++task automatic request_span(output int span);
++  logic [31:0] data;
++  longint anchor;
++  fork
++    reg_read(REG_ID, data);
++    begin
++      request_anchor(anchor);
++      wait (reg_ack === 1'b1);
++      span = int'(cycle - anchor);
++    end
++  join
++endtask
++
++// Exactly one transfer of the held release, at the edge of the given cycle.
++task automatic transfer_at(longint target);
++  longint released;
++  released = model.released_count;
++  if (cycle > target - 2 || mc_release_valid !== 1'b1)
++    fail($sformatf("bench: no held release to transfer in cycle %0d", target));
++  while (cycle < target - 2)
++    tick();
++  release_ready_pct = 100;
++  tick();
++  release_ready_pct = 0;
++  tick();
++  if (model.released_count != released + 1 || cycle != target)
++    fail($sformatf("bench: %0d transfers by cycle %0d, one expected in cycle %0d", model.released_count - released,
++                   cycle, target));
++endtask
++
++// The second of two writes races the load of the first, which comes with the one transfer of a held release
++// while a second release waits behind it. The transfer moves through the write's handshake a cycle a step, so
++// the write is served before the load, in its cycle and after it. The release behind shows the first value
++// when the write was served in or after the load cycle, and the second when it was served before.
++task automatic sequence_write_at_load(int instrument);
++  logic [31:0] first;
++  logic [31:0] second;
++  logic [31:0] shown;
++  longint anchor;
++  int span;
++  int served_before;
++  int served_after;
++  request_span(span);
++  served_before = 0;
++  served_after = 0;
++  for (int step = 2; step <= span; step++) begin
++    hold_releases(instrument, 2);
++    first = 32'h5800_0000 + (step << 16) + rng.below(1 << 16);
++    second = 32'h5900_0000 + (step << 16) + rng.below(1 << 16);
++    reg_write(REG_SEQUENCE, first);
++    fork
++      reg_write(REG_SEQUENCE, second);
++      begin
++        request_anchor(anchor);
++        transfer_at(anchor + step);
++      end
++    join
++    wait_release_shown(200);
++    shown = mc_release_data[MC_SEQ_HI:MC_SEQ_LO];
++    if (shown === first)
++      served_after++;
++    else if (shown === second)
++      served_before++;
++    else
++      fail($sformatf("release behind the load shows %h, written %h then %h, transfer %0d cycles after the anchor",
++                     shown, first, second, step));
++    check_reg(REG_SEQUENCE, second, $sformatf("second write, transfer %0d cycles after the anchor", step));
++    check_sequence($sformatf("second write, transfer %0d cycles after the anchor", step));
++    release_ready_pct = 100;
++    wait_quiet();
++  end
++  if (served_before == 0 || served_after == 0)
++    fail($sformatf("bench: the transfer did not cross the write's serve cycle (%0d before, %0d in or after)",
++                   served_before, served_after));
++  check_counters("after writes racing a load");
++endtask
++
++// A written value waits behind a held release. A write that a cfg_clk reset takes down before the block
++// samples it must leave that value, and one that the core has served replaces it.
++task automatic sequence_cfg_reset_waiting(int instrument);
++  logic [31:0] data;
++  logic [31:0] value;
++  bit done;
++  hold_releases(instrument, 2);
++  value = 32'h6800_0000 | rng.below(1 << 16);
++  reg_write(REG_SEQUENCE, value);
++  check_sequence("written behind a held release");
++
++  lost_sequence_write(32'h6900_0000 | rng.below(1 << 16));
++  check_reg(REG_SEQUENCE, value, "SEQUENCE write taken down by a cfg reset while another waits");
++  check_sequence("SEQUENCE write taken down by a cfg reset while another waits");
++
++  // reset after the acknowledge, request still up
++  value = 32'h6A00_0000 | rng.below(1 << 16);
++  fork
++    reg_access(1'b1, REG_SEQUENCE, value, data, done, 6);
++    begin
++      while (reg_ack !== 1'b1)
++        @(posedge cfg_clk);
++      pulse_cfg_reset(4);
++    end
++  join
++  if (done)
++    fail("bench: cfg reset missed the SEQUENCE write");
++  check_reg(REG_SEQUENCE, value, "cfg reset after the core served a SEQUENCE write behind a held release");
++  check_sequence("cfg reset after the core served a SEQUENCE write behind a held release");
++  if (mc_release_valid !== 1'b1)
++    fail("bench: the held release left during the cfg resets");
++  release_ready_pct = 100;
++  wait_quiet();
++  check_counters("after cfg resets behind a held release");
++endtask
++
++// Request raised and dropped by the reset between two cfg_clk edges, so the block never samples it.
++task automatic lost_sequence_write(logic [31:0] value);
++  @(posedge cfg_clk);
++  #(0.2 * cfg_period_ns);
++  reg_we = 1'b1;
++  reg_addr = REG_SEQUENCE;
++  reg_wdata = value;
++  reg_req = 1'b1;
++  #(0.3 * cfg_period_ns);
++  cfg_reset_edge();
++  reg_req = 1'b0;
++  #(4 * cfg_period_ns);
++  cfg_rst_n = 1'b1;
 +endtask
 +
 +// With the core idle the write's outcome shows in SEQUENCE alone, and RELEASES must keep its count.
