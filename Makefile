@@ -7,7 +7,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        ci-bench ci-early floorplan-check design-files faults-800b unchanged-800b
+        ci-bench ci-early floorplan-check design-files faults-800b faults-800c unchanged-800b
 
 all: check
 
@@ -75,10 +75,16 @@ own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xche
 unchanged-800b:
 	python3 scripts/check_unchanged.py $(BUILD)/eco/final/$(TOP).def $(BUILD)/eco800b/layout/$(TOP).def
 
-# FAULTS OF REVISION 800B
-# The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault.
+# FAULTS OF REVISIONS 800B AND 800C
+# The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault. The
+# cases run side by side, one single-threaded process each.
+FAULT_JOBS ?= $(THREADS)
+
 faults-800b:
-	FAULT_OUT=$(BUILD)/faults_800b scripts/run_faults_800b.sh
+	FAULT_JOBS=$(FAULT_JOBS) FAULT_OUT=$(BUILD)/faults_800b scripts/run_faults.sh 800b
+
+faults-800c:
+	FAULT_JOBS=$(FAULT_JOBS) FAULT_OUT=$(BUILD)/faults_800c scripts/run_faults.sh 800c
 
 configs:
 	python3 scripts/make_grade_configs.py
