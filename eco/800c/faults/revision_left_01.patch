@@ -1,0 +1,13 @@
+# Deliberate test bug: REVISION is left at 800b's 0x01.
+diff -ru a/rtl/tob_pkg.sv b/rtl/tob_pkg.sv
+--- a/rtl/tob_pkg.sv
++++ b/rtl/tob_pkg.sv
+@@ -159,7 +159,7 @@
+   localparam logic [15:0] REG_SCRATCH = 16'h0018;
+   localparam logic [15:0] REG_STATE_BASE = 16'h1000;   // 0x1000 to 0x17FC: {instrument, word, half}
+   localparam logic [23:0] ID_BASE = 24'h534E01;
+-  localparam logic [7:0] REVISION = 8'h02;            // ID[7:0], one tie cell a bit
++  localparam logic [7:0] REVISION = 8'h01;            // ID[7:0], one tie cell a bit
+   localparam logic [31:0] ID_VALUE = {ID_BASE, REVISION};
+ 
+ endpackage
