@@ -79,7 +79,7 @@ run_case() {
       ;;
   esac
 
-  # The runs take seconds, while an optimized build of the design's largest C++ file takes about 11 minutes,
+  # The three runs take seconds, while an optimized build spends most of its time on one large generated file,
   # so the bench is built without optimization.
   (
     cd "$dir"
