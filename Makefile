@@ -8,8 +8,8 @@ MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
         release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions own-checks-lane \
-        ci-bench ci-early floorplan-check design-files faults-800b unchanged-800b spare-report spare-report-grades \
-        spare-report-fault
+        ci-bench ci-early floorplan-check design-files faults-800b faults-800c unchanged-800b spare-report \
+        spare-report-grades spare-report-fault
 
 all: check
 
@@ -120,10 +120,16 @@ spare-report-fault:
 unchanged-800b:
 	python3 scripts/check_unchanged.py $(BUILD)/eco/final/$(TOP).def $(BUILD)/eco800b/layout/$(TOP).def
 
-# FAULTS OF REVISION 800B
-# The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault.
+# FAULTS OF REVISIONS 800B AND 800C
+# The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault. The
+# cases run side by side, one single-threaded process each.
+FAULT_JOBS ?= $(THREADS)
+
 faults-800b:
-	FAULT_OUT=$(BUILD)/faults_800b scripts/run_faults_800b.sh
+	FAULT_JOBS=$(FAULT_JOBS) FAULT_OUT=$(BUILD)/faults_800b scripts/run_faults.sh 800b
+
+faults-800c:
+	FAULT_JOBS=$(FAULT_JOBS) FAULT_OUT=$(BUILD)/faults_800c scripts/run_faults.sh 800c
 
 configs:
 	python3 scripts/make_grade_configs.py
