@@ -624,23 +624,29 @@ Where requests meet
        ``reg_ack``, and is lost otherwise. The held address and data are not cleared by the reset, so the
        value stored is the one written. SEQUENCE and RELEASES are not changed by the reset itself.
    * - 800c: STATUS[1] and a SEQUENCE write that is served
-     - STATUS[1] reads 1 in every read served after the write, until the written value takes effect. A read
-       served before the write reads 0 (if no earlier write waits).
+     - STATUS[1] reads 1 in every read served after the write until the written value takes effect. The value
+       waits only while a release is shown and not taken. With the output register empty, it takes effect in
+       the cycle after the serve, so every later read sees 0. A read served before the write reads 0 unless
+       an earlier write waits.
    * - 800c: STATUS[1] and a written value waiting behind a release held with ``mc_release_ready`` low
      - STATUS[1] stays 1 while the release waits, also across any number of reads. The value loads in the
        cycle in which the waiting release transfers.
    * - 800c: STATUS[1] and the load of the written value
-     - STATUS[1] reads 1 in a read served in the cycle of the load and 0 from the next cycle on. SEQUENCE reads
-       the written value on both sides of the load.
+     - The value loads in the cycle in which the waiting release transfers. STATUS[1] reads 1 in a read served
+       in that cycle and 0 from the next cycle on. SEQUENCE reads the written value on both sides of the load,
+       and a RELEASES read served in that cycle returns the count from before the transfer.
    * - 800c: STATUS[1] and a second SEQUENCE write
      - STATUS[1] stays 1 until the second value takes effect. This holds also for a second write served in the
        cycle in which the first value loads: the first value loads, and STATUS[1] stays 1 for the second.
    * - 800c: STATUS[1] and a core reset
      - The reset clears the waiting value and STATUS[1] reads 0. A write whose handshake overlaps the reset is
-       served again after it, and STATUS[1] reads 1 from that serve until it takes effect.
+       served again after it. The output register is empty after the reset, so the value takes effect in the
+       next cycle, and every later STATUS read sees 0 while SEQUENCE reads the written value.
    * - 800c: STATUS[1] and a ``cfg_clk`` reset
-     - The reset does not change STATUS[1]. A write whose request the core has sampled is served and sets it;
-       a write whose request the reset takes down before the core samples it is lost and leaves it as it was.
+     - The reset does not change STATUS[1]. A write whose request the core has sampled is served and sets it
+       as in the first row. A write is lost, and leaves STATUS[1] as it was, only if no ``cfg_clk`` edge
+       registered its request before the reset, since the core samples a registered request within a few
+       ``clk`` cycles, well inside one ``cfg_clk`` period.
 
 Resets at the ports
 -------------------
