@@ -243,9 +243,9 @@ sequence number against the reference model.
      - medium
      - Each new step is shown failing on the unpatched RTL or on a named fault of the patched RTL, and the
        ``cfg_clk`` reset case is made exact by running it with the core idle.
-     - ``make faults-800b``: the patched bench on the unpatched RTL and on five planted faults of the
-       patched RTL (``eco/800b/faults/``), each failing at least one of test=regs, reset_core and reset_cfg,
-       run record *Release 1.4*
+     - ``make faults-800b``: the patched bench on the unpatched RTL and on ten planted faults of the
+       patched RTL (``eco/800b/faults/``, five of them added in release 1.5), each failing at least one of
+       test=regs, reset_core and reset_cfg, run records *Release 1.4* and *Release 1.5*
    * - R14-3
      - Copying whole fan-in cones into the routed database would exceed the budget of 686 instances added,
        removed or moved, by an estimated 720 to 1,010, most of it the register read multiplexer.
