@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws the placed floorplan of a DEF as a PNG: macros, and standard cell density coloured by unit."""
+"""Draws the placed floorplan of a DEF as a PNG: macros, standard cell density coloured by unit, spare clusters."""
 import argparse
 import glob
 import os
@@ -21,6 +21,7 @@ UNITS = [
 OTHER = (150, 150, 150)
 MACRO = (90, 90, 90)
 OUTLINE = (200, 200, 200)
+SPARE = (255, 0, 255)
 BACKGROUND = (0, 0, 0)
 
 
@@ -82,6 +83,7 @@ def main():
     # Cell area per pixel and unit, spread over the pixels that each cell covers.
     area = [[dict() for _ in range(width)] for _ in range(height)]
     macros = []
+    clusters = {}
     for entry in section.group(1).split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if not match:
@@ -99,6 +101,10 @@ def main():
             continue
         column = min(width - 1, int((x0 + cell_w / 2) * pixels_per_um))
         row = min(height - 1, int((y0 + cell_h / 2) * pixels_per_um))
+        cluster = re.match(r"(spare_\d+_\d+)_", name)
+        if cluster:
+            clusters.setdefault(cluster.group(1), []).append((column, row))
+            continue
         unit = unit_of(name, master)
         bucket = area[row][column]
         bucket[unit] = bucket.get(unit, 0.0) + cell_w * cell_h
@@ -134,6 +140,14 @@ def main():
             for column in columns:
                 edge = row in (rows[0], rows[-1]) or column in (columns[0], columns[-1])
                 image[row][column] = OUTLINE if edge else MACRO
+
+    # Each spare cluster is a small square at the centre of its cells.
+    for cells in clusters.values():
+        centre_column = sum(column for column, _ in cells) // len(cells)
+        centre_row = sum(row for _, row in cells) // len(cells)
+        for row in range(max(0, centre_row - 2), min(height, centre_row + 3)):
+            for column in range(max(0, centre_column - 2), min(width, centre_column + 3)):
+                image[row][column] = SPARE
     for column in range(width):
         image[0][column] = image[height - 1][column] = OUTLINE
     for row in range(height):
@@ -141,7 +155,8 @@ def main():
 
     # Rows of the image run from the top, the DEF's y from the bottom.
     write_png(args.png, width, height, image[::-1])
-    print(f"floorplan_picture: wrote {args.png}, {width} x {height} pixels, {len(macros)} macros")
+    print(f"floorplan_picture: wrote {args.png}, {width} x {height} pixels, {len(macros)} macros, "
+          f"{len(clusters)} spare clusters")
 
 
 if __name__ == "__main__":
