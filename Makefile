@@ -7,7 +7,8 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions own-checks-lane \
+        release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions signoff-lane-revision-runs \
+        own-checks-lane \
         ci-bench ci-early floorplan-check design-files faults-800b faults-800c unchanged-800b spare-report \
         spare-report-grades spare-report-fault
 
@@ -60,15 +61,16 @@ xcheck:
 lock:
 	signoff lock
 
-# The whole sign-off. The layouts are built one after the other, since each grade and revision starts from the
-# one before. Their sign-off runs then go in two lanes side by side, beside a third lane with the fault runs
-# and the other own checks, so that at most two sign-off runs share the memory.
+# The whole sign-off. The grades are built first, one after the other, since each starts from the one before.
+# Their sign-off runs then go in one lane while the revisions are built in a second, whose own sign-off runs
+# follow beside the own checks. At most two sign-off runs share the memory at any time.
 GRADES          := 800 850 800b 800c
 SIGNOFF_THREADS ?= 6
 CHECK_THREADS   ?= 3
 
-signoff: release-layouts
-	$(MAKE) -j 3 signoff-lane-grades signoff-lane-revisions own-checks-lane
+signoff:
+	$(MAKE) final views picture eco views-800 eco-850 views-850
+	$(MAKE) -j 2 signoff-lane-grades signoff-lane-revisions
 
 release-layouts: final views picture eco views-800 eco-850 views-850 eco-800b views-800b eco-800c views-800c
 
@@ -82,6 +84,9 @@ signoff-lane-grades:
 	$(MAKE) signoff-800
 	$(MAKE) signoff-850
 signoff-lane-revisions:
+	$(MAKE) eco-800b views-800b eco-800c views-800c
+	$(MAKE) -j 2 signoff-lane-revision-runs own-checks-lane
+signoff-lane-revision-runs:
 	$(MAKE) signoff-800b
 	$(MAKE) signoff-800c
 own-checks-lane:
