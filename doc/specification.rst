@@ -1281,6 +1281,11 @@ moved may be at most 1% of the 800 MHz layout's 68,587 (686).
   its SEQUENCE and RELEASES term, a new multiplexer a bit takes ``seq_written`` while pending, and the
   counter for address 0x0010. Copying the whole read multiplexer would have removed and added some 250 cells
   that do not change.
+- The counter's next state is built by the stage, not copied. Synthesis of the patched RTL on the release 1.5
+  base makes its increment a ripple 33 gates deep, which missed setup at 1.25 ns by 6.9 ps at
+  ``release_count[31]`` (trial run ``try_timing``, timing checks only). The stage gives the 32 D pins a carry
+  look-ahead over groups of four bits instead, about 130 cells and seven gates deep, and the copied ripple
+  is swept. The registers keep their names, so the equivalence check proves the new form with the rest.
 - New cells are placed at the centre of the pins that they connect, with every other cell locked, so that
   only new cells look for sites. The counter's 32 outputs go to the read multiplexer and only the transfer
   strobe comes from the release handshake, so it lands beside the register port in the south (x 74 to 80 um,
@@ -1291,11 +1296,19 @@ moved may be at most 1% of the 800 MHz layout's 68,587 (686).
   netlist's ICGx2 they came 37 ps after the latest sink of the 800 MHz layout (339.8 ps at SS, skew 78.2 ps)
   and their clock slew was 93 ps at TT. ``seq_written`` and ``seq_pending`` hang on the nearest leaf nets of
   the ungated registers, at most six each.
-- The new flip-flops are scan flip-flops, stitched into one existing ``clk`` chain ahead of the nearest
-  register of that chain, counter first. Each group takes ``scan_en`` through a buffer of its own from the
-  nearest net of its tree, because the tree's leaf nets had no room for them (the first trial hung them there,
-  and their enable pins saw 450 ps of slew). Chain 0 becomes 2,220 flip-flops long, 65 more than chains 1 to
-  6 (2,155 each).
+- The new flip-flops are scan flip-flops, stitched into the ``clk`` chain that holds the nearest register,
+  ahead of it, counter first. Each group takes ``scan_en`` through a buffer of its own from the nearest net of
+  its tree, because the tree's leaf nets had no room for them (the first trial hung them there, and their
+  enable pins saw 450 ps of slew).
+- The seven ``clk`` chains are then cut again into equal lengths along their joint order, as in Scan. A chain
+  that has grown hands its last flip-flops to the start of the next one, so every new hop joins two
+  flip-flops that were already neighbours in the serpentine order. The 15,150 ``clk`` flip-flops give six
+  chains of 2,165 and a last one of 2,160. In release 1.4 the new flip-flops all went to chain 0, which was
+  65 longer than the others.
+- ID bit 0 moves from the tie-low cell of its wrapper to the tie-high cell, so ID reads 0x534E0101 (Revision
+  cells). Both cells stay in place, and the tie-low output is left open.
+- Spare cells, their tie nets and the revision cells keep their dont_touch, and the chain search and the
+  sweep of dead gates leave them out by name (Spare cells).
 - Timing is repaired only on what the change touched, and only changed nets are routed again. Fill and GDS
   follow as in the timing rounds.
 

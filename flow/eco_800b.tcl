@@ -48,9 +48,15 @@ foreach net [$block getNets] {
   dict set wiring [$net getName] [net_pins $net]
 }
 
-# The timing rounds saved the tree and the registers as dont_touch; the change itself has to reach them.
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
+# The timing rounds saved the tree and the registers as dont_touch; the change itself has to reach them. Spare
+# cells, their tie nets and the revision cells keep theirs, because revision 800c wires them as they stand.
+proc kept {name} { expr {[string match spare_* $name] || [string match u_regport.g_revision* $name]} }
+foreach inst [$block getInsts] {
+  if {![kept [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+  if {![kept [$net getName]]} { $net setDoNotTouch 0 }
+}
 
 # NETLIST HELPERS
 proc find_master {name} {
@@ -367,6 +373,71 @@ for {set bit 0} {$bit < 32} {incr bit} {
   $d_iterm connect $d_net
 }
 
+# COUNTER NEXT STATE
+# The patched netlist's counter increments through a ripple of 33 gates, which misses setup at 1.25 ns. Its D
+# pins get a carry look-ahead over groups of four bits instead, seven gates deep, and the copied ripple is left
+# to the sweep. D is 0 in reset and the count plus one otherwise, since the counter's clock gate opens only for
+# a transfer or a reset.
+proc new_gate {master inputs xy} {
+  set inst [new_inst $master [new_name carry] $xy]
+  foreach pin {A B C D} net $inputs {
+    if {$net ne ""} { [$inst findITerm $pin] connect $net }
+  }
+  set net [new_net [new_name net]]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc and_of {nets xy} {
+  if {[llength $nets] == 1} { return [lindex $nets 0] }
+  new_gate [dict get {2 AND2x2_ASAP7_75t_L 3 AND3x1_ASAP7_75t_L 4 AND4x1_ASAP7_75t_L} [llength $nets]] $nets $xy
+}
+
+set count_flops {}
+for {set bit 0} {$bit < 32} {incr bit} { lappend count_flops [find_reg "u_gate.release_count\\\[$bit\\\]"] }
+set x 0
+set y 0
+foreach flop $count_flops {
+  lassign [inst_xy $flop] flop_x flop_y
+  set x [expr {$x + $flop_x}]
+  set y [expr {$y + $flop_y}]
+}
+set count_xy [list [expr {$x / 32}] [expr {$y / 32}]]
+set count_reset [source_net $reset_qn 0 $count_xy]
+
+set count_q {}
+foreach flop [lrange $count_flops 0 30] {
+  lappend count_q [new_gate INVx1_ASAP7_75t_L [list [[$flop findITerm QN] getNet]] [inst_xy $flop]]
+}
+set quads {}
+for {set group 0} {$group < 7} {incr group} {
+  lappend quads [and_of [lrange $count_q [expr {4 * $group}] [expr {4 * $group + 3}]] $count_xy]
+}
+set group_carry [list {}]
+for {set group 1} {$group < 8} {incr group} {
+  if {$group <= 4} {
+    lappend group_carry [and_of [lrange $quads 0 [expr {$group - 1}]] $count_xy]
+  } else {
+    lappend group_carry [and_of [concat [lindex $group_carry 4] [lrange $quads 4 [expr {$group - 1}]]] $count_xy]
+  }
+}
+
+# D = ~reset & (q ^ carry), written as NOR2(reset, XOR2(QN, carry)).
+for {set bit 0} {$bit < 32} {incr bit} {
+  set flop [lindex $count_flops $bit]
+  set xy [inst_xy $flop]
+  set group [expr {$bit / 4}]
+  set terms [concat [lindex $group_carry $group] [lrange $count_q [expr {4 * $group}] [expr {$bit - 1}]]]
+  if {[llength $terms]} {
+    set toggle [new_gate XOR2x1_ASAP7_75t_L [list [[$flop findITerm QN] getNet] [and_of $terms $xy]] $xy]
+  } else {
+    set toggle [lindex $count_q 0]
+  }
+  set d_iterm [$flop findITerm D]
+  $d_iterm disconnect
+  $d_iterm connect [new_gate NOR2x1_ASAP7_75t_L [list $count_reset $toggle] $xy]
+}
+
 # READ TERMS
 # Every pin through which seq_next reaches only its bit of core_rdata takes the new term: the counter for
 # address 0x0010, otherwise the written number while pending, otherwise seq_next.
@@ -450,6 +521,30 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 puts "eco-800b: $term_pins read-multiplexer pins take the new terms"
 
+# REVISION FIELD
+# ID bit 0 moves from its wrapper's tie-low cell to its tie-high cell, and the tie-low output is left open. Both
+# cells stay where they are, and dont_touch is lifted only for the move.
+set revision_hi [$block findInst {u_regport.g_revision\[0\].u_bit.u_hi}]
+set revision_lo [$block findInst {u_regport.g_revision\[0\].u_bit.u_lo}]
+if {$revision_hi eq "NULL" || $revision_lo eq "NULL"} { error "eco-800b: the revision cells of ID bit 0 are missing" }
+set bit_net [[$revision_lo findITerm L] getNet]
+if {$bit_net eq "NULL" || ![signal_loads $bit_net]} { error "eco-800b: ID bit 0 is not on its tie-low cell" }
+set open_net [[$revision_hi findITerm H] getNet]
+if {$open_net ne "NULL" && ([signal_loads $open_net] || [llength [$open_net getBTerms]])} {
+  error "eco-800b: the tie-high cell of ID bit 0 already has loads"
+}
+set touch_states [lmap object [list $revision_hi $revision_lo $bit_net] { $object isDoNotTouch }]
+foreach object [list $revision_hi $revision_lo $bit_net] { $object setDoNotTouch 0 }
+[$revision_lo findITerm L] disconnect
+if {$open_net ne "NULL"} {
+  [$revision_hi findITerm H] disconnect
+  odb::dbNet_destroy $open_net
+}
+[$revision_hi findITerm H] connect $bit_net
+$bit_net rename {u_regport.g_revision\[0\].u_bit.high}
+foreach object [list $revision_hi $revision_lo $bit_net] state $touch_states { $object setDoNotTouch $state }
+puts "eco-800b: ID bit 0 now on [$revision_hi getName], [signal_loads $bit_net] loads"
+
 # CLOCKS
 # The counter's gate hangs on the leaf net that drives the nearest register gate, so that its registers come
 # out with the other gated ones. The ungated copies take the nearest leaf nets of ungated registers.
@@ -483,12 +578,16 @@ proc clock_root {net} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} { return "" }
-    if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
       set gated " gated"
       set net [[$driver findITerm CLK] getNet]
-    } else {
+    } elseif {[repeater $master]} {
       set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
     }
+    if {$net eq "NULL"} { return "" }
   }
 }
 
@@ -584,7 +683,7 @@ set next_flop ""
 set best_distance 1e30
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-  if {[dict exists $new_cells [$inst getName]]} continue
+  if {[dict exists $new_cells [$inst getName]] || [kept [$inst getName]]} continue
   if {![string match "clk*" [clock_root [[$inst findITerm CLK] getNet]]]} continue
   lassign [inst_xy $inst] x y
   set distance [expr {abs($x - [lindex $chain_xy 0]) + abs($y - [lindex $chain_xy 1])}]
@@ -603,6 +702,95 @@ foreach inst $ordered {
 $si connect $chain_net
 puts "eco-800b: [llength $ordered] flops stitched ahead of [$next_flop getName]"
 
+# CHAIN LENGTHS
+# The clk chains are cut again into equal lengths along their joint order, the last at most six shorter. A
+# chain hands its last flops to the start of the next one, so every new hop joins neighbours of that order.
+proc scan_source {net} {
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { error "eco-800b: scan net [$net getName] has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} { return $inst }
+    if {![repeater $master]} { error "eco-800b: a chain passes through $master [$inst getName]" }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Flops of one chain from scan_in to scan_out, and the pin where the buffers that serve only the port join the
+# last flop's net. That pin moves with the end of the chain; buffers that also drive logic stay.
+proc trace_chain {chain} {
+  set tail [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set net [$tail getNet]
+  set shared 0
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { error "eco-800b: scan_out\[$chain\] has no flop behind it" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} break
+    if {![repeater $master]} { error "eco-800b: scan_out\[$chain\] passes through $master [$inst getName]" }
+    if {!$shared && [signal_loads $net] + [llength [$net getBTerms]] == 1} {
+      set tail [$inst findITerm A]
+    } else {
+      set shared 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  set flops [list $inst]
+  while 1 {
+    set source [scan_source [[[lindex $flops 0] findITerm SI] getNet]]
+    if {$source eq "scan_in\[$chain\]"} break
+    if {[string match scan_in* $source] || [lsearch -exact $flops $source] >= 0} {
+      error "eco-800b: chain $chain reaches $source"
+    }
+    set flops [linsert $flops 0 $source]
+  }
+  list $flops $tail
+}
+
+set joint {}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+  lassign [trace_chain $chain] flops tail
+  lappend joint {*}$flops
+  lappend heads [[[lindex $flops 0] findITerm SI] getNet]
+  lappend tails $tail
+}
+set length [expr {([llength $joint] + $scan_chains_clk - 1) / $scan_chains_clk}]
+set rewired 0
+for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+  set flops [lrange $joint [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  if {[string match *_sync.stage1* [[lindex $flops end] getName]]} {
+    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+  }
+  set previous ""
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    set wanted [expr {$previous eq "" ? "scan_in\[$chain\]" : $previous}]
+    if {[scan_source [$si getNet]] ne $wanted} {
+      $si disconnect
+      $si connect [expr {$previous eq "" ? [lindex $heads $chain] : [[$previous findITerm QN] getNet]}]
+      incr rewired
+    }
+    set previous $flop
+  }
+  set tail [lindex $tails $chain]
+  if {[scan_source [$tail getNet]] ne $previous} {
+    $tail disconnect
+    $tail connect [[$previous findITerm QN] getNet]
+    incr rewired
+  }
+  puts "eco-800b: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [$previous getName]"
+}
+puts "eco-800b: $rewired scan pins rewired for chains of $length"
+
 # SWEEP
 # Logic left without loads by the change goes.
 set swept 0
@@ -611,6 +799,7 @@ while 1 {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|TIE)} [$master getName]]} continue
+    if {[kept [$inst getName]]} continue
     set outputs 0
     set loads 0
     foreach iterm [$inst getITerms] {
