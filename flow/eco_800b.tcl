@@ -479,7 +479,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set flop [lindex $seq_flops $bit]
   set rdata [find_reg "u_regport.core_rdata\\\[$bit\\\]"]
   set qn_net [[$flop findITerm QN] getNet]
-  set terms [dict create]
+  # The pins are listed before any term is added, since a term's own input joins the same tree.
+  set read_loads {}
   foreach entry [repeater_tree $qn_net] {
     lassign $entry net parity
     foreach load [$net getITerms] {
@@ -491,31 +492,36 @@ for {set bit 0} {$bit < 32} {incr bit} {
       if {[llength $ends] != 1} {
         error "eco-800b: [[$load getInst] getName]/[[$load getMTerm] getName] reaches $ends"
       }
-      # The term in the polarity of this net: parity 0 is seq_next's QN.
-      if {![dict exists $terms $parity]} {
-        set xy [inst_xy [$load getInst]]
-        set written_qn [reg_qn "u_regport.seq_written\\\[$bit\\\]\$_DFFE_PP_"]
-        set count_qn [[[find_reg "u_gate.release_count\\\[$bit\\\]"] findITerm QN] getNet]
-        set value [new_inst AO22x1_ASAP7_75t_L [new_name ao] $xy]
-        [$value findITerm A1] connect $pending_read_net
-        [$value findITerm A2] connect $written_qn
-        [$value findITerm B1] connect $pending_read_n_net
-        [$value findITerm B2] connect [source_net $qn_net 0 $xy]
-        set value_net [new_net [new_name net]]
-        [$value findITerm Y] connect $value_net
-        set term [new_inst [expr {$parity ? "AOI22x1_ASAP7_75t_L" : "AO22x1_ASAP7_75t_L"}] [new_name term] $xy]
-        [$term findITerm A1] connect $address_net
-        [$term findITerm A2] connect $count_qn
-        [$term findITerm B1] connect $address_n_net
-        [$term findITerm B2] connect $value_net
-        set term_net [new_net [new_name net]]
-        [$term findITerm Y] connect $term_net
-        dict set terms $parity $term_net
-      }
-      $load disconnect
-      $load connect [dict get $terms $parity]
-      incr term_pins
+      lappend read_loads [list $load $parity]
     }
+  }
+  set terms [dict create]
+  foreach entry $read_loads {
+    lassign $entry load parity
+    # The term in the polarity of this net: parity 0 is seq_next's QN.
+    if {![dict exists $terms $parity]} {
+      set xy [inst_xy [$load getInst]]
+      set written_qn [reg_qn "u_regport.seq_written\\\[$bit\\\]\$_DFFE_PP_"]
+      set count_qn [[[find_reg "u_gate.release_count\\\[$bit\\\]"] findITerm QN] getNet]
+      set value [new_inst AO22x1_ASAP7_75t_L [new_name ao] $xy]
+      [$value findITerm A1] connect $pending_read_net
+      [$value findITerm A2] connect $written_qn
+      [$value findITerm B1] connect $pending_read_n_net
+      [$value findITerm B2] connect [source_net $qn_net 0 $xy]
+      set value_net [new_net [new_name net]]
+      [$value findITerm Y] connect $value_net
+      set term [new_inst [expr {$parity ? "AOI22x1_ASAP7_75t_L" : "AO22x1_ASAP7_75t_L"}] [new_name term] $xy]
+      [$term findITerm A1] connect $address_net
+      [$term findITerm A2] connect $count_qn
+      [$term findITerm B1] connect $address_n_net
+      [$term findITerm B2] connect $value_net
+      set term_net [new_net [new_name net]]
+      [$term findITerm Y] connect $term_net
+      dict set terms $parity $term_net
+    }
+    $load disconnect
+    $load connect [dict get $terms $parity]
+    incr term_pins
   }
   if {![dict size $terms]} { error "eco-800b: seq_next\[$bit\] reaches no read term" }
 }
