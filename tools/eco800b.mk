@@ -122,16 +122,26 @@ $(eval $(eq_800b_rtl))
 # STAGE
 eco-800b: $(B8_LAYOUT)/$(TOP).gds $(EQ_ROOT)/eco800b_synth/pass $(EQ_ROOT)/eco800b_rtl/pass eco-report-800b
 
-# The change's footprint against the routed 800 MHz layout, within 1% of its cells.
+# The change's footprint against the routed 800 MHz layout, within 1% of its cells, with its spares as they
+# are there, and the spares against the 770 MHz layout.
 eco-report-800b:
 	python3 scripts/eco_report.py --touch-limit 1.0 --by-master $(ECO_BUILD)/final/$(TOP).def $(B8_LAYOUT)/$(TOP).def
+	python3 scripts/spare_report.py $(B8_LAYOUT)/$(TOP).def --reference $(FINAL_DEF)
 
 # OWN CHECKS OF THE ECO LAYOUT
 clock-check-800b:
 	CLOCK_DESIGN=$(B8_LAYOUT)/$(TOP).def CLOCK_SPEF=$(B8_LAYOUT)/$(TOP).spef $(LAYPNR) -exit scripts/clock_report.tcl
 
+# Chains 0 to 6 are of one length, the last at most six shorter.
+CLK_CHAIN_LENGTHS = awk '$$1 < 7 { count[$$1] = $$2 } \
+  END { for (chain = 1; chain < 6; chain++) if (count[chain] != count[0]) unequal = 1; \
+        if (count[0] == 0 || count[6] > count[0] || count[0] - count[6] > 6) unequal = 1; \
+        if (unequal) { print "scan-check-800b: clk chains of unequal length"; exit 1 } \
+        print "scan-check-800b: clk chains of " count[0] ", the last " count[6] }'
+
 scan-check-800b:
 	tools/scan_check.sh $(B8_LAYOUT)/$(TOP).v $(BUILD)/scan_check_800b
+	$(CLK_CHAIN_LENGTHS) $(BUILD)/scan_check_800b/chains.txt
 
 # The four-state reset check runs on the patched RTL and on the ECO netlist, the latter with the cell models
 # that the scan check writes and without the scan outputs, which end real chains there.
