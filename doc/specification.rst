@@ -1273,29 +1273,29 @@ names, and the ECO database is proved equal to that netlist and to the patched R
 moved may be at most 1% of the 800 MHz layout's 68,587 (686).
 
 - Whole cones are copied from the patched netlist where the cone is new: ``seq_written``, ``seq_pending``, the
-  counter with its clock gate, and their enables. Their inputs join the existing nets of the same registers
-  and ports.
+  counter's flip-flops with their clock gate, and their enables. Their inputs join the existing nets of the same
+  registers and ports.
 - Existing cones are patched at the changed terms. ``seq_next`` keeps its incrementer and gets one
   multiplexer a bit ahead of its D pin, selected by the load condition, because its old next state is still
   the right one in every cycle without a load. The read multiplexer keeps its decode. Where ``seq_next`` enters
   its SEQUENCE and RELEASES term, a new multiplexer a bit takes ``seq_written`` while pending, and the
   counter for address 0x0010. Copying the whole read multiplexer would have removed and added some 250 cells
   that do not change.
-- The counter's next state is built by the stage, not copied. Synthesis of the patched RTL on the release 1.5
-  base makes its increment a ripple 33 gates deep, which missed setup at 1.25 ns by 6.9 ps at
-  ``release_count[31]`` (trial run ``try_timing``, timing checks only). The stage gives the 32 D pins a carry
-  look-ahead over groups of four bits instead, about 130 cells and seven gates deep, and the copied ripple
+- The counter's next state is built by the stage, not copied. Synthesis of the patched RTL on the release 1.5 base
+  makes its increment a ripple 33 gates deep, which missed setup at 1.25 ns by 6.9 ps at ``release_count[31]``
+  (trial run ``try_timing`` on the base before the spare cells, timing checks only). The stage gives the 32 D pins
+  a carry look-ahead over groups of four bits instead, about 130 cells and seven gates deep, and the copied ripple
   is swept. The registers keep their names, so the equivalence check proves the new form with the rest.
 - New cells are placed at the centre of the pins that they connect, with every other cell locked, so that
   only new cells look for sites. The counter's 32 outputs go to the read multiplexer and only the transfer
   strobe comes from the release handshake, so it lands beside the register port in the south (x 74 to 80 um,
   y 16 to 25 um), next to ``seq_next``, which the placer had already put there. The strobe is one net from the
   release ring at the east edge (x 218 um), and it already reached ``seq_next``'s enable.
-- The counter's clock gate hangs on the leaf net of the tree that drives the nearest register gate, and takes
-  that gate's size (ICGx6p67DC), so its flip-flops arrive with the other gated registers. With the patched
-  netlist's ICGx2 they came 37 ps after the latest sink of the 800 MHz layout (339.8 ps at SS, skew 78.2 ps)
-  and their clock slew was 93 ps at TT. ``seq_written`` and ``seq_pending`` hang on the nearest leaf nets of
-  the ungated registers, at most six each.
+- The counter's clock gate hangs on the leaf net of the tree that drives the nearest register gate, and takes that
+  gate's size, so its flip-flops arrive with the other gated registers. With the patched netlist's ICGx2 they came
+  37 ps after the latest sink of the 800 MHz layout (339.8 ps at SS, skew 78.2 ps) and their clock slew was 93 ps
+  at TT. ``seq_written`` and ``seq_pending`` hang on the nearest leaf nets of the ungated registers, at most six
+  each.
 - The new flip-flops are scan flip-flops, stitched into the ``clk`` chain that holds the nearest register,
   ahead of it, counter first. Each group takes ``scan_en`` through a buffer of its own from the nearest net of
   its tree, because the tree's leaf nets had no room for them (the first trial hung them there, and their
