@@ -135,18 +135,44 @@ proc net_distance {net xy} {
   return $best
 }
 
-# The recipe with the fewest gates, in the cluster nearest the register's D pin and the nets it joins.
+# Levels of a net's wire above the ECO layers, where a new branch could leave them.
+set eco_top_level [[[[ord::get_db] getTech] findLayer [lindex [split $eco_signal_layers -] 1]] getRoutingLevel]
+proc upper_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+    if {[$layer getRoutingLevel] > $::eco_top_level} { return 1 }
+  }
+  return 0
+}
+
+proc earlier {key other} {
+  foreach a $key b $other {
+    if {$a < $b} { return 1 }
+    if {$a > $b} { return 0 }
+  }
+  return 0
+}
+
+# The recipe whose nets have no wire above the ECO layers, then with the fewest gates, in the cluster nearest
+# the register's D pin and the nets it joins.
 set best ""
 foreach recipe $term_recipes {
   set needed [dict create]
   foreach op $recipe { dict incr needed [lindex $op 0] }
   set nets {}
+  set upper 0
   foreach op $recipe {
     foreach source [lrange $op 1 end] {
       if {[lindex $source 0] eq "net"} {
         set net [$block findNet [lindex $source 1]]
         if {$net eq "NULL"} { error "eco-800c: no net [lindex $source 1]" }
         lappend nets $net
+        incr upper [upper_wire $net]
       }
     }
   }
@@ -159,9 +185,8 @@ foreach recipe $term_recipes {
     if {!$fits} continue
     set cost [distance $xy $d_xy]
     foreach net $nets { set cost [expr {$cost + [net_distance $net $xy]}] }
-    set key [list [llength $recipe] $cost]
-    if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
-        ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+    set key [list $upper [llength $recipe] $cost]
+    if {$best eq "" || [earlier $key [lindex $best 0]]} {
       set best [list $key $recipe $prefix]
     }
   }
@@ -169,6 +194,7 @@ foreach recipe $term_recipes {
 if {$best eq ""} { error "eco-800c: no cluster has the spares of any recipe" }
 lassign $best key recipe prefix
 lassign [dict get $clusters $prefix] cluster_xy free
+if {[lindex $key 0]} { puts "eco-800c: every recipe joins a net with wire above $eco_signal_layers" }
 puts [format "eco-800c: cluster %s at (%.2f, %.2f) um, %.1f um from the D pin of %s" $prefix \
   [expr {[lindex $cluster_xy 0] / 1000.0}] [expr {[lindex $cluster_xy 1] / 1000.0}] \
   [expr {[distance $cluster_xy $d_xy] / 1000.0}] $term_register]

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--register", default="u_regport.core_rdata[[]1[]]*", help="the register that takes the term")
     parser.add_argument("--out", required=True, help="Tcl file of the nets found")
     parser.add_argument("--pending", default="u_gate.seq_pending*", help="the register that the term reads")
+    parser.add_argument("--cone", default="u_regport.core_rdata[[]*",
+                        help="registers whose D cones are searched for the strobe and decode")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--factors", type=int, default=60, help="partial decodes tried in combinations")
     parser.add_argument("--recipes", type=int, default=20, help="recipes written, fewest gates first")
@@ -88,37 +90,43 @@ def main():
     register = find_register(args.register)
     register_master, register_pins = netlist.instances[register]
     d_net = register_pins["D"][0]
-    read_registers = [name for name in netlist.instances if fnmatch.fnmatchcase(unescape(name), "u_regport.core_rdata[[]*")]
+    read_registers = [name for name in netlist.instances if fnmatch.fnmatchcase(unescape(name), args.cone)]
+    if not read_registers:
+        sys.exit(f"status_terms: no register matches {args.cone}")
     order = []
-    seen = set()
+    state = {}
     leaves = set()
 
-    def visit(net):
-        stack = [(net, False)]
-        while stack:
-            current, done = stack.pop()
-            if done:
-                order.append(current)
-                continue
-            if current in seen or current is None:
-                continue
-            seen.add(current)
-            drivers = netlist.drivers.get(current, [])
-            if len(drivers) != 1:
-                leaves.add(current)
-                continue
-            driver, pin = drivers[0]
-            if driver == "<port>" or netlist.instances[driver][0].startswith(SEQUENTIAL):
-                leaves.add(current)
-                continue
-            stack.append((current, True))
-            for input_pin, nets in netlist.instances[driver][1].items():
-                if input_pin not in OUTPUT_PINS:
-                    for other in nets:
-                        stack.append((other, False))
+    def inputs(net):
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1 or drivers[0][0] == "<port>" or \
+                netlist.instances[drivers[0][0]][0].startswith(SEQUENTIAL):
+            leaves.add(net)
+            return None
+        pins = netlist.instances[drivers[0][0]][1]
+        return [other for pin, nets in pins.items() if pin not in OUTPUT_PINS for other in nets if other is not None]
 
+    # Depth first, each net after the nets that its driver reads.
     for name in read_registers:
-        visit(netlist.instances[name][1]["D"][0])
+        root = netlist.instances[name][1]["D"][0]
+        if root in state:
+            continue
+        state[root] = 1
+        stack = [(root, iter(inputs(root) or []))]
+        while stack:
+            net, pending_inputs = stack[-1]
+            for other in pending_inputs:
+                if state.get(other) == 1:
+                    sys.exit(f"status_terms: the cone has a combinational loop through {unescape(other)}")
+                if other not in state:
+                    state[other] = 1
+                    stack.append((other, iter(inputs(other) or [])))
+                    break
+            else:
+                stack.pop()
+                state[net] = 2
+                if net not in leaves:
+                    order.append(net)
 
     # PATTERNS
     # Leaves are random, except the address, which is drawn from the register addresses, state words and
