@@ -157,9 +157,13 @@ $(eval $(eq_800c_rtl))
 eco-800c: $(B9_LAYOUT)/$(TOP).gds $(EQ_ROOT)/eco800c_synth/pass $(EQ_ROOT)/eco800c_rtl/pass eco-report-800c
 
 # No cell may be added, removed, moved or resized, and no shape above M4 may change. The report names the cells
-# rewired, with their distance to the nets they joined, the nets rerouted and the layers that changed.
+# rewired, with their distance to the nets they joined, the nets rerouted and the layers that changed. The
+# spares stand as in the 770 MHz layout, and only those that the stage used are rewired.
 eco-report-800c:
-	python3 scripts/eco_report.py --touch-limit 0 $(B8_LAYOUT)/$(TOP).def $(B9_LAYOUT)/$(TOP).def
+	python3 scripts/eco_report.py --touch-limit 0 --used-spares $$(paste -sd, $(B9_LAYOUT)/used_spares.txt) \
+	  $(B8_LAYOUT)/$(TOP).def $(B9_LAYOUT)/$(TOP).def
+	python3 scripts/spare_report.py $(B9_LAYOUT)/$(TOP).def --reference $(FINAL_DEF) \
+	  --used $$(paste -sd, $(B9_LAYOUT)/used_spares.txt)
 	python3 scripts/metal_eco_report.py $(B8_LAYOUT)/$(TOP).def $(B9_LAYOUT)/$(TOP).def \
 	  $(foreach lef,$(B9_LEFS),--lef $(lef)) --held $(B9_HELD) --nets $(B9_LAYOUT)/changed_nets.txt \
 	  $(foreach pattern,$(B9_REWIRED),--rewired $(pattern)) | tee $(B9_LAYOUT)/metal_eco_report.txt; \
