@@ -50,8 +50,9 @@ foreach net [$block getNets] {
 set cell_count [llength [$block getInsts]]
 
 # REVISION FIELD
-# Each ID bit moves to the tie cell of its value in the patched package. The cell that carried it keeps the
-# other cell's open net, if it had one.
+# Each ID bit moves to the tie cell of its value in the patched package. The cell that carried it takes the
+# other cell's open net, or a new one, because sign-off's frozen comparison counted a tie cell that lost its only
+# net as removed.
 set revision [expr {$::env(ECO_REVISION)}]
 for {set bit 0} {$bit < 8} {incr bit} {
   set high [[find_inst "u_regport.g_revision\\\[$bit\\\].u_bit.u_hi"] findITerm H]
@@ -69,7 +70,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set open_net [$wanted getNet]
   join_pin $carrier NULL
   join_pin $wanted $bit_net
-  if {$open_net ne "NULL"} { join_pin $carrier $open_net }
+  if {$open_net eq "NULL"} { set open_net [odb::dbNet_create $block "eco800c_revision_open_$bit"] }
+  join_pin $carrier $open_net
   puts "eco-800c: ID bit $bit ([$bit_net getName]) moves to [[$wanted getInst] getName]"
 }
 
