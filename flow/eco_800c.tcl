@@ -137,7 +137,7 @@ proc net_distance {net xy} {
   return $best
 }
 
-# Levels of a net's wire above the ECO layers, where a new branch could leave them.
+# Whether a net has wire above the ECO layers. In a trial the router took the new branch of such a net up to M5.
 set eco_top_level [[[[ord::get_db] getTech] findLayer [lindex [split $eco_signal_layers -] 1]] getRoutingLevel]
 proc upper_wire {net} {
   set wire [$net getWire]

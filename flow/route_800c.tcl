@@ -97,19 +97,16 @@ dict for {name net} $changed {
   if {[lsearch -exact $upper $name] < 0 && [top_level $net] > $eco_top_level} { lappend again $name }
 }
 puts "route-800c: [llength $again] nets routed again below $eco_top: $again"
-set routed [open $out.nets w]
 if {[llength $again]} {
   dict for {name net} $changed {
     if {[lsearch -exact $again $name] < 0} { hold $net }
   }
   foreach name $again {
     odb::dbWire_destroy [[dict get $changed $name] getWire]
-    puts $routed $name
   }
   global_route -verbose
   detailed_route -bottom_routing_layer $eco_bottom -top_routing_layer $eco_top -droute_end_iter 64 \
     -output_drc $out.again_drc.rpt -verbose 1
   write_def $out.again.def
 }
-close $routed
 puts "route-800c: [expr {[clock seconds] - $started}] s"
