@@ -528,8 +528,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
 puts "eco-800b: $term_pins read-multiplexer pins take the new terms"
 
 # REVISION FIELD
-# ID bit 0 moves from its wrapper's tie-low cell to its tie-high cell, and the tie-low output is left open. Both
-# cells stay where they are, and dont_touch is lifted only for the move.
+# ID bit 0 moves from its wrapper's tie-low cell to its tie-high cell, and the two cells swap nets, so the
+# tie-low keeps a net without loads. Sign-off's frozen comparison counts a cell left with no net at all as
+# removed, and revision 800c's as added. Both cells stay where they are, and dont_touch is lifted only for the
+# move.
 set revision_hi [$block findInst {u_regport.g_revision\[0\].u_bit.u_hi}]
 set revision_lo [$block findInst {u_regport.g_revision\[0\].u_bit.u_lo}]
 if {$revision_hi eq "NULL" || $revision_lo eq "NULL"} { error "eco-800b: the revision cells of ID bit 0 are missing" }
@@ -541,13 +543,19 @@ if {$open_net ne "NULL" && ([signal_loads $open_net] || [llength [$open_net getB
 }
 set touch_states [lmap object [list $revision_hi $revision_lo $bit_net] { $object isDoNotTouch }]
 foreach object [list $revision_hi $revision_lo $bit_net] { $object setDoNotTouch 0 }
+if {$open_net ne "NULL"} { $open_net setDoNotTouch 0 }
 [$revision_lo findITerm L] disconnect
 if {$open_net ne "NULL"} {
   [$revision_hi findITerm H] disconnect
-  odb::dbNet_destroy $open_net
+} else {
+  set open_net [odb::dbNet_create $block {u_regport.g_revision[0].u_bit.open}]
 }
 [$revision_hi findITerm H] connect $bit_net
-$bit_net rename {u_regport.g_revision\[0\].u_bit.high}
+[$revision_lo findITerm L] connect $open_net
+set open_name [$open_net getName]
+$open_net rename {u_regport.g_revision[0].u_bit.swap}
+$bit_net rename $open_name
+$open_net rename {u_regport.g_revision[0].u_bit.low}
 foreach object [list $revision_hi $revision_lo $bit_net] state $touch_states { $object setDoNotTouch $state }
 puts "eco-800b: ID bit 0 now on [$revision_hi getName], [signal_loads $bit_net] loads"
 
