@@ -94,7 +94,8 @@ own-checks-lane:
 
 own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \
-            spare-report spare-report-grades spare-report-fault eco-report-fault
+            spare-report spare-report-grades spare-report-fault eco-report-fault \
+            eco-report-800c clock-check-800c scan-check-800c xcheck-800c check-faults-800c faults-800c
 
 # SPARE CELLS
 # The 770 MHz layout on its own; any other layout (SPARE_DEF) against it, with the spares that a metal-only ECO
@@ -109,6 +110,7 @@ spare-report:
 spare-report-grades:
 	python3 scripts/spare_report.py $(ECO_BUILD)/final/$(TOP).def --reference $(FINAL_DEF)
 	python3 scripts/spare_report.py $(ECO850_BUILD)/final/$(TOP).def --reference $(FINAL_DEF)
+	python3 scripts/spare_report.py $(B8_LAYOUT)/$(TOP).def --reference $(FINAL_DEF)
 
 # The report has to refuse a moved spare, a spare of another master, an unused spare off its tie net, a spare on
 # a scan chain and a cell too far from every cluster (exit 1).
@@ -158,7 +160,8 @@ check: lint lock xcheck
 # (PASS lint 5 s), which build/ci/results keeps; a step that leaves no line fails. Threads are pinned for each step
 # (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
 # busy, 4 for ci-early, whose two audits wait for each other below 4, and CI_THREADS for the others: about 6 cores.
-CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b place-ci ci-early eq-place floorplan-check
+CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early eq-place \
+            floorplan-check
 CI_RESULTS := $(BUILD)/ci/results
 CI_ALONE := ci-bench
 CI_THREADS := 2
