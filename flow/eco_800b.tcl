@@ -548,14 +548,14 @@ if {$open_net ne "NULL"} { $open_net setDoNotTouch 0 }
 if {$open_net ne "NULL"} {
   [$revision_hi findITerm H] disconnect
 } else {
-  set open_net [odb::dbNet_create $block {u_regport.g_revision[0].u_bit.open}]
+  set open_net [odb::dbNet_create $block {u_regport.g_revision\[0\].u_bit.open}]
 }
 [$revision_hi findITerm H] connect $bit_net
 [$revision_lo findITerm L] connect $open_net
 set open_name [$open_net getName]
-$open_net rename {u_regport.g_revision[0].u_bit.swap}
+$open_net rename {u_regport.g_revision\[0\].u_bit.swap}
 $bit_net rename $open_name
-$open_net rename {u_regport.g_revision[0].u_bit.low}
+$open_net rename {u_regport.g_revision\[0\].u_bit.low}
 foreach object [list $revision_hi $revision_lo $bit_net] state $touch_states { $object setDoNotTouch $state }
 puts "eco-800b: ID bit 0 now on [$revision_hi getName], [signal_loads $bit_net] loads"
 
