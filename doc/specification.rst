@@ -1508,12 +1508,31 @@ a write waits, and both equivalence checks would fail (design review R15-4). In 
 800b D is the read multiplexer's bit 1, which is 0 for STATUS, so the OR gives the new read value; in every
 other cycle the term is 0 and D is unchanged.
 
-The term is built from two spares of one cluster near the register port: an AND2 of ``seq_pending`` and the
-decode, and an AO22 whose first pair is that AND and the strobe and whose second pair is the old D net on
-both inputs. The decode is taken from an existing net of the read multiplexer where one equals the STATUS
-decode qualified by the strobe or alone. The nets where the term joins, as named in the 800b netlist, are
-listed in the run record *Release 1.5* and the stage's report; where no net of the multiplexer serves, the
-decode is built from spare NAND2, NOR2 and AND2 cells and the report lists them.
+The term is built from spares of one cluster near the register port. ``scripts/status_terms.py`` simulates
+the 800b netlist's logic on random patterns and lists the existing nets that carry the pieces of the term, and
+the stage takes the first recipe whose pieces all exist. In the 800b netlist of release 1.5 these are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net (800b netlist)
+     - Function
+   * - ``_024864_`` and ``_024971_``
+     - two nets of the read multiplexer's address decode whose AND is the STATUS decode (``core_addr`` is
+       0x0004)
+   * - ``eco800b_013878``
+     - the inverse of ``seq_pending``, a buffer-tree net that revision 800b's stage built
+   * - ``_031758_``
+     - the load strobe of ``core_rdata`` from the read multiplexer
+   * - ``_035684_``
+     - the old D net of ``u_regport.core_rdata[1]``
+
+The term then takes three spares of cluster ``spare_03_00``, 9.0 um from the register's D pin. A NAND2 of the
+two decode nets gives the inverted decode (``eco800c_term_0``), a NOR2 of that and ``eco800b_013878`` gives
+``seq_pending`` & decode (``eco800c_term_1``), and an AO22 whose first pair is that net and the strobe and whose
+second pair is the old D net on both inputs drives the register's D pin (``eco800c_term_2``). No AND2 is used,
+since ``seq_pending`` is found only inverted near the port.
 
 The revision field moves bits 0 and 1 (0x01 in 800b to 0x02): bit 0's net goes from the TIEHI to the TIELO of
 its wrapper, bit 1's from the TIELO to the TIEHI.
@@ -1522,8 +1541,8 @@ ECO on the layout
 ~~~~~~~~~~~~~~~~~
 
 The stage (``make eco-800c``) reads the routed 800b database and finds every object by query: the revision
-cells by name, the register, its D net and the strobe and decode nets through the pins they reach, and the
-nearest cluster with free AND2 and AO22 cells by distance from the register's D pin.
+cells by name, the register, its D net and the strobe and decode nets by their function, and the
+nearest cluster whose spares the recipe needs are free, by distance from the register's D pin.
 
 - Only connections change. The spares' inputs are lifted off their tie net and put on the functional nets,
   their outputs joined, and the register's D pin moved to the AO22's output.
