@@ -79,18 +79,20 @@ signoff-770:
 signoff-%:
 	signoff run signoff/$(TOP)_$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(TOP)_$*
 
+# Each lane's own steps run one at a time (-j 1), since a stage's report target follows its layout only by
+# order and not by a prerequisite.
 signoff-lane-grades:
-	$(MAKE) signoff-770
-	$(MAKE) signoff-800
-	$(MAKE) signoff-850
+	$(MAKE) -j 1 signoff-770
+	$(MAKE) -j 1 signoff-800
+	$(MAKE) -j 1 signoff-850
 signoff-lane-revisions:
-	$(MAKE) eco-800b views-800b eco-800c views-800c
+	$(MAKE) -j 1 eco-800b views-800b eco-800c views-800c
 	$(MAKE) -j 2 signoff-lane-revision-runs own-checks-lane
 signoff-lane-revision-runs:
-	$(MAKE) signoff-800b
-	$(MAKE) signoff-800c
+	$(MAKE) -j 1 signoff-800b
+	$(MAKE) -j 1 signoff-800c
 own-checks-lane:
-	$(MAKE) THREADS=$(CHECK_THREADS) own-checks
+	$(MAKE) -j 1 THREADS=$(CHECK_THREADS) own-checks
 
 own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \
