@@ -7,8 +7,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions signoff-lane-revision-runs \
-        own-checks-lane \
+        release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions \
         ci-bench ci-early floorplan-check design-files faults-800b faults-800c unchanged-800b spare-report \
         spare-report-grades spare-report-fault
 
@@ -62,8 +61,9 @@ lock:
 	signoff lock
 
 # The whole sign-off. The grades are built first, one after the other, since each starts from the one before.
-# Their sign-off runs then go in one lane while the revisions are built in a second, whose own sign-off runs
-# follow beside the own checks. At most two sign-off runs share the memory at any time.
+# Their sign-off runs then go in one lane, while a second lane builds the revisions, runs the own checks and
+# then the revisions' sign-off runs. At most two sign-off runs share the memory, and never beside the fault
+# runs' compiles: a sign-off run was killed for memory with both beside it.
 GRADES          := 800 850 800b 800c
 SIGNOFF_THREADS ?= 6
 CHECK_THREADS   ?= 3
@@ -87,12 +87,9 @@ signoff-lane-grades:
 	$(MAKE) -j 1 signoff-850
 signoff-lane-revisions:
 	$(MAKE) -j 1 eco-800b views-800b eco-800c views-800c
-	$(MAKE) -j 2 signoff-lane-revision-runs own-checks-lane
-signoff-lane-revision-runs:
+	$(MAKE) -j 1 THREADS=$(CHECK_THREADS) own-checks
 	$(MAKE) -j 1 signoff-800b
 	$(MAKE) -j 1 signoff-800c
-own-checks-lane:
-	$(MAKE) -j 1 THREADS=$(CHECK_THREADS) own-checks
 
 own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \

@@ -182,9 +182,10 @@ Scan
 
 The block has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``cfg_clk``, and each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains are stitched one clock gate at a time (specification, Scan), and the
-``clk`` chains differ in length by at most six flip-flops. In revision 800b chain 0 holds the 65 new flip-flops
-and is 2,220 long, against 2,155 for chains 1 to 6. The lengths are reported with the hand-off. The top
-connects the chains to its test controller and shifts at 100 MHz with both clocks at 10 ns.
+``clk`` chains differ in length by at most six flip-flops: 2,155 each in the grades, and in revisions 800b
+and 800c, which add 65 flip-flops, 2,165 in chains 0 to 5 and 2,160 in chain 6. Chain 7 has 87. The spare
+flip-flops are on no chain. The top connects the chains to its test controller and shifts at 100 MHz with both
+clocks at 10 ns.
 
 Power
 -----
@@ -222,9 +223,9 @@ Hand-off views
 --------------
 
 The Makefile builds these views for each grade from its routed database, the 770 MHz layout after leakage
-recovery, the 800 and 850 MHz layouts after their ECO rounds and revision 800b's layout after its functional
-ECO, in ``build/views/770``, ``build/views/800``, ``build/views/850`` and ``build/views/800b`` (``make views
-views-800 views-850 views-800b``). The
+recovery, the 800 and 850 MHz layouts after their ECO rounds, revision 800b's layout after its functional ECO
+and revision 800c's after its metal-only ECO, in ``build/views/770``, ``build/views/800``, ``build/views/850``,
+``build/views/800b`` and ``build/views/800c`` (``make views views-800 views-850 views-800b views-800c``). The
 router's M4 wire ends on the fakeram signal pins are pulled 16 nm outwards in the DEF, so that each lies 40 nm
 from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 nm from it.
 
@@ -254,45 +255,69 @@ from the macro's M4 supply stripe, where the abstract leaves the pin itself 24 n
 Revisions
 ---------
 
-The three grades and revision 800b share the outline, pins, macros, power grid and clock tree. The grades
-differ in the clock period and in the cells that the ECO rounds gave another threshold or size. Revision 800b is
-the 800 MHz grade with a writable SEQUENCE register and its own RELEASES counter (interface, Registers), added
-by a functional ECO.
+The three grades and revisions 800b and 800c share the outline, pins, macros, power grid, clock tree and spare
+cells. The grades differ in the clock period and in the cells that the ECO rounds gave another threshold or
+size. Revision 800b is the 800 MHz grade with a writable SEQUENCE register and its own RELEASES counter
+(interface, Registers), added by a functional ECO. Revision 800c is 800b with STATUS[1], added by a change of
+the metal and via layers M1 to M4 alone. Software tells them apart by ID[7:0] (interface, Revisions).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 16 17 17 17 17
 
    * - Item
      - 770 MHz
      - 800 MHz
      - 850 MHz
      - 800b
+     - 800c
+   * - ID
+     - 0x534E0100
+     - 0x534E0100
+     - 0x534E0100
+     - 0x534E0101
+     - 0x534E0102
    * - ``clk`` period in ``func``
      - 1.298 ns
      - 1.25 ns
      - 1.176 ns
+     - 1.25 ns
      - 1.25 ns
    * - Port budgets outside the block
      - 770 MHz column above
      - 800 MHz column above
      - 850 MHz column above
      - 800 MHz column above
+     - 800 MHz column above
    * - Cells
      - leakage-recovered layout, most logic in RVT
-     - the same cells, with one ECO round's Vt swaps and sizes (393 cells)
-     - the 800 MHz cells, with one more round's Vt swaps and sizes (1,972 cells against 770 MHz, 22 moved)
-     - the 800 MHz cells and 470 new ones, 5 resized, 2 moved
+     - the same cells, with one ECO round's Vt swaps and sizes (@800CELLS@)
+     - the 800 MHz cells, with one more round (@850CELLS@ against 770 MHz)
+     - the 800 MHz cells and @800BCELLS@
+     - the 800b cells, three spares rewired
    * - Registers
      - SEQUENCE read-only
      - SEQUENCE read-only
      - SEQUENCE read-only
      - SEQUENCE writable, RELEASES its own counter
+     - as 800b, and STATUS[1]
    * - Power at TT, IR drop
-     - 40.95 mW, 1.73%
-     - 41.59 mW, 1.77%
-     - 42.81 mW, 1.83%
-     - 41.65 mW, 1.77%
+     - @770PWR@
+     - @800PWR@
+     - @850PWR@
+     - @800BPWR@
+     - @800CPWR@
+
+Spare cells
+-----------
+
+Every revision carries 72 clusters of spare cells (1,046 cells) on a 25 um grid, for later changes of metal
+alone (specification, Spare cells). No standard cell is more than 18.4 um from a cluster. Each cluster
+``spare_CC_RR`` holds two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AO22x1, an OA21x2, two
+BUFx4f, an SDFHx1 and, in 38 clusters, an ICGx2, all LVT, with every input on the cluster's own TIELO
+(``spare_CC_RR_tie``) and every output open. The spare flip-flops and clock gates have no clock, and no spare
+is on a scan chain. ``make spare-report`` lists them by cluster, with their places, from any layout. Revision
+800c used three spares of cluster ``spare_03_00``, near the register port.
 
 Changes since release 1.0
 -------------------------
