@@ -291,9 +291,9 @@ the metal and via layers M1 to M4 alone. Software tells them apart by ID[7:0] (i
      - 800 MHz column above
    * - Cells
      - leakage-recovered layout, most logic in RVT
-     - the same cells, with one ECO round's Vt swaps and sizes (@800CELLS@)
-     - the 800 MHz cells, with one more round (@850CELLS@ against 770 MHz)
-     - the 800 MHz cells and @800BCELLS@
+     - the same cells, with one ECO round's Vt swaps and sizes (371 cells, 2 moved)
+     - the 800 MHz cells, with one more round (1,399 added, 504 moved, 6,628 resized against 770 MHz)
+     - the 800 MHz cells and 500 new ones, 13 resized, 1 moved
      - the 800b cells, three spares rewired
    * - Registers
      - SEQUENCE read-only
@@ -302,11 +302,11 @@ the metal and via layers M1 to M4 alone. Software tells them apart by ID[7:0] (i
      - SEQUENCE writable, RELEASES its own counter
      - as 800b, and STATUS[1]
    * - Power at TT, IR drop
-     - @770PWR@
-     - @800PWR@
-     - @850PWR@
-     - @800BPWR@
-     - @800CPWR@
+     - 40.90 mW, 1.76%
+     - 41.54 mW, 1.80%
+     - 42.93 mW, 1.87%
+     - 41.61 mW, 1.80%
+     - 41.53 mW, 1.79%
 
 Spare cells
 -----------
@@ -378,3 +378,21 @@ release 1.3's (the only RTL change is in assertions, which synthesis does not re
 - Chain 0 is 65 flip-flops longer (Scan).
 - It draws 41.65 mW at TT on the workload, with a static IR drop of 1.77%.
 - Its views are in ``build/views/800b``, with the same pin order as the other revisions.
+
+Changes since release 1.4
+-------------------------
+
+Release 1.5 puts spare cells and revision cells into the base, rebuilds every grade and revision on it, and adds
+revision 800c.
+
+- Every revision's netlist, Liberty, LEF, SPEF and GDS are new. Pins, pin order, outline, macros, grid and port
+  budgets do not change. Insertion at the latest sink is 316.3 ps at SS, 251.8 ps at TT and 218.1 ps at FF in
+  the 770 MHz layout (was 302.8, 240.4 and 209.6 ps), with 41.9 ps of skew at SS. The Liberty views carry these
+  figures.
+- ID[7:0] reads 0x00 in the grades, 0x01 in 800b and 0x02 in 800c (interface, Revisions).
+- Revision 800c adds STATUS[1], which reads 1 while a written SEQUENCE value is still waiting. Software that reads
+  it as 0 after a SEQUENCE write knows that the next release carries the written number or a later one. 800c's
+  views are in ``build/views/800c``, with the pin order of the other revisions. It differs from 800b in M1 to M4
+  and V1 to V3 alone.
+- 800b's ``clk`` chains are equal again (Scan).
+- Spare cells for later changes of metal alone are listed under Spare cells above.

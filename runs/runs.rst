@@ -47,12 +47,17 @@ release14 770 MHz           sign-off      +51.4     0         +10.8     0       
 release14 800 MHz (1.25 ns) sign-off      +17.1     0         +10.8     0          0         11,316      012
 release14 850 MHz (1.176)   sign-off      +16.3     0         +10.7     0          0         11,317      012
 release14 800b (1.25 ns)    sign-off      +14.9     0         +10.8     0          0         11,376      012
+release15 770 MHz           sign-off      +41.3     0         +9.2      0          0         11,477      013
+release15 800 MHz (1.25 ns) sign-off      +12.6     0         +9.3      0          0         11,477      013
+release15 850 MHz (1.176)   sign-off      +32.2     0         +9.3      0          0         11,633      013
+release15 800b (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      013
+release15 800c (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      013
 =========================== ============= ========= ========= ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the
 sign-off command holds later runs to it. The record column names the run record by its number in this folder.
 ``excerpts/`` holds short excerpts of the release runs' timing and IR reports, written by
 ``scripts/signoff_excerpts.py``, the power breakdowns of ``release11``, ``release12`` and the 850 MHz grade of
-``release13`` and revision 800b of ``release14``, written by ``scripts/power_breakdown.py``, and the activity
+``release13``, revision 800b of ``release14`` and revision 800c of ``release15``, written by ``scripts/power_breakdown.py``, and the activity
 probe's output (``tools/activity_probe.sh``) at seed 7 on the RTL of releases 1.1 and 1.2 (releases 1.3 and 1.4
 have the same synthesized RTL).
