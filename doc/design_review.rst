@@ -9,7 +9,9 @@ layout and sign-off runs. C findings come from reviews of later changes to a uni
 surviving mutant, each by a reviewer who had no part in the change, and a C row with no failing case records what was checked. R14 findings
 come from a review of revision 800b's change (a writable SEQUENCE), made by reading the interface, the
 specification and the change before any patch was written. R15 findings come from reading release 1.5's
-change (spare cells, revision cells and revision 800c) against the flow scripts before it was built. The
+change (spare cells, revision cells and revision 800c) against the flow scripts before it was built. R16
+findings come from reading the plan of the 16-level derivative against the RTL, the flow scripts and the
+revisions' patches before any of it was changed. The
 design was changed as the fix column says, and the specification describes the result.
 
 The last column names the testbench runs (``test=`` with the seeds and options of the design description), the
@@ -283,6 +285,40 @@ sequence number against the reference model.
      - The term is ANDed with the strobe that loads ``core_rdata`` from the read multiplexer (specification,
        Metal-only ECO (revision 800c)).
      - equiv and rtl of the 800c sign-off run, run record *Release 1.5*
+   * - R16-1
+     - A product code in ID[15:8] changes lines that are context in the 800b and 800c RTL, bench and fault
+       patches, so the patches reject those hunks, and the revisions' CI steps and ``make signoff`` fail.
+     - high
+     - The patches are made again on the new text, the bench takes its expected ID from the define, and the
+       12-level synthesis and the 800b and 800c patched syntheses are proved equal to release 1.5's netlists.
+     - CI's 800b and 800c steps, ``make eq-previous`` for the three netlists, both fault runs, run record
+       *Release 1.6*
+   * - R16-2
+     - The define reaches only the sign-off command. Synthesis, the equivalence reference, the bench runner and
+       the four-state check read the RTL without it, and the floorplan check reads ``LEVELS`` from the
+       package's text, so the derivative's build synthesizes eleven macros and passes CI, or the block's
+       floorplan check fails on every landing.
+     - high
+     - Every step takes the define from the design description (specification, 16-level derivative).
+     - 13 macros in the derivative's netlist, its floorplan check failing on an 11-macro netlist, run record
+       *Release 1.6*
+   * - R16-3
+     - A centred row in a core at the 1.2 aspect limit still overlaps the state macro's cut by about 5 um, so a
+       wider core alone does not keep the west column.
+     - medium
+     - The row moves east or the state macro moves, compared at trial placement.
+     - the derivative's floorplan check and trial placement, run record *Release 1.6*
+   * - R16-4
+     - The derivative's mutants and coverage in CI would take CI past 20 minutes.
+     - medium
+     - CI runs the derivative's lock, design and bench, and its mutants and coverage run in its sign-off.
+     - ``.ci/run`` in a clean clone, timed, run record *Release 1.6*
+   * - R16-5
+     - The store's write queue and patch slots are literal 12s, though the plan sizes the queue at ``LEVELS``
+       entries or more.
+     - low
+     - Both are derived from ``LEVELS``.
+     - a bench step at 16 levels that fills them, run record *Release 1.6*
 
 Also checked without fault: area and utilization, pins per edge, the 20 um pin channels, uncontended latency,
 compare and shift at 1.25 ns after B5 (thin), the release pointer chase and clock insertion (tight). IR drop

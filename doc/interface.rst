@@ -216,7 +216,8 @@ Ack (``gw_ack_data``)
      - entry accepted and released at once as a one-order work item
    * - 3
      - ladder full
-     - entry whose ladder holds ``LEVELS`` levels and no level at its trigger price
+     - entry whose ladder holds ``LEVELS`` levels (12 in the block, 16 in the derivative) and no level at its
+       trigger price
    * - 4
      - store full
      - entry with no free record
@@ -367,7 +368,7 @@ The checks are made in this order, and the first that applies gives the ack.
    * - a used level has the trigger price
      - 1
      - appended to that level
-   * - all ``LEVELS`` levels used
+   * - all ``LEVELS`` levels used (12 in the block, 16 in the derivative)
      - 3
      - nothing
    * - otherwise
@@ -387,7 +388,8 @@ Prints cross as follows, with *L* the instrument's last print.
 - *p* = *L* crosses nothing. Every print then sets *L* = *p*.
 
 Crossed orders are released in trigger order and within a level in the order they were entered, one
-``mc_release`` transfer each, or rejected with ack 10. A LIT buy is rejected when its limit is above the upper
+``mc_release`` transfer each, or rejected with ack 10. A print can cross every level of a ladder, 12 in the block
+and 16 in the derivative, and its orders leave as one work item. A LIT buy is rejected when its limit is above the upper
 band and a LIT sell when its limit is below the lower band. MIT orders are never band-checked.
 
 Cancels
@@ -449,8 +451,9 @@ read 0 and ignore writes. Writes to read-only registers are ignored and acked.
    * - 0x0000
      - ID
      - R
-     - 0x534E0100
-     - constant: [31:8] 0x534E01, [7:0] revision (see Revisions)
+     - 0x534E0100 (0x534E0200 in the derivative)
+     - constant: [31:16] 0x534E, [15:8] product (0x01 at 12 levels, 0x02 at 16), [7:0] revision (see
+       Revisions)
    * - 0x0004
      - STATUS
      - R
@@ -534,8 +537,9 @@ In revision 800b SEQUENCE is writable, and RELEASES has its own counter.
 Revisions
 ~~~~~~~~~
 
-ID[7:0] tells the revisions apart. Each bit is wired to a tie-high or a tie-low cell, so a later revision made
-by a change of metal alone can set it.
+ID[15:8] tells the products apart: 0x01 for the block at 12 levels per ladder and 0x02 for the 16-level
+derivative. ID[7:0] tells the revisions of a product apart. Each of its bits is wired to a tie-high or a tie-low
+cell, so a later revision made by a change of metal alone can set it.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +557,10 @@ by a change of metal alone can set it.
    * - 800c
      - 0x534E0102
      - as 800b, and STATUS[1]
+   * - 16-level derivative, 770 and 800 MHz
+     - 0x534E0200
+     - 16 levels per ladder (a full ladder, a print that crosses every level and the largest work item hold 16
+       levels, not 12), and the store's write queue and patch slots hold 16 entries. Otherwise as the grades
 
 In revision 800c STATUS[1] reads 1 from the cycle in which a SEQUENCE write is served until the written value
 takes effect, and 0 otherwise. It is 1 exactly when a SEQUENCE read served in the same cycle returns a written

@@ -58,6 +58,7 @@ Units
 Sizes, field positions and codes live in the package ``tob_pkg``. The sizing parameter is ``LEVELS``, the
 number of levels per ladder (even, 12 to 18), with ``LEVELS/2`` ladder macros. Trial synthesis at 12, 14, 16 and
 18 levels (run record *Trial synthesis and the choice of LEVELS*) set it to 12, and figures below are for 12.
+The 16-level derivative (16-level derivative) is the same RTL at 16, and the define ``TOB_LEVELS`` sets it.
 
 Memories
 --------
@@ -1565,3 +1566,124 @@ Limits
   change of a few gates near one place adds at most about 40 um of wire.
 - STATUS[1] is built in the layout from the strobe and decode of 800b's netlist, so 800c's netlist differs from
   a fresh synthesis of its RTL in structure, not in function, which both equivalence checks prove.
+
+16-level derivative
+-------------------
+
+The statement of work plans 16 levels per ladder and 13 macros. The block was built at 12 levels, because that
+setting came nearest the planned cell count (Units). The derivative is the same RTL at ``LEVELS`` 16, built by
+the same flow and signed off against the same limits, at 770 MHz from the RTL and at 800 MHz by one timing ECO
+round on its routed layout. It is a second product beside the block, not a revision of it: the block, its
+grades and its revisions stay as they are.
+
+What differs
+~~~~~~~~~~~~
+
+``LEVELS`` comes from the define ``TOB_LEVELS``, 12 unless a design description sets it. The derivative's design
+descriptions set it to 16 for the design and the bench, and every step that reads the RTL takes it from there:
+synthesis, both equivalence jobs, lint, the bench runner, the four-state and scan checks, and the floorplan
+check, which compares the ladder macros of the netlist with ``LEVELS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Block
+     - Derivative
+   * - Levels per ladder
+     - 12
+     - 16
+   * - Ladder macros 256x128
+     - 6
+     - 8
+   * - Macros in all
+     - 11
+     - 13
+   * - Ladder row (bits)
+     - 768
+     - 1,024
+   * - Ladder row on the die
+     - 3 pairs, 160.3 um
+     - 4 pairs, 213.8 um
+   * - Store write queue and patch slots per macro
+     - 12
+     - 16
+   * - ID (product code in ID[15:8])
+     - 0x534E0100
+     - 0x534E0200
+
+The store's write queue and patch slots are sized at ``LEVELS`` entries, as the plan sizes the queue, so that a
+walk of a full ladder fits whatever the depth. At 12 levels this is the block's figure, and its netlist does
+not change.
+
+Outline
+~~~~~~~
+
+The outline is derived from the derivative's first synthesis at 770 MHz, as the block's was at RTL freeze, at
+46% of cells plus macros over the core. Synthesis gives 64,853 cells, 16,464 of them registers, and
+27,062.9 um2 including the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area (um2)
+   * - 12 macros 256x128, 16.72 x 84 um
+     - 16,853.8
+   * - 1 macro 256x64, 16.72 x 42 um
+     - 702.2
+   * - Standard cells of the first synthesis
+     - 9,506.9
+   * - Total
+     - 27,062.9
+   * - Core at 46%
+     - 58,832, about 242.6 um square
+
+The block's 228.15 um core leaves 34 um at each end of its three-pair row. The four-pair row is 213.8 um long,
+so a centred row in a square core leaves about 14 um at each end. The state macro stands 12 um from the west
+edge with a 2 um cut on each side, so its column reaches 30.7 um and the row must start at least 32.7 um from
+the west edge to keep the west column free from the ingress to the north edge.
+
+- Square core, row centred: about 242.6 x 242.6 um. The row covers the north-west corner, so the ingress and
+  the last-print table lose the room north of the state macro, and the gateway pins' logic moves south or
+  under the row's west end.
+- Wide core, row moved east: the same area at an aspect ratio of up to 1.2, about 265.7 x 221.4 um. A centred
+  row leaves 26 um at each end, short of 32.7 um, so the row is moved east until its west end is 32.7 um or more
+  from the west edge, which leaves about 19 um at the east end.
+
+Both options are built to trial placement and compared on the event-price broadcast to the 16 comparators of
+the engine, the congestion of the four ladder pin channels and the gateway port paths. The run record
+*Release 1.6* gives their figures and the choice.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the block's data flow. The ladder row runs along the north edge in four facing pairs
+with the engine bit-sliced below it in macro order. The order store's two pairs sit on the south edge, 40 um from
+the east edge, the release head is fenced beside the east pins, and the state macro, the ingress and the
+register port keep the block's places relative to the west and south edges.
+
+One set of scripts serves both products. The row, the store pairs, the release fence, the pins, the spare grid
+(one grid point each 25 um, centred on the core, as many as the core's size gives) and the bump list of the
+power configuration are derived from the core outline and the macro count. The outline is the one fixed value
+of each product, kept in the flow's settings by ``LEVELS``. The block's layouts come out as before.
+
+Clock plan
+~~~~~~~~~~
+
+The derivative uses the block's tree (Clock tree): the pin at the south-west corner, a trunk on M7 and M6 to a
+hub at the mean of the sinks with a buffer at most every 130 um, gated branches first and the hub's tree second,
+built in LVT and swapped to SLVT. The core is 14 to 38 um longer on a side and there are about 1,300 more
+registers, so the trunk gets longer by up to a stage, and the latest sink, at 316.3 ps in the block, is expected
+about 10 to 20 ps later, under the 350 ps limit. Insertion and skew are measured at the tree stage of the first
+trial before the rest of the flow.
+
+Power
+~~~~~
+
+The macros draw 12 x 2.0 + 1.2 = 25.2 mW against the block's 21.2 mW (estimates, as in Power grid). Cell power
+scales with the registers, about 9% more than the block's, so about 21.5 mW in cells and 47 mW in all at TT,
+under the block's goal of 54.2 mW. IR drop is expected near the block's 1.8%, since the bump grid and mesh
+spread over the larger die at the same pitch. The run record *Release 1.6* gives the signed-off figures.
