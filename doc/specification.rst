@@ -1423,14 +1423,17 @@ their grid points with their cells side by side in two rows, ties them and saves
 placement then legalizes them with the rest, and they are fixed at once after it, as are the revision cells.
 Combinational spares and the ties are set dont_touch when they are created, since repair would otherwise
 remove spares whose outputs have no load and give each spare input a tie cell of its own. The spare
-flip-flops and clock gates are set dont_touch only after the clock tree, because a dont_touch flip-flop can
-stop the tree builder. A trial here with them held before the tree built without that stop, but the order is
-kept.
+flip-flops and clock gates are set dont_touch only after the clock tree, as design review R15-1 asked, because
+a dont_touch flip-flop can stop the tree builder. No run has shown that stop on a spare. Their clock pins sit
+on the tie net, so the tree builder never reaches them, and a rebuild of release 1.5's 770 MHz layout with
+every spare held at creation wrote the same placement and tree, bit for bit (run record *Release 1.6*). The
+order is kept, since it costs nothing.
 
 Scan flip-flops are swapped in and stitched before the spare stage, so the spares never reach a chain. The
-clusters shift the placement a little, and the tree and finish stages add more hold buffers than before
-(4,043 in the rebuilt 770 MHz layout against 3,266 in the same flow without spares), which costs about
-1.5 ps of hold slack at FF (run record *Release 1.5*).
+clusters shift the placement a little. From the same global placement, the rebuilt 770 MHz layout has 4,043
+hold buffers with the clusters and 3,887 without them, and 5.9 ps more insertion at SS. Both differences lie
+well inside the spread from one placement to the next: with the placement density at 0.61, 0.62 and 0.63, the
+tree stage inserted 2,061, 3,023 and 2,370 hold buffers.
 
 Every stage and script that walks cells by master leaves ``spare_*`` out by name:
 

@@ -270,5 +270,6 @@ Not run or not checked
 - A STATUS[1] of 1 after a write repeated after a core reset cannot be seen at the ports: the output register is
   empty after the reset, so the value takes effect in the next cycle.
 - The new bench steps ran in Verilator only, not in the simulator.
-- The spare flip-flops are held only after the clock tree, as the kit notes advise, but a trial with them held
-  before the tree built without the stop that the notes describe.
+- The spare flip-flops are held only after the clock tree, as design review R15-1 asks, because a held
+  flip-flop can stop the tree builder. No log of this release shows that stop, and a trial with them held
+  before the tree built without it (specification, Spare cells, Stage).
