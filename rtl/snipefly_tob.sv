@@ -177,7 +177,7 @@ module snipefly_tob
   logic [IDX_W-1:0]     st_free_idx;
   logic                 st_link_allow;
   logic                 st_link_waiting;
-  logic [STORE_MACROS-1:0][3:0] st_queue_free;
+  logic [STORE_MACROS-1:0][$clog2(LEVELS + 1)-1:0] st_queue_free;
 
   // UNITS
   tob_ingress u_ingress (

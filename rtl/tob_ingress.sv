@@ -3,7 +3,7 @@
 module tob_ingress
   import tob_pkg::*;
 #(
-  parameter int QUEUE_FREE_W = 4
+  parameter int QUEUE_FREE_W = $clog2(LEVELS + 1)
 ) (
   input  logic                                      clk,
   input  logic                                      rst,

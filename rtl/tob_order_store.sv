@@ -2,7 +2,7 @@
 module tob_order_store
   import tob_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 12,
+  parameter int QUEUE_DEPTH = LEVELS,
   localparam int FREE_W = $clog2(QUEUE_DEPTH + 1)
 ) (
   input  logic                                clk,
@@ -97,7 +97,7 @@ module tob_order_store
   // Every queued change of a record sits in exactly one entry: a patch for a record that waits
   // here is applied to it, and a new record drops the patches queued for its index.
   localparam int RECORD_SLOTS = 4;
-  localparam int PATCH_SLOTS = 12;
+  localparam int PATCH_SLOTS = LEVELS;
   localparam int PATCH_FREE_W = $clog2(PATCH_SLOTS + 1);
 
   logic [1:0]                              record_taken;

@@ -1,8 +1,12 @@
 // Sizes, field positions and codes shared by every unit of the trigger book.
+`ifndef TOB_LEVELS
+`define TOB_LEVELS 12
+`endif
+
 package tob_pkg;
 
   // SIZES
-  localparam int LEVELS = 12;                    // levels per ladder, 12 to 18, even
+  localparam int LEVELS = `TOB_LEVELS;           // levels per ladder, 12 to 18, even
   localparam int LADDER_MACROS = LEVELS / 2;
   localparam int LEVEL_W = 64;
   localparam int ROW_W = LEVELS * LEVEL_W;
@@ -158,7 +162,8 @@ package tob_pkg;
   localparam logic [15:0] REG_LIVE = 16'h0014;
   localparam logic [15:0] REG_SCRATCH = 16'h0018;
   localparam logic [15:0] REG_STATE_BASE = 16'h1000;   // 0x1000 to 0x17FC: {instrument, word, half}
-  localparam logic [23:0] ID_BASE = 24'h534E01;
+  localparam logic [7:0] PRODUCT = LEVELS == 16 ? 8'h02 : 8'h01;   // ID[15:8]
+  localparam logic [23:0] ID_BASE = {16'h534E, PRODUCT};
   localparam logic [7:0] REVISION = 8'h00;            // ID[7:0], one tie cell a bit
   localparam logic [31:0] ID_VALUE = {ID_BASE, REVISION};
 
