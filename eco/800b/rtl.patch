@@ -109,10 +109,10 @@ diff -ru a/rtl/tob_gate.sv b/rtl/tob_gate.sv
 diff -ru a/rtl/tob_pkg.sv b/rtl/tob_pkg.sv
 --- a/rtl/tob_pkg.sv	2026-12-24 15:16:51.124806321 +0000
 +++ b/rtl/tob_pkg.sv	2026-12-24 15:17:09.984719033 +0000
-@@ -159,7 +159,7 @@
-   localparam logic [15:0] REG_SCRATCH = 16'h0018;
+@@ -164,7 +164,7 @@
    localparam logic [15:0] REG_STATE_BASE = 16'h1000;   // 0x1000 to 0x17FC: {instrument, word, half}
-   localparam logic [23:0] ID_BASE = 24'h534E01;
+   localparam logic [7:0] PRODUCT = LEVELS == 16 ? 8'h02 : 8'h01;   // ID[15:8]
+   localparam logic [23:0] ID_BASE = {16'h534E, PRODUCT};
 -  localparam logic [7:0] REVISION = 8'h00;            // ID[7:0], one tie cell a bit
 +  localparam logic [7:0] REVISION = 8'h01;            // ID[7:0], one tie cell a bit
    localparam logic [31:0] ID_VALUE = {ID_BASE, REVISION};

@@ -5,8 +5,8 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
    localparam int INIT_LOW_CYCLES = 250;           // readies stay low this long after rst_n rises (sweep of 256)
    localparam int INIT_LIMIT_CYCLES = 600;
    localparam int REG_TIMEOUT = 400;               // cfg_clk cycles
--  localparam logic [31:0] ID_EXPECTED = 32'h534E_0101;  // interface, Revisions
-+  localparam logic [31:0] ID_EXPECTED = 32'h534E_0102;  // interface, Revisions
+-  localparam logic [31:0] ID_EXPECTED = {16'h534E, LEVELS == 16 ? 8'h02 : 8'h01, 8'h01};  // interface, Revisions
++  localparam logic [31:0] ID_EXPECTED = {16'h534E, LEVELS == 16 ? 8'h02 : 8'h01, 8'h02};  // interface, Revisions
    localparam logic [31:0] SCRATCH_RESET = 32'h0;
    localparam logic [31:0] BASE_PRICE = 32'd100000;
  

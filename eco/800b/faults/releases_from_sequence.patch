@@ -2,7 +2,7 @@
 diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
 --- a/rtl/tob_regport.sv
 +++ b/rtl/tob_regport.sv
-@@ -154,7 +154,7 @@
+@@ -165,7 +165,7 @@
        REG_STATUS:   read_value = {31'd0, init_done};
        REG_SEQUENCE: read_value = seq_pending ? seq_written : seq_next;
        REG_EVENTS:   read_value = events_count;
