@@ -8,7 +8,7 @@ B8_LAYOUT   := $(B8)/layout
 B8_TARGETS  := 'u_regport.seq_written*' 'u_gate.seq_pending*' 'u_gate.release_count*' 'u_gate.u_releases_clock_gate.u_icg'
 
 .PHONY: eco-800b eco-800b-src lint-800b bench-800b faults-800b eco-report-800b clock-check-800b scan-check-800b \
-        xcheck-800b
+        xcheck-800b eq-previous-800b
 
 # PATCHED COPY
 # A patch that does not apply cleanly, or applies with an offset to the wrong place, stops the build.
@@ -35,6 +35,8 @@ $(B8)/synth/$(TOP).v: $(B8_SRC)/applied tools/synth.tcl constraints/func.sdc
 	SYNTH_THREADS=$(THREADS) $(GATESYN) --run-record $(B8)/synth/run.json tools/synth.tcl $(B8)/synth $(B8_RTL) \
 	  > $(B8)/synth/synth.log 2>&1 || { tail -40 $(B8)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|^cells|^area' $(B8)/synth/synth.log
+
+$(eval $(call eq_previous,eq-previous-800b,$(B8)/synth/$(TOP).v,previous_800b))
 
 $(B8)/cones.tcl: $(B8)/synth/$(TOP).v scripts/eco_cones.py scripts/scan_chains.py
 	python3 scripts/eco_cones.py $< $(foreach target,$(B8_TARGETS),--target $(target)) --out $@

@@ -5,7 +5,7 @@ B9          ?= $(BUILD)/eco800c
 B9_SRC      := $(B9)/src
 B9_RTL      := $(B9_SRC)/rtl/tob_pkg.sv $(filter-out $(B9_SRC)/rtl/tob_pkg.sv,$(patsubst rtl/%,$(B9_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 
-.PHONY: eco-800c-src lint-800c bench-800c
+.PHONY: eco-800c-src lint-800c bench-800c eq-previous-800c
 
 # PATCHED COPY
 $(B9_SRC)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*) eco/800b/rtl.patch eco/800b/tb.patch $(wildcard eco/800c/*.patch)
@@ -35,6 +35,8 @@ $(B9)/synth/$(TOP).v: $(B9_SRC)/applied tools/synth.tcl constraints/func.sdc
 	SYNTH_THREADS=$(THREADS) $(GATESYN) --run-record $(B9)/synth/run.json tools/synth.tcl $(B9)/synth $(B9_RTL) \
 	  > $(B9)/synth/synth.log 2>&1 || { tail -40 $(B9)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|^cells|^area' $(B9)/synth/synth.log
+
+$(eval $(call eq_previous,eq-previous-800c,$(B9)/synth/$(TOP).v,previous_800c))
 
 # LAYOUT
 # laypnr changes connections alone on the routed 800b database, routes the changed nets in a session of its own

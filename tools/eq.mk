@@ -9,14 +9,15 @@ eq_space := $(subst ,, )
 eq_comma := ,
 EQ_LIB_LIST = $(subst $(eq_space),$(eq_comma) ,$(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-.PHONY: eq eq-synth eq-place eq-route eq-fault
+.PHONY: eq eq-synth eq-place eq-route eq-fault eq-previous
 
 # REFERENCE
 # golden_x: dont_care is safe only while the reference's x come from the reads past the end that
 # tools/eq_open_values.txt lists, so any other x, z or undriven net stops the check.
-$(EQ_ROOT)/ref/ref.v: $(RTL_FILES) tools/eq_open_values.txt
+$(EQ_ROOT)/ref/ref.v: $(RTL_FILES) tools/eq_open_values.txt $(DEFINES_STAMP)
 	rm -rf $(EQ_ROOT)/ref && mkdir -p $(EQ_ROOT)/ref
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $(TOP) $(foreach define,$(DEFINES),-D $(define)) \
+	  $(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQ_ROOT)/ref/findings.txt -o $(EQ_ROOT)/ref/ref.v.tmp $(RTL_FILES) > $(EQ_ROOT)/ref/ref.log 2>&1 \
 	  || { tail -20 $(EQ_ROOT)/ref/ref.log; exit 1; }
 	grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' $(EQ_ROOT)/ref/findings.txt \
@@ -95,12 +96,14 @@ $(eval $(call eq_fault))
 # AGAINST AN EARLIER SYNTHESIS
 # make eq-previous PREVIOUS_NETLIST=... proves this synthesis equal to an earlier one register by register, for
 # an RTL change that must not change function (the revision cells of release 1.5 against release 1.4).
+# eq-previous-800b and eq-previous-800c do the same for the syntheses of the patched revisions.
+# eq_previous: target, netlist, folder
 define eq_previous
-eq-previous: $(BUILD)/synth/$(TOP).v
-	test -f "$(PREVIOUS_NETLIST)" || { echo "eq-previous: PREVIOUS_NETLIST names no file"; exit 1; }
-	rm -rf $(EQ_ROOT)/previous && mkdir -p $(EQ_ROOT)/previous/in
-	cp $(PREVIOUS_NETLIST) $(EQ_ROOT)/previous/in/previous.v
-	cp $(BUILD)/synth/$(TOP).v $(EQ_ROOT)/previous/in/current.v
+$(1): $(2)
+	test -f "$(PREVIOUS_NETLIST)" || { echo "$(1): PREVIOUS_NETLIST names no file"; exit 1; }
+	rm -rf $(EQ_ROOT)/$(3) && mkdir -p $(EQ_ROOT)/$(3)/in
+	cp $(PREVIOUS_NETLIST) $(EQ_ROOT)/$(3)/in/previous.v
+	cp $(2) $(EQ_ROOT)/$(3)/in/current.v
 	printf '%s\n' \
 	  "input_paths: ['in/previous.v', 'in/current.v']" \
 	  "verilog_design1_top: '$(TOP)'" \
@@ -111,8 +114,8 @@ eq-previous: $(BUILD)/synth/$(TOP).v
 	  "control_rule: off" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQ_BUDGET)" \
-	  "report_json: report.json" > $(EQ_ROOT)/previous/job.yaml
-	$(call eq_run,previous,0)
+	  "report_json: report.json" > $(EQ_ROOT)/$(3)/job.yaml
+	$(call eq_run,$(3),0)
 endef
 
-$(eval $(eq_previous))
+$(eval $(call eq_previous,eq-previous,$(BUILD)/synth/$(TOP).v,previous))

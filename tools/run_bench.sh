@@ -18,7 +18,10 @@ import glob, json, sys
 build, design_file, entries = sys.argv[1], sys.argv[2], sys.argv[3:]
 design = json.load(open(design_file))
 bench = design["bench"]
+defines = {**design.get("defines", {}), **bench.get("defines", {})}
 with open(f"{build}/files.f", "w") as out:
+    for name, value in defines.items():
+        out.write(f"+define+{name}={value}\n")
     for folder in design["inc"] + bench["inc"]:
         out.write(f"+incdir+{folder}\n")
     for path in sorted(glob.glob("models/*.v")) + design["files"] + bench["files"]:

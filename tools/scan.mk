@@ -8,4 +8,4 @@ SCAN_CHECK_DIR ?= $(BUILD)/scan_check
 .PHONY: scan-check
 
 scan-check:
-	tools/scan_check.sh $(SCAN_NETLIST) $(SCAN_CHECK_DIR)
+	SCAN_DEFINES='$(DEFINES)' tools/scan_check.sh $(SCAN_NETLIST) $(SCAN_CHECK_DIR)

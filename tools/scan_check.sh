@@ -1,6 +1,6 @@
 #!/bin/bash
 # Scan shift check of a routed netlist in Poppy, with cell models read from the kit's Liberty.
-# usage: tools/scan_check.sh [NETLIST] [OUT_DIR]
+# usage: tools/scan_check.sh [NETLIST] [OUT_DIR], with the design's defines in SCAN_DEFINES (NAME=VALUE ...)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -35,6 +35,9 @@ yosys -q -l "$out/cells.log" -p "$script write_verilog -noattr $out/cells.v" > /
 
 # SIMULATION
 {
+  for define in ${SCAN_DEFINES:-}; do
+    echo "+define+$define"
+  done
   echo "$root/rtl/tob_pkg.sv"
   echo "$out/cells.v"
   ls "$root"/models/ICG*.v "$root"/models/fakeram_*.v "$root"/tb/ICG*.v

@@ -28,7 +28,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_rtl -top snipefly_tob -language 1800-2017 {*}$rtl_files
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top snipefly_tob -language 1800-2017 {*}$defines {*}$rtl_files
 link_design snipefly_tob
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 

@@ -12,6 +12,10 @@ KLAYOUT      ?= klayout
 OPENROAD     ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Defines of the design description (NAME=VALUE), and a file that changes only with them.
+DEFINES       ?=
+DEFINES_STAMP ?=
+
 RTL_FILES    := $(RTL_DIR)/tob_pkg.sv $(filter-out $(RTL_DIR)/tob_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILES    := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON  := flow/load.tcl flow/settings.tcl $(SDC_FILES)
@@ -26,9 +30,10 @@ MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib
         clock-check vt-check leakage-report
 
 # SYNTHESIS
-$(BUILD)/synth/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc
+$(BUILD)/synth/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc $(DEFINES_STAMP)
 	mkdir -p $(BUILD)/synth
-	SYNTH_THREADS=$(THREADS) $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl $(BUILD)/synth $(RTL_FILES) \
+	SYNTH_THREADS=$(THREADS) SYNTH_DEFINES='$(DEFINES)' $(GATESYN) --run-record $(BUILD)/synth/run.json \
+	  tools/synth.tcl $(BUILD)/synth $(RTL_FILES) \
 	  > $(BUILD)/synth/synth.log 2>&1 || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|^cells|^area|^worst slack' $(BUILD)/synth/synth.log
 
