@@ -3,7 +3,13 @@ TOP      := snipefly_tob
 BUILD    ?= build
 THREADS  ?= 4
 CONFIG   := signoff/$(TOP).toml
-RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN   ?= design.json
+ifeq ($(wildcard $(DESIGN)),)
+$(error the design description $(DESIGN) does not exist)
+endif
+RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+DEFINES  := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines", {}); \
+              print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(DESIGN))
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
@@ -16,10 +22,15 @@ all: check
 # CONTENT STAMPS
 # Every recipe below and in tools/tools.mk compares dates. Before make reads them, each input file whose
 # sha256 is unchanged gets its recorded date back and a changed one is dated now, so stages redo on content.
-STAMPED := design.json $(CONFIG) $(wildcard rtl/*.sv constraints/*.sdc flow/* tools/* models/* scripts/* tb/* tests/cases/* \
+STAMPED := $(sort design.json $(DESIGN)) $(CONFIG) $(wildcard rtl/*.sv constraints/*.sdc flow/* tools/* models/* scripts/* tb/* tests/cases/* \
              eco/*/*.patch eco/*/faults/*.patch)
 STAMPED := $(filter-out %.pyc,$(STAMPED))
 $(shell mkdir -p $(BUILD) && python3 scripts/content_dates.py $(BUILD)/content.json $(STAMPED))
+
+# The defines of the design description go into a file that changes only when they do, so that a build
+# folder made with other defines synthesizes again.
+DEFINES_STAMP := $(BUILD)/defines.txt
+$(shell echo '$(DEFINES)' | cmp -s - $(DEFINES_STAMP) || echo '$(DEFINES)' > $(DEFINES_STAMP))
 
 # FLOW RECIPES
 # synth, floorplan, place, place-ci, cts, route, finish, gds, views and the equivalence targets.
@@ -43,18 +54,20 @@ design-files:
 
 lint: design-files
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) scripts/lint_waivers.vlt $(MODELS) $(RTL)
-	yosys -q -l $(BUILD)/lint/yosys.log -p "read_verilog -lib $(MODELS); read_slang $(RTL) --top $(TOP); hierarchy -check -top $(TOP); check -assert"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(addprefix -D,$(DEFINES)) --top-module $(TOP) scripts/lint_waivers.vlt \
+	  $(MODELS) $(RTL)
+	yosys -q -l $(BUILD)/lint/yosys.log -p "read_verilog -lib $(MODELS); \
+	  read_slang $(foreach define,$(DEFINES),-D $(define)) $(RTL) --top $(TOP); hierarchy -check -top $(TOP); check -assert"
 
 # SIMULATION
 BENCH_RUNNER ?= tools/run_bench.sh
 
 bench:
 	@test -x $(BENCH_RUNNER) || { echo "bench: $(BENCH_RUNNER) does not exist yet" >&2; exit 1; }
-	$(BENCH_RUNNER)
+	BENCH_DESIGN=$(DESIGN) BENCH_BUILD=$(BUILD)/bench $(BENCH_RUNNER)
 
 xcheck:
-	XCHECK_OUT=$(BUILD)/xcheck tools/xcheck.sh
+	XCHECK_DESIGN=$(DESIGN) XCHECK_OUT=$(BUILD)/xcheck tools/xcheck.sh
 
 # SIGN-OFF
 lock:
