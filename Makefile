@@ -14,7 +14,7 @@ MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
         release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions \
-        ci-bench ci-early floorplan-check design-files faults-800b faults-800c unchanged-800b spare-report \
+        ci-bench ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c unchanged-800b spare-report \
         spare-report-grades spare-report-fault
 
 all: check
@@ -104,7 +104,7 @@ signoff-lane-revisions:
 	$(MAKE) -j 1 signoff-800b
 	$(MAKE) -j 1 signoff-800c
 
-own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
+own-checks: floorplan-check floorplan-check-fault clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \
             spare-report spare-report-grades spare-report-fault eco-report-fault \
             eco-report-800c clock-check-800c scan-check-800c xcheck-800c check-faults-800c faults-800c
@@ -161,7 +161,16 @@ FLOORPLAN_DEF ?= $(BUILD)/pdn/pdn.def
 PLACED_DEF    ?= $(BUILD)/place/3_gpl.def
 
 floorplan-check:
-	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(PLACED_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(PLACED_DEF) --settings flow/settings.tcl --design $(DESIGN)
+
+# The block's layout, held to the 16-level derivative's description, must fail on its ladder macros (exit 1).
+floorplan-check-fault:
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(PLACED_DEF) --settings flow/settings.tcl \
+	  --design tests/cases/floorplan/levels_16.json > $(BUILD)/floorplan_check_fault.txt; status=$$?; \
+	  grep '^FAIL' $(BUILD)/floorplan_check_fault.txt; \
+	  test $$status = 1 || { echo "floorplan-check-fault: exit $$status, not 1"; exit 1; }; \
+	  grep -q '^FAIL 6 ladder macros, not 8 for LEVELS 16$$' $(BUILD)/floorplan_check_fault.txt \
+	    || { echo "floorplan-check-fault: the ladder macros were not found short"; exit 1; }
 
 check: lint lock xcheck
 
@@ -173,7 +182,7 @@ check: lint lock xcheck
 # (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
 # busy, 4 for ci-early, whose two audits wait for each other below 4, and CI_THREADS for the others: about 6 cores.
 CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early eq-place \
-            floorplan-check
+            floorplan-check floorplan-check-fault
 CI_RESULTS := $(BUILD)/ci/results
 CI_ALONE := ci-bench
 CI_THREADS := 2

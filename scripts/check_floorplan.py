@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Hold the placed design and the flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [--settings flow/settings.tcl]
+Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [--settings flow/settings.tcl] [--design design.json]
 Exits 1 with a line for each fault, 2 when an input can't be read.
 """
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -20,6 +21,7 @@ CFG_CHAIN = 7
 REPEATERS = ("BUF", "INV", "CKINV", "HB")   # placement may rebuffer with these, inverters in pairs
 STORE_MACROS = 4
 STATE_MACROS = 1
+LEVELS = 12                         # when the design description defines no TOB_LEVELS
 
 
 # DEF READING
@@ -89,10 +91,7 @@ def read_sizes(platform):
 
 
 def read_levels(path):
-    match = re.search(r"localparam\s+int\s+LEVELS\s*=\s*(\d+)", open(path).read())
-    if not match:
-        raise KeyError(f"LEVELS in {path}")
-    return int(match.group(1))
+    return int(json.load(open(path)).get("defines", {}).get("TOB_LEVELS", LEVELS))
 
 
 def read_settings(path):
@@ -341,7 +340,7 @@ def main():
     parser.add_argument("floorplan_def")
     parser.add_argument("placed_def")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--package", default="rtl/tob_pkg.sv")
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     try:
@@ -349,8 +348,8 @@ def main():
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed_def)
         settings = read_settings(args.settings)
-        levels = read_levels(args.package)
-    except (OSError, AttributeError, KeyError) as error:
+        levels = read_levels(args.design)
+    except (OSError, AttributeError, KeyError, ValueError) as error:
         print(f"check_floorplan: can't read the inputs: {error}")
         return 2
     faults = []
