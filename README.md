@@ -87,7 +87,9 @@ Open:
   were not each seen failing, since each fault stops at its first failing check.
 
 The RTL was frozen at commit `8bd4c16` and changed after freeze at commit `a79b263` (release 1.1), at commits
-`3716a50`, `c1b9c34` and `b942049` (release 1.2) and at commit `096a5a7` (release 1.5, the revision cells).
+`3716a50`, `c1b9c34` and `b942049` (release 1.2), at commit `096a5a7` (release 1.5, the revision cells) and at
+commit `32c7930` (the define `TOB_LEVELS`, the product code in ID[15:8] and the order store's queue sizes, for
+the 16-level derivative).
 Release 1.4 changed only assertions in `rtl/` (commit `91278cf`). The revisions' RTL changes are the patches in
 `eco/800b/` and `eco/800c/`. The outline is fixed from the 46% starting utilization of the frozen RTL's first
 synthesis (specification, RTL freeze).
@@ -172,6 +174,11 @@ minutes to optimize. The bench runner now builds it unoptimized, in about a minu
 - `make path-classes` (`scripts/path_classes.tcl`) splits a layout's failing paths at one corner by class, as
   used for the 850 MHz diagnosis (run record *Release 1.3* gives the command).
 - `make model` runs the two protocol models (outside CI; needs Debian's `rumur`).
+- `make BUILD=build/l16 DESIGN=FILE synth` (and the steps that follow it) builds from another design
+  description, such as the 16-level derivative's, in a build folder of its own. The description's top-level
+  `"defines"` object (`{"TOB_LEVELS": "16"}`) reaches lint, synthesis, the equivalence reference, the bench, the
+  four-state and scan checks and the floorplan check. Without it `TOB_LEVELS` is 12 and the block builds as
+  before.
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. The faster grades need
 no RTL or test change. `eco/800b/` and `eco/800c/` hold the revisions' RTL and bench patches and their planted
