@@ -3,12 +3,18 @@ TOP      := snipefly_tob
 BUILD    ?= build
 THREADS  ?= 4
 CONFIG   := signoff/$(TOP).toml
-RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN   ?= design.json
+ifeq ($(wildcard $(DESIGN)),)
+$(error the design description $(DESIGN) does not exist)
+endif
+RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+DEFINES  := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines", {}); \
+              print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(DESIGN))
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
         release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions \
-        ci-bench ci-early floorplan-check design-files faults-800b faults-800c unchanged-800b spare-report \
+        ci-bench ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c unchanged-800b spare-report \
         spare-report-grades spare-report-fault
 
 all: check
@@ -16,10 +22,15 @@ all: check
 # CONTENT STAMPS
 # Every recipe below and in tools/tools.mk compares dates. Before make reads them, each input file whose
 # sha256 is unchanged gets its recorded date back and a changed one is dated now, so stages redo on content.
-STAMPED := design.json $(CONFIG) $(wildcard rtl/*.sv constraints/*.sdc flow/* tools/* models/* scripts/* tb/* tests/cases/* \
+STAMPED := $(sort design.json $(DESIGN)) $(CONFIG) $(wildcard rtl/*.sv constraints/*.sdc flow/* tools/* models/* scripts/* tb/* tests/cases/* \
              eco/*/*.patch eco/*/faults/*.patch)
 STAMPED := $(filter-out %.pyc,$(STAMPED))
 $(shell mkdir -p $(BUILD) && python3 scripts/content_dates.py $(BUILD)/content.json $(STAMPED))
+
+# The defines of the design description go into a file that changes only when they do, so that a build
+# folder made with other defines synthesizes again.
+DEFINES_STAMP := $(BUILD)/defines.txt
+$(shell echo '$(DEFINES)' | cmp -s - $(DEFINES_STAMP) || echo '$(DEFINES)' > $(DEFINES_STAMP))
 
 # FLOW RECIPES
 # synth, floorplan, place, place-ci, cts, route, finish, gds, views and the equivalence targets.
@@ -43,18 +54,20 @@ design-files:
 
 lint: design-files
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) scripts/lint_waivers.vlt $(MODELS) $(RTL)
-	yosys -q -l $(BUILD)/lint/yosys.log -p "read_verilog -lib $(MODELS); read_slang $(RTL) --top $(TOP); hierarchy -check -top $(TOP); check -assert"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(addprefix -D,$(DEFINES)) --top-module $(TOP) scripts/lint_waivers.vlt \
+	  $(MODELS) $(RTL)
+	yosys -q -l $(BUILD)/lint/yosys.log -p "read_verilog -lib $(MODELS); \
+	  read_slang $(foreach define,$(DEFINES),-D $(define)) $(RTL) --top $(TOP); hierarchy -check -top $(TOP); check -assert"
 
 # SIMULATION
 BENCH_RUNNER ?= tools/run_bench.sh
 
 bench:
 	@test -x $(BENCH_RUNNER) || { echo "bench: $(BENCH_RUNNER) does not exist yet" >&2; exit 1; }
-	$(BENCH_RUNNER)
+	BENCH_DESIGN=$(DESIGN) BENCH_BUILD=$(BUILD)/bench $(BENCH_RUNNER)
 
 xcheck:
-	XCHECK_OUT=$(BUILD)/xcheck tools/xcheck.sh
+	XCHECK_DESIGN=$(DESIGN) XCHECK_OUT=$(BUILD)/xcheck tools/xcheck.sh
 
 # SIGN-OFF
 lock:
@@ -91,7 +104,7 @@ signoff-lane-revisions:
 	$(MAKE) -j 1 signoff-800b
 	$(MAKE) -j 1 signoff-800c
 
-own-checks: floorplan-check clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
+own-checks: floorplan-check floorplan-check-fault clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \
             spare-report spare-report-grades spare-report-fault eco-report-fault \
             eco-report-800c clock-check-800c scan-check-800c xcheck-800c check-faults-800c faults-800c
@@ -148,7 +161,16 @@ FLOORPLAN_DEF ?= $(BUILD)/pdn/pdn.def
 PLACED_DEF    ?= $(BUILD)/place/3_gpl.def
 
 floorplan-check:
-	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(PLACED_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(PLACED_DEF) --settings flow/settings.tcl --design $(DESIGN)
+
+# The block's layout, held to the 16-level derivative's description, must fail on its ladder macros (exit 1).
+floorplan-check-fault:
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(PLACED_DEF) --settings flow/settings.tcl \
+	  --design tests/cases/floorplan/levels_16.json > $(BUILD)/floorplan_check_fault.txt; status=$$?; \
+	  grep '^FAIL' $(BUILD)/floorplan_check_fault.txt; \
+	  test $$status = 1 || { echo "floorplan-check-fault: exit $$status, not 1"; exit 1; }; \
+	  grep -q '^FAIL 6 ladder macros, not 8 for LEVELS 16$$' $(BUILD)/floorplan_check_fault.txt \
+	    || { echo "floorplan-check-fault: the ladder macros were not found short"; exit 1; }
 
 check: lint lock xcheck
 
@@ -160,7 +182,7 @@ check: lint lock xcheck
 # (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
 # busy, 4 for ci-early, whose two audits wait for each other below 4, and CI_THREADS for the others: about 6 cores.
 CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early eq-place \
-            floorplan-check
+            floorplan-check floorplan-check-fault
 CI_RESULTS := $(BUILD)/ci/results
 CI_ALONE := ci-bench
 CI_THREADS := 2
