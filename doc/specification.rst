@@ -1624,8 +1624,9 @@ Outline
 ~~~~~~~
 
 The outline is derived from the derivative's first synthesis at 770 MHz, as the block's was at RTL freeze, at
-46% of cells plus macros over the core. Synthesis gives 64,853 cells, 16,464 of them registers, and
-27,062.9 um2 including the macros.
+46% of cells plus macros over the core, with the cells counted by the floorplan script. Synthesis gives 67,297
+cells, 16,960 of them registers. The 16 patch slots of each store macro account for 496 of the 1,788 registers
+more than the block's.
 
 .. list-table::
    :header-rows: 1
@@ -1637,28 +1638,34 @@ The outline is derived from the derivative's first synthesis at 770 MHz, as the 
      - 16,853.8
    * - 1 macro 256x64, 16.72 x 42 um
      - 702.2
-   * - Standard cells of the first synthesis
-     - 9,506.9
+   * - Standard cells of the first synthesis, as the floorplan script counts them
+     - 10,266.9
    * - Total
-     - 27,062.9
-   * - Core at 46%
-     - 58,832, about 242.6 um square
+     - 27,822.9
+   * - Core at 46% (27,822.9 / 0.46)
+     - 60,485, rounded to 245.97 x 245.97 um (46.0%)
+   * - Die
+     - 250.29 x 250.29 um
 
 The block's 228.15 um core leaves 34 um at each end of its three-pair row. The four-pair row is 213.8 um long,
-so a centred row in a square core leaves about 14 um at each end. The state macro stands 12 um from the west
+so a centred row in a square core leaves about 16 um at each end. The state macro stands 12 um from the west
 edge with a 2 um cut on each side, so its column reaches 30.7 um and the row must start at least 32.7 um from
 the west edge to keep the west column free from the ingress to the north edge.
 
-- Square core, row centred: about 242.6 x 242.6 um. The row covers the north-west corner, so the ingress and
-  the last-print table lose the room north of the state macro, and the gateway pins' logic moves south or
-  under the row's west end.
-- Wide core, row moved east: the same area at an aspect ratio of up to 1.2, about 265.7 x 221.4 um. A centred
-  row leaves 26 um at each end, short of 32.7 um, so the row is moved east until its west end is 32.7 um or more
-  from the west edge, which leaves about 19 um at the east end.
+- Square core, row centred: 245.97 x 245.97 um. The row covers the north-west corner, so the ingress and the
+  last-print table lose the room north of the state macro.
+- Wide core, row moved east: the same area at an aspect ratio of up to 1.2, about 269.4 x 224.5 um. A centred
+  row leaves 28 um at each end, short of 32.7 um, so the row is moved east until its west end is 32.7 um or more
+  from the west edge, which leaves about 23 um at the east end.
 
 Both options are built to trial placement and compared on the event-price broadcast to the 16 comparators of
-the engine, the congestion of the four ladder pin channels and the gateway port paths. The run record
-*Release 1.6* gives their figures and the choice.
+the engine, the congestion of the four ladder pin channels and the gateway port paths (run record
+*Release 1.6*). We chose the square core with the row centred. In the wide core the band between the store
+and the row is 46 um high against 72 um, so the engine and the gate crowd there and the store's pin channels
+open into it, and global routing after placement had 1,532 edges over capacity against 49. The store logic
+then split to the south-west corner and the sequencer and gate to the east edge, so the gateway's input paths
+lost 63 ps and the compare paths 68 ps, and the room that the wide core keeps in the west column went
+unused. The square core is worse only on the gateway's ready output, which keeps about 290 ps of slack.
 
 Floorplan
 ~~~~~~~~~
@@ -1678,15 +1685,18 @@ Clock plan
 
 The derivative uses the block's tree (Clock tree): the pin at the south-west corner, a trunk on M7 and M6 to a
 hub at the mean of the sinks with a buffer at most every 130 um, gated branches first and the hub's tree second,
-built in LVT and swapped to SLVT. The core is 14 to 38 um longer on a side and there are about 1,300 more
-registers, so the trunk gets longer by up to a stage, and the latest sink, at 316.3 ps in the block, is expected
-about 10 to 20 ps later, under the 350 ps limit. Insertion and skew are measured at the tree stage of the first
-trial before the rest of the flow.
+built in LVT and swapped to SLVT. The core is about 18 um longer on a side and there are 1,788 more
+registers. The mean of the sinks, where the hub stands, does not move away from the corner, since the wider row
+adds sinks in the north-west as well as the north-east while the store stays in the south-east, so the trunk
+keeps its three buffers. The hub's tree drives about 12% more sinks over a larger area, which may add one
+level in places. The latest sink, at 316.3 ps in the block, is expected within about 10 to 20 ps of it, under
+the 350 ps limit. Insertion and skew are measured at the tree stage of the first trial before the rest of the
+flow.
 
 Power
 ~~~~~
 
 The macros draw 12 x 2.0 + 1.2 = 25.2 mW against the block's 21.2 mW (estimates, as in Power grid). Cell power
-scales with the registers, about 9% more than the block's, so about 21.5 mW in cells and 47 mW in all at TT,
+scales with the registers, 12% more than the block's, so about 22 mW in cells and 47 mW in all at TT,
 under the block's goal of 54.2 mW. IR drop is expected near the block's 1.8%, since the bump grid and mesh
 spread over the larger die at the same pitch. The run record *Release 1.6* gives the signed-off figures.
