@@ -768,42 +768,45 @@ proc trace_chain {chain} {
   list $flops $tail
 }
 
-set joint {}
-set heads {}
-set tails {}
-for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  lassign [trace_chain $chain] flops tail
-  lappend joint {*}$flops
-  lappend heads [[[lindex $flops 0] findITerm SI] getNet]
-  lappend tails $tail
-}
-set length [expr {([llength $joint] + $scan_chains_clk - 1) / $scan_chains_clk}]
-set rewired 0
-for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  set flops [lrange $joint [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  if {[string match *_sync.stage1* [[lindex $flops end] getName]]} {
-    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+proc recut_chains {chains} {
+  set joint {}
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [trace_chain $chain] flops tail
+    lappend joint {*}$flops
+    lappend heads [[[lindex $flops 0] findITerm SI] getNet]
+    lappend tails $tail
   }
-  set previous ""
-  foreach flop $flops {
-    set si [$flop findITerm SI]
-    set wanted [expr {$previous eq "" ? "scan_in\[$chain\]" : $previous}]
-    if {[scan_source [$si getNet]] ne $wanted} {
-      $si disconnect
-      $si connect [expr {$previous eq "" ? [lindex $heads $chain] : [[$previous findITerm QN] getNet]}]
+  set length [expr {([llength $joint] + $chains - 1) / $chains}]
+  set rewired 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [lrange $joint [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {[string match *_sync.stage1* [[lindex $flops end] getName]]} {
+      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    }
+    set previous ""
+    foreach flop $flops {
+      set si [$flop findITerm SI]
+      set wanted [expr {$previous eq "" ? "scan_in\[$chain\]" : $previous}]
+      if {[scan_source [$si getNet]] ne $wanted} {
+        $si disconnect
+        $si connect [expr {$previous eq "" ? [lindex $heads $chain] : [[$previous findITerm QN] getNet]}]
+        incr rewired
+      }
+      set previous $flop
+    }
+    set tail [lindex $tails $chain]
+    if {[scan_source [$tail getNet]] ne $previous} {
+      $tail disconnect
+      $tail connect [[$previous findITerm QN] getNet]
       incr rewired
     }
-    set previous $flop
+    puts "eco-800b: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [$previous getName]"
   }
-  set tail [lindex $tails $chain]
-  if {[scan_source [$tail getNet]] ne $previous} {
-    $tail disconnect
-    $tail connect [[$previous findITerm QN] getNet]
-    incr rewired
-  }
-  puts "eco-800b: chain $chain, [llength $flops] flops, from [[lindex $flops 0] getName] to [$previous getName]"
+  puts "eco-800b: $rewired scan pins rewired for chains of $length"
 }
-puts "eco-800b: $rewired scan pins rewired for chains of $length"
+recut_chains $scan_chains_clk
 
 # SWEEP
 # Logic left without loads by the change goes.
