@@ -8,7 +8,7 @@ B8_LAYOUT   := $(B8)/layout
 B8_TARGETS  := 'u_regport.seq_written*' 'u_gate.seq_pending*' 'u_gate.release_count*' 'u_gate.u_releases_clock_gate.u_icg'
 
 .PHONY: eco-800b eco-800b-src lint-800b bench-800b faults-800b eco-report-800b clock-check-800b scan-check-800b \
-        xcheck-800b eq-previous-800b
+        xcheck-800b eq-previous-800b chain-cut-check-800b
 
 # PATCHED COPY
 # A patch that does not apply cleanly, or applies with an offset to the wrong place, stops the build.
@@ -133,6 +133,14 @@ eco-report-800b:
 # OWN CHECKS OF THE ECO LAYOUT
 clock-check-800b:
 	CLOCK_DESIGN=$(B8_LAYOUT)/$(TOP).def CLOCK_SPEF=$(B8_LAYOUT)/$(TOP).spef $(LAYPNR) -exit scripts/clock_report.tcl
+
+# The chain cut at a synchronizer's first stage, forced on the 800b database in memory, must end that chain on
+# the flop ahead of the synchronizer. The script only reads the database.
+chain-cut-check-800b:
+	mkdir -p $(BUILD)/chain_cut_800b
+	CHAIN_DB=$(B8_LAYOUT)/eco_800b.odb $(LAYOUT_ENV) $(LAYPNR) -exit scripts/chain_cut_check.tcl \
+	  > $(BUILD)/chain_cut_800b/check.log 2>&1 || { tail -20 $(BUILD)/chain_cut_800b/check.log; exit 1; }
+	grep -E '^chain_cut_check:|rewired' $(BUILD)/chain_cut_800b/check.log
 
 # Chains 0 to 6 are of one length, the last at most six shorter.
 CLK_CHAIN_LENGTHS = awk '$$1 < 7 { count[$$1] = $$2 } \
