@@ -105,8 +105,8 @@ signoff-lane-revisions:
 	$(MAKE) -j 1 signoff-800c
 
 own-checks: floorplan-check floorplan-check-fault clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
-            eco-report-800b unchanged-800b clock-check-800b scan-check-800b xcheck-800b faults-800b \
-            spare-report spare-report-grades spare-report-fault eco-report-fault \
+            eco-report-800b unchanged-800b clock-check-800b scan-check-800b chain-cut-check-800b xcheck-800b \
+            faults-800b spare-report spare-report-grades spare-report-fault eco-report-fault \
             eco-report-800c clock-check-800c scan-check-800c xcheck-800c check-faults-800c faults-800c
 
 # SPARE CELLS
