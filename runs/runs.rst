@@ -52,6 +52,8 @@ release15 800 MHz (1.25 ns) sign-off      +12.6     0         +9.3      0       
 release15 850 MHz (1.176)   sign-off      +32.2     0         +9.3      0          0         11,633      013
 release15 800b (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      013
 release15 800c (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      013
+faults 800c, 10 cases       bench         -         -         -         -          -         -           014
+chain cut check, 800b       scan chains   -         -         -         -          -         -           014
 =========================== ============= ========= ========= ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the

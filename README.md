@@ -83,8 +83,6 @@ Open:
 - Slack through a macro, power and IR drop rest on the macros' typical-only views and stated power, so they are
   estimates. The protocol pipeline model leaves out the state port and halt, park and resume.
 - The halt test runs inside the basic bench run, since the sign-off command takes at most 12 runs.
-- Some STATUS[1] checks of the 800c bench (after a core reset, in the `cfg_clk` sweep, against a racing write)
-  were not each seen failing, since each fault stops at its first failing check.
 
 The RTL was frozen at commit `8bd4c16` and changed after freeze at commit `a79b263` (release 1.1), at commits
 `3716a50`, `c1b9c34` and `b942049` (release 1.2), at commit `096a5a7` (release 1.5, the revision cells) and at
