@@ -22,10 +22,20 @@ set sized_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $si
 set sized_height [expr {ceil($sized_width * $core_aspect / $row_height) * $row_height}]
 puts [format "floorplan: sized from this netlist %.2f x %.2f um" $sized_width $sized_height]
 
-# The outline was fixed at RTL freeze from the first synthesis of the frozen RTL (9,192.5 um2 of cells and
-# 14,747.0 um2 of macros at 46%), so later netlists keep it and only their utilization moves.
-set core_width 228.15
-set core_height 228.15
+# The outline is fixed at RTL freeze from the product's first synthesis, so later netlists keep it and only their
+# utilization moves. The product is told by its ladder macros, two levels each.
+set ladder_macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [string match u_ladder* [$inst getName]]} {
+    incr ladder_macros
+  }
+}
+set levels [expr {2 * $ladder_macros}]
+if {![dict exists $core_outlines $levels]} {
+  error "floorplan: no core outline for LEVELS $levels in flow/settings.tcl"
+}
+lassign [dict get $core_outlines $levels] core_width core_height
+puts "floorplan: LEVELS $levels from $ladder_macros ladder macros"
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -75,6 +75,8 @@ if {$placed != $total} {
   error "macros: $placed of $total macros found by name"
 }
 puts "macros: [llength $ladder] ladder, [llength $store] store, [llength $state] state"
+puts [format "macros: ladder row from %.2f to %.2f um" [expr {$ladder_x - $core_left}] \
+  [expr {$ladder_x - $core_left + $ladder_width}]]
 
 # CHANNEL BLOCKAGES
 # Pin channels keep the placer's cells out, so the router has them for the 256 wires of each macro. Each

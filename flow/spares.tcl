@@ -3,9 +3,23 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 set spare_pitch 25.0                         ;# grid of clusters, um
-set spare_first 14.075                       ;# first grid line from the core's lower-left corner
-set spare_points 9                           ;# grid lines each way
+set spare_reach 20.0                         ;# farthest cell from a cluster, um
 set spare_edge 1.5                           ;# no cluster closer to the core edge, um
+
+# GRID
+# Lines are centred on the core, and each way takes the fewest that bring the outer lines within
+# spare_reach / sqrt(2) of the edges, so that no corner lies farther than spare_reach from a grid point.
+# The 228.15 um core gets nine lines each way from 14.075 um.
+set core_width [ord::dbu_to_microns [expr {[$core xMax] - [$core xMin]}]]
+set core_height [ord::dbu_to_microns [expr {[$core yMax] - [$core yMin]}]]
+set edge_reach [expr {$spare_reach / sqrt(2.0)}]
+set spare_columns [expr {int(ceil(($core_width - 2 * $edge_reach) / $spare_pitch)) + 1}]
+set spare_rows [expr {int(ceil(($core_height - 2 * $edge_reach) / $spare_pitch)) + 1}]
+set pitch [ord::microns_to_dbu $spare_pitch]
+set first_x [expr {([$core xMax] - [$core xMin] - ($spare_columns - 1) * $pitch) / 2}]
+set first_y [expr {([$core yMax] - [$core yMin] - ($spare_rows - 1) * $pitch) / 2}]
+puts [format "spares: grid of %d columns from %.3f um and %d rows from %.3f um" $spare_columns \
+  [ord::dbu_to_microns $first_x] $spare_rows [ord::dbu_to_microns $first_y]]
 
 # KEEP-OUTS
 # Macros with their cut rows and the release head's fence. The pin channels stay open, because repair and
@@ -76,8 +90,6 @@ set spare_cells {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set pitch [ord::microns_to_dbu $spare_pitch]
-set first [ord::microns_to_dbu $spare_first]
 set reach [ord::microns_to_dbu [expr {$spare_pitch / 2.0}]]
 
 set clusters 0
@@ -85,11 +97,11 @@ set moved 0
 set dropped {}
 set spare_count 0
 set spare_inputs 0
-for {set column 0} {$column < $spare_points} {incr column} {
-  for {set row 0} {$row < $spare_points} {incr row} {
+for {set column 0} {$column < $spare_columns} {incr column} {
+  for {set row 0} {$row < $spare_rows} {incr row} {
     set name [format "spare_%02d_%02d" $column $row]
-    set x [expr {[$core xMin] + $first + $column * $pitch}]
-    set y [expr {[$core yMin] + $first + $row * $pitch}]
+    set x [expr {[$core xMin] + $first_x + $column * $pitch}]
+    set y [expr {[$core yMin] + $first_y + $row * $pitch}]
     if {![free_point $x $y $inside $keepouts]} {
       set point [nearest_free $x $y $reach $inside $keepouts]
       if {$point eq {}} {
