@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the placed design and the flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [--settings flow/settings.tcl]
+Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [--settings flow/settings.tcl] [--levels N]
 Exits 1 with a line for each fault, 2 when an input can't be read.
 """
 import argparse
@@ -89,7 +89,9 @@ def read_sizes(platform):
 
 
 def read_levels(path):
-    match = re.search(r"localparam\s+int\s+LEVELS\s*=\s*(\d+)", open(path).read())
+    text = open(path).read()
+    match = (re.search(r"localparam\s+int\s+LEVELS\s*=\s*(\d+)", text)
+             or re.search(r"`define\s+TOB_LEVELS\s+(\d+)", text))
     if not match:
         raise KeyError(f"LEVELS in {path}")
     return int(match.group(1))
@@ -97,10 +99,14 @@ def read_levels(path):
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    text = open(path).read()
+    for line in text.splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    table = re.search(r"^set core_outlines \{(.*?)^\}", text, re.S | re.M)
+    settings["core_outlines"] = {int(levels): (float(width), float(height)) for levels, width, height in
+                                 re.findall(r"(\d+)\s*\{([\d.]+)\s+([\d.]+)\}", table.group(1) if table else "")}
     return settings
 
 
@@ -112,7 +118,7 @@ def box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_floorplan(floorplan, sizes, faults):
+def check_floorplan(floorplan, sizes, settings, levels, faults):
     rows = floorplan["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + 0.27)
@@ -122,6 +128,11 @@ def check_floorplan(floorplan, sizes, faults):
     print(f"floorplan: core {width:.2f} x {height:.2f} um, cells and macros {area:.0f} um2, utilization {100 * utilization:.1f}%")
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+    outline = settings["core_outlines"].get(levels)
+    if outline is None:
+        faults.append(f"flow/settings.tcl has no core outline for LEVELS {levels}")
+    elif abs(width - outline[0]) > 0.01 or abs(height - outline[1]) > 0.01:
+        faults.append(f"core {width:.2f} x {height:.2f} um is not the outline {outline[0]} x {outline[1]} um of LEVELS {levels}")
     aspect = max(width, height) / min(width, height)
     if aspect > MAX_ASPECT:
         faults.append(f"aspect ratio {aspect:.3f} is over {MAX_ASPECT}")
@@ -342,6 +353,7 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--package", default="rtl/tob_pkg.sv")
+    parser.add_argument("--levels", type=int, help="LEVELS of the build, where it is not the package's default")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     try:
@@ -349,12 +361,12 @@ def main():
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed_def)
         settings = read_settings(args.settings)
-        levels = read_levels(args.package)
+        levels = args.levels or read_levels(args.package)
     except (OSError, AttributeError, KeyError) as error:
         print(f"check_floorplan: can't read the inputs: {error}")
         return 2
     faults = []
-    core = check_floorplan(floorplan, sizes, faults)
+    core = check_floorplan(floorplan, sizes, settings, levels, faults)
     check_macros(placed, sizes, core, settings, levels, faults)
     check_pins(placed, faults)
     check_chains(placed, faults)
