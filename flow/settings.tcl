@@ -9,10 +9,11 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 set core_utilization 0.46                    ;# standard cells and macros over the core
 set core_aspect 1.0                          ;# height over width, at most 1.2
 set core_spacing 2.16                        ;# core to die, eight rows
-# Core width and height by LEVELS, each fixed from the first synthesis of its product (specification, RTL freeze)
+# Core width and height by LEVELS, each fixed from the first synthesis of its product (specification, RTL freeze
+# and 16-level derivative)
 set core_outlines {
   12 {228.15 228.15}
-  16 {244.19 244.35}
+  16 {242.568 242.73}
 }
 
 # MACROS
