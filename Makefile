@@ -139,7 +139,7 @@ faults-800c:
 
 configs:
 	python3 scripts/make_grade_configs.py
-	git diff --exit-code $(foreach grade,$(GRADES),signoff/$(TOP)_$(grade).toml designs/$(TOP)_$(grade).json)
+	git diff --exit-code $(foreach grade,$(GRADES) l16 l16_800,signoff/$(TOP)_$(grade).toml designs/$(TOP)_$(grade).json)
 
 early: $(BUILD)/place/3_gpl.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place/3_gpl.def

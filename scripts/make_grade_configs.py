@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the sign-off configuration and design description of each faster grade from the 770 MHz ones."""
+"""Writes the sign-off configuration and design description of each faster grade and of the 16-level derivative
+from the 770 MHz ones."""
 import json
 import re
 import sys
@@ -33,6 +34,14 @@ METAL_REVISION = {"name": "800c", "period_ps": 1250, "layout": "build/eco800c/la
                   "synth": "build/eco800c/synth/snipefly_tob.v", "start": "build/eco800b/layout/snipefly_tob.def",
                   "power_mw": 55.5, "ir_pct": 2.84}
 HELD_LAYERS = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
+
+# 16-LEVEL DERIVATIVE
+# The same RTL at LEVELS 16, a product of its own: 770 MHz from the RTL and 800 MHz by one timing ECO round
+# on its routed layout, with the block's budgets, crossings and macros, limits of its own and a bump list
+# from its own core.
+DERIVATIVE = {"name": "l16", "levels": 16, "build": "build/l16", "limits": "signoff/snipefly_tob_l16.limits.toml"}
+DERIVATIVE_GRADE = {"name": "l16_800", "period_ps": 1250, "power_mw": 55.5, "ir_pct": 2.84}
+SETTINGS = "flow/settings.tcl"
 
 
 def grade_files(grade):
@@ -83,6 +92,48 @@ start = "{revision['start']}"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = [{layers}]
 """
+
+
+def read_settings():
+    text = open(SETTINGS).read()
+    values = dict(re.findall(r"^set (\w+) ([\d.]+)", text, re.M))
+    table = re.search(r"^set core_outlines \{(.*?)^\}", text, re.S | re.M)
+    if not table:
+        sys.exit(f"make_grade_configs: {SETTINGS} has no core_outlines table")
+    values["core_outlines"] = {int(levels): (float(width), float(height)) for levels, width, height in
+                               re.findall(r"(\d+)\s*\{([\d.]+)\s+([\d.]+)\}", table.group(1))}
+    return values
+
+
+# POWER BUMPS
+# A VDD/VSS checkerboard over the core at the bump pitch, its first row and column bump_first in from the core's
+# edges and none nearer the far edges. Each bump lands on the M9 strap of its own rail, VSS first in each pair as
+# flow/pdn.tcl lays them, and feeds it at three points 6 um apart.
+def bump_sources(settings, levels):
+    width, height = settings["core_outlines"][levels]
+    spacing = float(settings["core_spacing"])
+    pitch = float(settings["bump_pitch"])
+    first = float(settings["bump_first"])
+    mesh = float(settings["mesh_width"]) + float(settings["mesh_spacing"])
+    sources = {"VDD": [], "VSS": []}
+    column = 0
+    while first + column * pitch <= width - first + 1e-6:
+        vss_x = spacing + first - mesh / 2 + column * pitch
+        row = 0
+        while first + row * pitch <= height - first + 1e-6:
+            rail = "VDD" if (column + row) % 2 == 0 else "VSS"
+            x = vss_x + (mesh if rail == "VDD" else 0.0)
+            y = spacing + first + row * pitch
+            sources[rail].append([round(x, 3), [round(y + step, 3) for step in (-6.0, 0.0, 6.0)]])
+            row += 1
+        column += 1
+    lines = []
+    for rail in ("VDD", "VSS"):
+        lines.append(f"sources.{rail} = [")
+        for x, ys in sorted(sources[rail]):
+            lines.append("  " + ", ".join(f'["M9", {x!r}, {y!r}]' for y in ys) + ",")
+        lines.append("]")
+    return "\n".join(lines) + "\n"
 
 
 def replace_once(text, old, new, what):
@@ -145,11 +196,93 @@ def write_grade(grade, files=grade_files):
         out.write("\n")
 
 
+def derivative_files(build, grade):
+    if grade is None:
+        return f"""[files]
+synth = "{build}/synth/snipefly_tob.v"
+def = "{build}/recover/snipefly_tob.def"
+gds = "{build}/final/snipefly_tob.gds"
+"""
+    return f"""[files]
+synth = "{build}/synth/snipefly_tob.v"
+def = "{build}/eco/final/snipefly_tob.def"
+gds = "{build}/eco/final/snipefly_tob.gds"
+
+# FROZEN LAYOUT
+# Macros, pins, outline, grid and clock tree stay as in the derivative's 770 MHz layout; only sizes, Vt swaps
+# and buffers may differ, and the budget of changed cells counts from there.
+[frozen]
+start = "{build}/recover/snipefly_tob.def"
+keep = ["logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
+"""
+
+
+def with_defines(entries, defines):
+    out = {}
+    for key, value in entries.items():
+        out[key] = value
+        if key == "inc":
+            out["defines"] = dict(defines)
+    return out
+
+
+def write_derivative(product, grade, settings):
+    levels = product["levels"]
+    if levels not in settings["core_outlines"]:
+        sys.exit(f"make_grade_configs: {SETTINGS} has no core outline for LEVELS {levels}")
+    name = grade["name"] if grade else product["name"]
+    base_text = open(BASE_TOML).read()
+    base = replace_once(base_text, 'include = "signoff/snipefly_tob.limits.toml"', f'include = "{product["limits"]}"',
+                        "its include line")
+    base = replace_once(base, 'design = "design.json"', f'design = "designs/snipefly_tob_{name}.json"',
+                        "its design line")
+    base, count = re.subn(r"\[files\]\n(?:[a-z]+ = .*\n)+", derivative_files(product["build"], grade), base, count=1)
+    if count != 1:
+        sys.exit("make_grade_configs: the base configuration no longer has the expected [files] section")
+    base, count = re.subn(r"sources\.VDD = \[\n(?:  .*\n)+\]\nsources\.VSS = \[\n(?:  .*\n)+\]\n",
+                          bump_sources(settings, levels), base, count=1)
+    if count != 1:
+        sys.exit("make_grade_configs: the base configuration no longer has the expected bump list")
+    if grade:
+        func = '[[mode]]\nname = "func"\nsdc = ["constraints/func.sdc"]\n'
+        base = replace_once(base, func, func + f'vars = {{ CLK_PERIOD_PS = "{grade["period_ps"]}" }}\n', "the func mode")
+        base = replace_once(base, 'figure = "power_mw"\nmax = 54.2\n', f'figure = "power_mw"\nmax = {grade["power_mw"]}\n',
+                            "the 770 MHz power goal")
+        base = replace_once(base, "# Static IR drop under release 1.1's 2.776%.\n[[goal]]\nfigure = \"ir_drop_pct\"\nmax = 2.77\n",
+                            f"# Static IR drop under release 1.1's 2.849% at 800 MHz.\n[[goal]]\nfigure = \"ir_drop_pct\"\n"
+                            f"max = {grade['ir_pct']}\n", "the 770 MHz IR drop goal")
+        summary = f"the 800 MHz grade of the {levels}-level derivative, a timing ECO round on its routed 770 MHz layout"
+    else:
+        summary = f"the {levels}-level derivative at 770 MHz, built from the RTL with TOB_LEVELS = {levels}"
+    header = (f"# Generated by scripts/make_grade_configs.py from signoff/snipefly_tob.toml and {SETTINGS}; edit those "
+              f"instead.\n# This is {summary}.\n")
+    open(f"signoff/snipefly_tob_{name}.toml", "w").write(header + base)
+
+    defines = {"TOB_LEVELS": str(levels)}
+    design = with_defines(json.load(open(BASE_DESIGN)), defines)
+    design["bench"] = with_defines(design["bench"], defines)
+    if grade:
+        design["clocks"][0]["period_ns"] = grade["period_ps"] / 1000
+        design["clocks"][0]["target_ns"] = grade["period_ps"] / 1000
+    with open(f"designs/snipefly_tob_{name}.json", "w") as out:
+        json.dump(design, out, indent=2)
+        out.write("\n")
+
+
 def main():
     for grade in GRADES:
         write_grade(grade)
     write_grade(REVISION, revision_files)
     write_grade(METAL_REVISION, metal_revision_files)
+
+    # The block's own bump list must be the one that the rule gives for its core, or the rule is wrong.
+    settings = read_settings()
+    block_sources = re.search(r"sources\.VDD = \[\n(?:  .*\n)+\]\nsources\.VSS = \[\n(?:  .*\n)+\]\n",
+                              open(BASE_TOML).read())
+    if not block_sources or block_sources.group(0) != bump_sources(settings, 12):
+        sys.exit(f"make_grade_configs: the bump rule does not give the bump list of {BASE_TOML}")
+    write_derivative(DERIVATIVE, None, settings)
+    write_derivative(DERIVATIVE, DERIVATIVE_GRADE, settings)
 
 
 if __name__ == "__main__":
