@@ -139,7 +139,7 @@ faults-800c:
 
 configs:
 	python3 scripts/make_grade_configs.py
-	git diff --exit-code $(foreach grade,$(GRADES) l16 l16_800,signoff/$(TOP)_$(grade).toml designs/$(TOP)_$(grade).json)
+	git diff --exit-code $(foreach grade,$(GRADES) $(L16_CONFIGS),signoff/$(TOP)_$(grade).toml designs/$(TOP)_$(grade).json)
 
 early: $(BUILD)/place/3_gpl.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place/3_gpl.def
@@ -202,3 +202,55 @@ ci:
 	done; \
 	echo "ci: $$(( $$(date +%s) - began )) s in all"
 	@! grep -q '^FAIL' $(CI_RESULTS)
+
+# 16-LEVEL DERIVATIVE
+# The same RTL at the LEVELS of its design description, built in $(BUILD)/l16 by the recipes above. Its 800 MHz
+# grade is one timing ECO round on its routed 770 MHz layout, with the block's rules (tools/eco.mk).
+L16_BUILD   := $(BUILD)/l16
+L16_DESIGN  := designs/$(TOP)_l16.json
+L16_CONFIGS := l16 l16_800
+L16_LEVELS   = $(shell python3 -c 'import json; print(json.load(open("$(L16_DESIGN)"))["defines"]["TOB_LEVELS"])')
+L16_MAKE     = $(MAKE) --no-print-directory BUILD=$(L16_BUILD) DESIGN=$(L16_DESIGN)
+
+.PHONY: final-l16 eco-l16 views-l16 views-l16-800 picture-l16 own-checks-l16 floorplan-check-l16 clock-check-l16 \
+        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16
+
+final-l16:
+	$(L16_MAKE) final
+
+eco-l16:
+	$(L16_MAKE) ECO_MAX_ROUNDS=1 eco
+
+views-l16:
+	$(L16_MAKE) views-770
+
+views-l16-800:
+	$(L16_MAKE) views-800
+
+picture-l16:
+	python3 scripts/floorplan_picture.py $(L16_BUILD)/recover/$(TOP).def doc/layout_l16.png
+
+# CHECKS OF THE DERIVATIVE
+own-checks-l16: floorplan-check-l16 clock-check-l16 clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16
+
+floorplan-check-l16:
+	python3 scripts/check_floorplan.py $(L16_BUILD)/pdn/pdn.def $(L16_BUILD)/place/3_gpl.def --settings flow/settings.tcl \
+	  --levels $(L16_LEVELS)
+
+clock-check-l16:
+	$(L16_MAKE) clock-check
+
+# The round keeps the tree, so its report should match the 770 MHz one.
+clock-check-l16-800:
+	$(L16_MAKE) clock-check FINAL_DEF=$(L16_BUILD)/eco/final/$(TOP).def FINAL_SPEF=$(L16_BUILD)/eco/final/$(TOP).spef
+
+vt-check-l16:
+	$(L16_MAKE) vt-check
+
+# The 770 MHz layout on its own, and the 800 MHz layout against it.
+spare-report-l16:
+	$(L16_MAKE) spare-report
+	$(L16_MAKE) spare-report SPARE_DEF=$(L16_BUILD)/eco/final/$(TOP).def
+
+eco-report-l16:
+	$(L16_MAKE) eco-report
