@@ -213,7 +213,7 @@ L16_LEVELS   = $(shell python3 -c 'import json; print(json.load(open("$(L16_DESI
 L16_MAKE     = $(MAKE) --no-print-directory BUILD=$(L16_BUILD) DESIGN=$(L16_DESIGN)
 
 .PHONY: final-l16 eco-l16 views-l16 views-l16-800 picture-l16 own-checks-l16 floorplan-check-l16 clock-check-l16 \
-        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16
+        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 scan-check-l16
 
 final-l16:
 	$(L16_MAKE) final
@@ -231,7 +231,8 @@ picture-l16:
 	python3 scripts/floorplan_picture.py $(L16_BUILD)/recover/$(TOP).def doc/layout_l16.png
 
 # CHECKS OF THE DERIVATIVE
-own-checks-l16: floorplan-check-l16 clock-check-l16 clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16
+own-checks-l16: floorplan-check-l16 clock-check-l16 clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 \
+                scan-check-l16
 
 floorplan-check-l16:
 	python3 scripts/check_floorplan.py $(L16_BUILD)/pdn/pdn.def $(L16_BUILD)/place/3_gpl.def --settings flow/settings.tcl \
@@ -254,3 +255,6 @@ spare-report-l16:
 
 eco-report-l16:
 	$(L16_MAKE) eco-report
+
+scan-check-l16:
+	$(L16_MAKE) scan-check
