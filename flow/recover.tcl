@@ -10,6 +10,9 @@ set_propagated_clock [all_clocks]
 # Sign-off checks slew and capacitance on the scan-enable tree in every mode, whatever its constant, so the
 # tree is timed here as well.
 unset_case_analysis [get_ports scan_en]
+# Sign-off's extraction read a recovered RVT inverter's net 1.2% slower than this stage does (320.7 against
+# 316.8 ps on the 320 ps limit), so swaps keep every slew a margin under the limit.
+set_max_transition $recovery_max_slew [current_design]
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build/finish/snipefly_tob.spef
 }

@@ -69,3 +69,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # LEAKAGE RECOVERY
 set recovery_setup_floor 40                  ;# ps at SS and 770 MHz, derived in the specification
+set recovery_max_slew 310                    ;# ps, 3% under the library's 320 ps
