@@ -169,6 +169,11 @@ minutes to optimize. The bench runner now builds it unoptimized, in about a minu
   second lane builds revisions 800b and 800c, runs the project's own checks (`make own-checks`: floorplan, clock,
   SLVT, scan and four-state checks of every layout, the rounds' and revisions' change reports, the spare-cell
   reports, `unchanged-800b`, the leakage reports and the fault runs) and then the revisions' sign-off runs.
+- `make final-l16 eco-l16 views-l16 views-l16-800` builds the 16-level derivative with the same recipes in
+  `build/l16`, from its design description `designs/snipefly_tob_l16.json`: the 770 MHz layout and its views,
+  then one 800 MHz ECO round on it. `make own-checks-l16` runs its floorplan, clock, SLVT, spare, scan and
+  change checks, and `make picture-l16` draws `doc/layout_l16.png`. Its sign-off configurations are
+  `signoff/snipefly_tob_l16.toml` and `signoff/snipefly_tob_l16_800.toml`.
 - `make path-classes` (`scripts/path_classes.tcl`) splits a layout's failing paths at one corner by class, as
   used for the 850 MHz diagnosis (run record *Release 1.3* gives the command).
 - `make model` runs the two protocol models (outside CI; needs Debian's `rumur`).
@@ -182,7 +187,7 @@ faults.
 The project needs the installed sign-off command `signoff`, which judges every result; its configurations are
 `signoff/snipefly_tob.toml` (770 MHz), `signoff/snipefly_tob_800.toml` (800 MHz),
 `signoff/snipefly_tob_850.toml` (850 MHz), `signoff/snipefly_tob_800b.toml` and `signoff/snipefly_tob_800c.toml`
-(revisions 800b and 800c), the last four written from the first by `scripts/make_grade_configs.py`, which CI holds them to. Synthesis, placement and routing, simulation and equivalence run on the team's
+(revisions 800b and 800c), the last four written from the first by `scripts/make_grade_configs.py`, which CI holds them to, as it does the 16-level derivative's two. Synthesis, placement and routing, simulation and equivalence run on the team's
 tools, which the README in `tools/` lists with their versions and steps; everything that names them stays in
 `tools/`. KLayout merges the GDS, OpenROAD draws the routed picture and reports leakage, Verilator and Yosys
 lint, and rumur runs the protocol models. The macros are the kit's fakeram views with our own behavioural models
