@@ -9,6 +9,12 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 set core_utilization 0.46                    ;# standard cells and macros over the core
 set core_aspect 1.0                          ;# height over width, at most 1.2
 set core_spacing 2.16                        ;# core to die, eight rows
+# Core width and height by LEVELS, each fixed from the first synthesis of its product (specification, RTL freeze
+# and 16-level derivative)
+set core_outlines {
+  12 {228.15 228.15}
+  16 {245.97 245.97}
+}
 
 # MACROS
 set macro_halo 2.0                           ;# rows cut around every macro
@@ -63,3 +69,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # LEAKAGE RECOVERY
 set recovery_setup_floor 40                  ;# ps at SS and 770 MHz, derived in the specification
+set recovery_max_slew 310                    ;# ps, 3% under the library's 320 ps

@@ -96,10 +96,14 @@ def read_levels(path):
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    text = open(path).read()
+    for line in text.splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    table = re.search(r"^set core_outlines \{(.*?)^\}", text, re.S | re.M)
+    settings["core_outlines"] = {int(levels): (float(width), float(height)) for levels, width, height in
+                                 re.findall(r"(\d+)\s*\{([\d.]+)\s+([\d.]+)\}", table.group(1) if table else "")}
     return settings
 
 
@@ -111,7 +115,7 @@ def box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_floorplan(floorplan, sizes, faults):
+def check_floorplan(floorplan, sizes, settings, levels, faults):
     rows = floorplan["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + 0.27)
@@ -121,6 +125,11 @@ def check_floorplan(floorplan, sizes, faults):
     print(f"floorplan: core {width:.2f} x {height:.2f} um, cells and macros {area:.0f} um2, utilization {100 * utilization:.1f}%")
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+    outline = settings["core_outlines"].get(levels)
+    if outline is None:
+        faults.append(f"flow/settings.tcl has no core outline for LEVELS {levels}")
+    elif abs(width - outline[0]) > 0.01 or abs(height - outline[1]) > 0.01:
+        faults.append(f"core {width:.2f} x {height:.2f} um is not the outline {outline[0]} x {outline[1]} um of LEVELS {levels}")
     aspect = max(width, height) / min(width, height)
     if aspect > MAX_ASPECT:
         faults.append(f"aspect ratio {aspect:.3f} is over {MAX_ASPECT}")
@@ -353,7 +362,7 @@ def main():
         print(f"check_floorplan: can't read the inputs: {error}")
         return 2
     faults = []
-    core = check_floorplan(floorplan, sizes, faults)
+    core = check_floorplan(floorplan, sizes, settings, levels, faults)
     check_macros(placed, sizes, core, settings, levels, faults)
     check_pins(placed, faults)
     check_chains(placed, faults)
