@@ -13,7 +13,7 @@ DEFINES  := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.a
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        release-layouts signoff-770 signoff-lane-grades signoff-lane-revisions \
+        release-layouts release-layouts-l16 signoff-770 signoff-lane-block signoff-lane-l16 \
         ci-bench ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c unchanged-800b spare-report \
         spare-report-grades spare-report-fault
 
@@ -73,36 +73,59 @@ xcheck:
 lock:
 	signoff lock
 
-# The whole sign-off. The grades are built first, one after the other, since each starts from the one before.
-# Their sign-off runs then go in one lane, while a second lane builds the revisions, runs the own checks and
-# then the revisions' sign-off runs. At most two sign-off runs share the memory, and never beside the fault
-# runs' compiles: a sign-off run was killed for memory with both beside it.
+# THE WHOLE SIGN-OFF
+# Seven sign-off runs: the block's three grades and revisions 800b and 800c, and the derivative at 770 and
+# 800 MHz. At the last release's memory kill, each sign-off run held a 10 GB design-rule process and an 8 GB
+# timing process at once, so two runs fit in the 47 GB machine and three do not. The runs therefore share two
+# lanes: the block's lane builds its grades and revisions and signs off four of them, and the derivative's lane
+# builds its two layouts, signs them off, then 800c once the block's layouts exist, and runs every own check
+# last, beside one sign-off run at most, since the fault runs compile beside it. A sampler logs the memory in
+# use, and the run ends with its time and peak.
 GRADES          := 800 850 800b 800c
 SIGNOFF_THREADS ?= 6
 CHECK_THREADS   ?= 3
+LAYOUTS_DONE    := $(BUILD)/signoff/layouts.done
 
 signoff:
-	$(MAKE) final views picture eco views-800 eco-850 views-850
-	$(MAKE) -j 2 signoff-lane-grades signoff-lane-revisions
+	@mkdir -p $(BUILD)/signoff && rm -f $(LAYOUTS_DONE) $(SIGNOFF_FAILED)
+	@python3 scripts/memory_log.py $(BUILD)/signoff/memory.csv & logger=$$!; began=$$(date +%s); \
+	$(MAKE) -j 2 signoff-lane-block signoff-lane-l16; status=$$?; \
+	kill $$logger; wait $$logger 2> /dev/null; \
+	echo "signoff: exit $$status after $$(( ($$(date +%s) - began) / 60 )) min"; \
+	python3 scripts/memory_log.py $(BUILD)/signoff/memory.csv --summary; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
+	exit $$status
 
 release-layouts: final views picture eco views-800 eco-850 views-850 eco-800b views-800b eco-800c views-800c
+release-layouts-l16: final-l16 views-l16 eco-l16 views-l16-800 picture-l16
 
 signoff-770:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(TOP)
 signoff-%:
 	signoff run signoff/$(TOP)_$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(TOP)_$*
 
-# Each lane's own steps run one at a time (-j 1), since a stage's report target follows its layout only by
-# order and not by a prerequisite.
-signoff-lane-grades:
-	$(MAKE) -j 1 signoff-770
-	$(MAKE) -j 1 signoff-800
-	$(MAKE) -j 1 signoff-850
-signoff-lane-revisions:
-	$(MAKE) -j 1 eco-800b views-800b eco-800c views-800c
-	$(MAKE) -j 1 THREADS=$(CHECK_THREADS) own-checks
-	$(MAKE) -j 1 signoff-800b
-	$(MAKE) -j 1 signoff-800c
+# Each lane's steps run one at a time (-j 1), since a stage's report target follows its layout only by order
+# and not by a prerequisite. A failed step is listed and the lane goes on, so that one failure leaves the other
+# runs' verdicts. The derivative's lane waits for the block's layouts before 800c's run.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+lane_step = $(MAKE) -j 1 $(1) || echo "$(1)" >> $(SIGNOFF_FAILED)
+
+signoff-lane-block:
+	$(call lane_step,release-layouts)
+	touch $(LAYOUTS_DONE)
+	$(call lane_step,signoff-770)
+	$(call lane_step,signoff-800)
+	$(call lane_step,signoff-850)
+	$(call lane_step,signoff-800b)
+signoff-lane-l16:
+	$(call lane_step,release-layouts-l16)
+	$(call lane_step,signoff-l16)
+	$(call lane_step,signoff-l16_800)
+	@for minute in $$(seq 120); do test -f $(LAYOUTS_DONE) && break; sleep 60; done; \
+	  test -f $(LAYOUTS_DONE) || { echo "signoff-lane-l16: the block's layouts were not built within 2 hours"; exit 1; }
+	$(call lane_step,signoff-800c)
+	$(call lane_step,THREADS=$(CHECK_THREADS) own-checks)
+	$(call lane_step,THREADS=$(CHECK_THREADS) own-checks-l16)
 
 own-checks: floorplan-check floorplan-check-fault clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b chain-cut-check-800b xcheck-800b \
@@ -234,7 +257,7 @@ L16_CONFIGS := l16 l16_800
 L16_MAKE     = $(MAKE) --no-print-directory BUILD=$(L16_BUILD) DESIGN=$(L16_DESIGN)
 
 .PHONY: final-l16 eco-l16 views-l16 views-l16-800 picture-l16 own-checks-l16 floorplan-check-l16 clock-check-l16 \
-        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 scan-check-l16
+        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 scan-check-l16 xcheck-l16
 
 final-l16:
 	$(L16_MAKE) final
@@ -253,7 +276,7 @@ picture-l16:
 
 # CHECKS OF THE DERIVATIVE
 own-checks-l16: floorplan-check-l16 clock-check-l16 clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 \
-                scan-check-l16
+                scan-check-l16 xcheck-l16
 
 floorplan-check-l16:
 	python3 scripts/check_floorplan.py $(L16_BUILD)/pdn/pdn.def $(L16_BUILD)/place/3_gpl.def --settings flow/settings.tcl \
@@ -277,5 +300,16 @@ spare-report-l16:
 eco-report-l16:
 	$(L16_MAKE) eco-report
 
+# Both netlists: the 770 MHz layout's and the 800 MHz round's, whose chains must still shift after resizing.
 scan-check-l16:
 	$(L16_MAKE) scan-check
+	$(L16_MAKE) scan-check SCAN_NETLIST=$(L16_BUILD)/eco/final/$(TOP).v SCAN_CHECK_DIR=$(L16_BUILD)/scan_check_800
+
+# Four-state reset of the RTL at its LEVELS and of both netlists, with their chains.
+xcheck-l16: scan-check-l16
+	$(L16_MAKE) xcheck
+	for layout in scan_check scan_check_800; do \
+	  XCHECK_DESIGN=$(L16_DESIGN) XCHECK_PLUSARGS=+netlist XCHECK_OUT=$(L16_BUILD)/xcheck_$$layout tools/xcheck.sh \
+	    $(abspath rtl/tob_pkg.sv) $(abspath $(L16_BUILD))/$$layout/cells.v $(abspath $(wildcard tb/ICG*.v)) \
+	    $(abspath $(L16_BUILD))/$$layout/netlist.v || exit 1; \
+	done
