@@ -14,7 +14,7 @@ MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
         release-layouts release-layouts-l16 signoff-770 signoff-lane-block signoff-lane-l16 \
-        ci-bench ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c unchanged-800b spare-report \
+        ci-bench ci-bench-l16 synth-l16 ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c unchanged-800b spare-report \
         spare-report-grades spare-report-fault
 
 all: check
@@ -203,13 +203,15 @@ check: lint lock xcheck
 # writes build/ci/STEP.log, printed whole when the step ends and followed by its verdict and wall time
 # (PASS lint 5 s), which build/ci/results keeps; a step that leaves no line fails. Threads are pinned for each step
 # (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
-# busy, 4 for ci-early, whose two audits wait for each other below 4, and CI_THREADS for the others: about 6 cores.
-CI_STEPS := lint lock configs ci-bench xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early eq-place \
-            floorplan-check floorplan-check-fault
+# busy, 3 for the derivative's bench, 4 for ci-early, whose two audits wait for each other below 4, and
+# CI_THREADS for the others: about 9 cores.
+CI_STEPS := lint lock configs ci-bench ci-bench-l16 xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early \
+            eq-place floorplan-check floorplan-check-fault synth-l16
 CI_RESULTS := $(BUILD)/ci/results
-CI_ALONE := ci-bench
+CI_ALONE := ci-bench ci-bench-l16
 CI_THREADS := 2
 CI_THREADS_ci-bench := 4
+CI_THREADS_ci-bench-l16 := 3
 CI_THREADS_ci-early := 4
 ci_space := $(subst ,, )
 ci_comma := ,
@@ -222,6 +224,19 @@ ci-bench:
 
 ci-early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
+
+# The derivative's lock, design and bench; its mutants and coverage run in its sign-off alone, since they would
+# double CI's time.
+ci-bench-l16:
+	signoff run signoff/$(TOP)_l16.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_bench_l16
+
+# The derivative's synthesis has LEVELS/2 ladder macros, and the block's netlist held to it fails.
+synth-l16: $(BUILD)/synth/$(TOP).v
+	$(L16_MAKE) synth
+	python3 scripts/macro_count.py $(BUILD)/l16/synth/$(TOP).v --design designs/$(TOP)_l16.json
+	python3 scripts/macro_count.py $(BUILD)/synth/$(TOP).v --design designs/$(TOP)_l16.json \
+	  > $(BUILD)/macro_count_fault.txt; status=$$?; grep '^FAIL' $(BUILD)/macro_count_fault.txt; \
+	  test $$status = 1 || { echo "synth-l16: the block's netlist gave exit $$status, not 1"; exit 1; }
 
 ci:
 	@mkdir -p $(dir $(CI_RESULTS)) && rm -f $(CI_RESULTS) $(dir $(CI_RESULTS))*.log && touch $(CI_RESULTS)
