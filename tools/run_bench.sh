@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tools/run_bench.sh [verilator|poppy] [plusargs entry ...], by default the entries of design.json
-# BENCH_DESIGN names another design description (revision 800b's), BENCH_BUILD its build folder.
+# BENCH_DESIGN names another design description (revision 800b's, the 16-level derivative's), BENCH_BUILD its build
+# folder. Defines of the design and of its bench go into the file list.
 # BENCH_BUILD_JOBS (default 4) compiles the bench with that many jobs; BENCH_JOBS (default 1) runs that many runs
 # side by side. Each run writes its own log, and the lines come out in the order of the runs when all have ended.
 set -euo pipefail
@@ -18,7 +19,10 @@ import glob, json, sys
 build, design_file, entries = sys.argv[1], sys.argv[2], sys.argv[3:]
 design = json.load(open(design_file))
 bench = design["bench"]
+defines = {**design.get("defines", {}), **bench.get("defines", {})}
 with open(f"{build}/files.f", "w") as out:
+    for name, value in defines.items():
+        out.write(f"+define+{name}={value}\n")
     for folder in design["inc"] + bench["inc"]:
         out.write(f"+incdir+{folder}\n")
     for path in sorted(glob.glob("models/*.v")) + design["files"] + bench["files"]:
