@@ -7,7 +7,7 @@ work items, parking and replay. ``model/tob_pipeline.m`` runs the event pipeline
 queues and the release walk cycle by cycle. Both compare the design against a reference book that
 holds every resting order in trigger order and time order, and every order that is due for release
 in the order it must leave. ``make model`` builds and runs every configuration under
-``/var/cache/snipefly/model`` (four threads, five minutes each, a time-out is a failure), and
+``build/model`` (four threads, five minutes each, a time-out is a failure), and
 ``make model-mutants`` checks that two broken pipelines are caught. Neither runs in CI.
 
 What both models check

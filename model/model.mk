@@ -1,7 +1,7 @@
 # Protocol models (rumur), run by hand with `make model`; not part of CI.
 
 MODEL_DIR := $(CURDIR)/model
-MODEL_WORK ?= /var/cache/snipefly/model
+MODEL_WORK ?= $(CURDIR)/build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
