@@ -326,7 +326,7 @@ task automatic test_ladder();
   int free_index;
   int duplicates;
 
-  // R7 on the rising ladder: fill 16 levels, odd ones first so that later ones land inside
+  // R7 on the rising ladder: fill every level, odd ones first so that later ones land inside
   instrument = 20;
   open_instrument(instrument);
   for (int i = 1; i <= LEVELS; i += 2)
@@ -510,6 +510,9 @@ task automatic test_ladder();
     t.push_back(send_mit(34 + i % 4, 0, BASE_PRICE + 10 + 10 * (i % 8)));
   foreach (t[i])
     expect_code(t[i], ACK_RESTING, "entries after the store drained");
+
+  wait_quiet();
+  deepest_walk(44);
 endtask
 
 // Band rejects that pile up behind a stalled ack port, the first ones since the core reset.
@@ -1874,4 +1877,63 @@ task automatic queue_burst(burst_t kind, int start, int walk_instrument, logic [
     end
   endcase
   wait_quiet();
+endtask
+
+// DEEPEST WORK ITEM
+// Every level of a ladder holds orders and one print crosses them all. The walk goes from level to level
+// without a gap, one release a cycle, and the emptied ladder takes every level again.
+task automatic deepest_walk(int instrument);
+  int t[$];
+  int sign;
+  longint prior;
+  logic [31:0] base;
+  logic [31:0] trigger;
+
+  open_instrument(instrument);
+  for (int direction = 0; direction < 2; direction++) begin
+    sign = direction ? -1 : 1;
+    base = model.instruments[instrument].last;
+    t.delete();
+    for (int i = 0; i < LEVELS; i++) begin
+      trigger = base + sign * 10 * (i + 1);
+      for (int k = 0; k < 1 + i % 3; k++)
+        t.push_back(send_entry(instrument, direction, k % 2, (i + k) % 2, random_quantity(), trigger, trigger));
+    end
+    foreach (t[i])
+      expect_code(t[i], ACK_RESTING, "filling every level");
+    expect_code(send_mit(instrument, direction, base + sign * (10 * LEVELS + 5)), ACK_LADDER_FULL,
+                "new price beyond the deepest level");
+    expect_code(send_mit(instrument, direction, base + sign * 15), ACK_LADDER_FULL, "new price inside a full ladder");
+    wait_quiet();
+
+    prior = model.released_count;
+    burst_measure = 1;
+    burst_count = 0;
+    latency_armed = 1;
+    latency_max = 0;
+    send_print(instrument, base + sign * (10 * LEVELS + 10));
+    wait_quiet();
+    burst_measure = 0;
+    expect_count(prior, t.size(), "print crossing every level");
+    $display("deepest walk: %0d levels, %0d orders in %0d cycles, first release %0d cycles after the print", LEVELS,
+             burst_count, burst_last - burst_first + 1, latency_max);
+    if (burst_last - burst_first + 1 != burst_count)
+      fail($sformatf("walk of %0d levels: %0d releases took %0d cycles, one a cycle expected", LEVELS, burst_count,
+                     burst_last - burst_first + 1));
+    if (latency_max > 10)
+      fail($sformatf("walk of %0d levels: first release %0d cycles after the print", LEVELS, latency_max));
+
+    // the emptied ladder
+    base = model.instruments[instrument].last;
+    t.delete();
+    for (int i = LEVELS; i >= 1; i--)
+      t.push_back(send_mit(instrument, direction, base + sign * 10 * i));
+    foreach (t[i])
+      expect_code(t[i], ACK_RESTING, "every level again after the deepest walk");
+    expect_code(send_mit(instrument, direction, base + sign * 5), ACK_LADDER_FULL, "full again");
+    prior = model.released_count;
+    send_print(instrument, base + sign * (10 * LEVELS + 10));
+    wait_quiet();
+    expect_count(prior, LEVELS, "second crossing of every level");
+  end
 endtask
