@@ -682,6 +682,8 @@ task automatic test_halt();
   wait_quiet();
   expect_count(prior, 18, "replay of two instruments");
   check_counters("after replays");
+
+  deep_park(90);
 endtask
 
 // Ports offered together after an idle gap are served in turn from the port served last.
@@ -1936,4 +1938,67 @@ task automatic deepest_walk(int instrument);
     wait_quiet();
     expect_count(prior, LEVELS, "second crossing of every level");
   end
+endtask
+
+// DEEPEST PARKED WORK ITEM
+// A print crosses every level of a full ladder while the instrument is halted, so one work item of LEVELS
+// levels is parked, with a dead head inside it and a touched entry parked behind it. The ladder takes every
+// level again while halted. The resume replays the parked orders in trigger and time order against the bands
+// of the resume, ahead of the crossing of the new levels.
+task automatic deep_park(int instrument);
+  int t[$];
+  int added[$];
+  int touched;
+  longint prior;
+  logic [31:0] trigger;
+  logic [31:0] top;
+  tob_order order;
+  tob_order o[$];
+
+  open_instrument(instrument);
+  for (int i = 0; i < LEVELS; i++) begin
+    trigger = BASE_PRICE + 10 * (i + 1);
+    t.push_back(send_mit(instrument, 0, trigger));
+    t.push_back(send_entry(instrument, 0, 0, 1, 20 + i, i % 4 == 3 ? trigger + 1000 : trigger, trigger));
+  end
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    if (order.ack_code != ACK_RESTING)
+      fail($sformatf("entry %0d of the deepest parked item got code %0d", i, order.ack_code));
+    o.push_back(order);
+  end
+  expect_code(send_cancel_of(o[LEVELS]), ACK_CANCELLED, "cancel of a head inside the deepest item");
+  wait_quiet();
+
+  prior = model.released_count;
+  top = BASE_PRICE + 10 * LEVELS + 10;
+  send_state(MD_STATE_HALT, instrument);
+  wait_sent();
+  send_print(instrument, top);
+  wait_sent();
+  touched = send_mit(instrument, 0, BASE_PRICE + 20);
+  expect_code(touched, ACK_TRIGGERED, "touched entry behind the deepest parked item");
+  expect_code(send_cancel_of(o[1]), ACK_CANCEL_UNKNOWN, "cancel of an order of the deepest parked item");
+  expect_code(send_cancel_of(o[2 * LEVELS - 1]), ACK_CANCEL_UNKNOWN, "cancel of the last parked order");
+  for (int i = 1; i <= LEVELS; i++)
+    added.push_back(send_mit(instrument, 0, top + 10 * i));
+  foreach (added[i])
+    expect_code(added[i], ACK_RESTING, "every level again while halted");
+  expect_code(send_mit(instrument, 0, top + 5), ACK_LADDER_FULL, "full again while halted");
+  wait_quiet();
+  expect_count(prior, 0, "halted instrument with the deepest item parked");
+  check_pending(instrument, "deepest item parked");
+
+  send_state(MD_STATE_BAND, instrument, 0, top + 100);
+  send_state(MD_STATE_RESUME, instrument);
+  send_print(instrument, top + 10 * LEVELS + 10);
+  wait_quiet();
+  expect_count(prior, 2 * LEVELS - 1 - LEVELS / 4 + 1 + LEVELS, "replay of the deepest item and the new levels");
+  foreach (o[i])
+    if (i != LEVELS && o[i].rejected != (i % 2 == 1 && (i / 2) % 4 == 3))
+      fail($sformatf("replay of the deepest item: %s %s rejected", model.describe(o[i]),
+                     o[i].rejected ? "was" : "not"));
+  expect_released(touched, 1, "touched entry behind the deepest item");
+  check_pending(instrument, "after the replay of the deepest item");
+  check_counters("after the replay of the deepest item");
 endtask
