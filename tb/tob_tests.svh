@@ -1447,6 +1447,8 @@ task automatic test_store();
   if (late_fault != "")
     fail(late_fault);
   live_rows_twice(32);
+  for (int macro = 0; macro < STORE_MACROS; macro++)
+    patch_queue_depth(macro, 40);
 endtask
 
 // The live bits sit in 64 rows of 16, row {index[1:0], index[9:6]} (record macro and address bits 7:4), each
@@ -2001,4 +2003,100 @@ task automatic deep_park(int instrument);
   expect_released(touched, 1, "touched entry behind the deepest item");
   check_pending(instrument, "after the replay of the deepest item");
   check_counters("after the replay of the deepest item");
+endtask
+
+// WRITE QUEUE AT ITS DEPTH
+// Only one macro has free records. A walk of one long level holds its port while every third order of
+// another level is cancelled, two pointer patches each and twice as many patches as the queue holds. The
+// ingress reserves room for the events in flight, so it takes exactly LEVELS / 2 of these cancels back to back,
+// which fill the queue to its depth of LEVELS, and then holds the gateway back. The orders behind the cancelled ones are cancelled afterwards, which reads their
+// patched prev pointers, and every freed record is reused before all levels are crossed, so that a lost or
+// misplaced patch changes the releases.
+task automatic patch_queue_depth(int macro, int first);
+  int t[$];
+  int walk_instrument;
+  int cancel_instrument;
+  int fill_instrument;
+  int run;
+  int held;
+  int kept;
+  tob_order chain[$];
+  tob_order behind[$];
+  tob_level level;
+
+  walk_instrument = first + 8;
+  cancel_instrument = first + 9;
+  fill_instrument = first + 10;
+  for (int i = 0; i <= 10; i++)
+    send_print(first + i, BASE_PRICE);
+  wait_quiet();
+  tick(100);
+  kept = model.live_records();
+
+  // every record in use, then the chosen macro's followers cancelled
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(first + k % 8, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "filling the store");
+  for (int i = 0; i < 8; i++) begin
+    level = model.instruments[first + i].rising[0];
+    foreach (level.orders[k])
+      if (k > 0 && level.orders[k].index % STORE_MACROS == macro)
+        void'(send_cancel_of(level.orders[k]));
+  end
+  wait_quiet();
+  tick(300);
+
+  t.delete();
+  for (int k = 0; k < 4 * LEVELS + 48; k++)
+    t.push_back(send_entry(walk_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  for (int k = 0; k < 3 * LEVELS + 8; k++)
+    t.push_back(send_entry(cancel_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "level in one macro");
+  wait_quiet();
+  chain = model.instruments[cancel_instrument].rising[0].orders;
+  foreach (chain[k])
+    if (chain[k].index % STORE_MACROS != macro)
+      fail($sformatf("record %0d of the one-macro level is not in macro %0d", chain[k].index, macro));
+
+  send_print(walk_instrument, BASE_PRICE + 20);
+  wait_sent();
+  t.delete();
+  for (int k = 0; k < LEVELS; k++) begin
+    t.push_back(send_cancel_of(chain[2 + 3 * k]));
+    behind.push_front(chain[3 + 3 * k]);
+  end
+  foreach (t[k])
+    expect_code(t[k], ACK_CANCELLED, "cancel while the walk holds the macro");
+  run = 1;
+  held = 0;
+  for (int k = 1; k < t.size(); k++) begin
+    if (order_of(t[k]).accept_cycle - order_of(t[k - 1]).accept_cycle != 2)
+      held++;
+    else if (held == 0)
+      run++;
+  end
+  $display("write queue of macro %0d: %0d cancels back to back, then %0d held back, %0d in all", macro, run, held,
+           t.size());
+  if (run != LEVELS / 2 || held == 0)
+    fail($sformatf("write queue of macro %0d took %0d cancels before the gateway was held, a depth of %0d takes %0d",
+                   macro, run, LEVELS, LEVELS / 2));
+  wait_quiet();
+
+  foreach (behind[k])
+    expect_code(send_cancel_of(behind[k]), ACK_CANCELLED, "cancel of an order whose prev pointer was patched");
+  wait_quiet();
+  tick(100);
+  t.delete();
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(fill_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "reusing the freed records");
+  for (int i = 0; i <= 10; i++)
+    send_print(first + i, BASE_PRICE + 20);
+  wait_quiet();
+  if (model.live_records() != kept)
+    fail($sformatf("write queue round in macro %0d left %0d live records, %0d before it", macro, model.live_records(),
+                   kept));
 endtask
