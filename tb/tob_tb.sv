@@ -1234,6 +1234,10 @@ module tob_tb;
 
   initial begin : main
     #0;
+`ifdef TOB_LEVELS
+    if (LEVELS != `TOB_LEVELS)
+      fail($sformatf("package gives %0d levels, the build asks for %0d", LEVELS, `TOB_LEVELS));
+`endif
     power_up();
     case (test_name)
       "basic": begin
