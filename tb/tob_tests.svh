@@ -224,6 +224,7 @@ task automatic test_basic();
 
   compare_sweep();
   compare_bits(40);
+  compare_bits(41, 1);
 endtask
 
 // Levels and prints that first differ from each other at every bit position, on both ladders.
@@ -1699,7 +1700,9 @@ endtask
 // Prints that first differ from a level's trigger at each bit, once just beyond it and once just short
 // of it, with the level moved up by up to three nearer levels, so that every merge term of each
 // compare decides once. The reference model judges each crossing, and a final print clears the row.
-task automatic compare_bits(int instrument);
+// With deepest set, the level sits at one of the last four places of the row instead, behind LEVELS - 4
+// to LEVELS - 1 nearer levels.
+task automatic compare_bits(int instrument, bit deepest = 0);
   logic [31:0] patterns[2];
   logic [31:0] level;
   logic [31:0] print;
@@ -1712,7 +1715,7 @@ task automatic compare_bits(int instrument);
       for (int beyond = 0; beyond < 2; beyond++) begin
         level = patterns[(bit_index + direction + 1 - beyond) % 2];
         low_bits = (32'h1 << bit_index) - 32'h1;
-        nearer = bit_index % 4;
+        nearer = deepest ? LEVELS - 4 + bit_index % 4 : bit_index % 4;
         if ((direction == 0) == (beyond == 1))
           print = (level | (32'h1 << bit_index)) & ~low_bits;
         else
