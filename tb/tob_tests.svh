@@ -224,6 +224,7 @@ task automatic test_basic();
 
   compare_sweep();
   compare_bits(40);
+  compare_bits(41, 1);
 endtask
 
 // Levels and prints that first differ from each other at every bit position, on both ladders.
@@ -326,7 +327,7 @@ task automatic test_ladder();
   int free_index;
   int duplicates;
 
-  // R7 on the rising ladder: fill 16 levels, odd ones first so that later ones land inside
+  // R7 on the rising ladder: fill every level, odd ones first so that later ones land inside
   instrument = 20;
   open_instrument(instrument);
   for (int i = 1; i <= LEVELS; i += 2)
@@ -510,6 +511,9 @@ task automatic test_ladder();
     t.push_back(send_mit(34 + i % 4, 0, BASE_PRICE + 10 + 10 * (i % 8)));
   foreach (t[i])
     expect_code(t[i], ACK_RESTING, "entries after the store drained");
+
+  wait_quiet();
+  deepest_walk(44);
 endtask
 
 // Band rejects that pile up behind a stalled ack port, the first ones since the core reset.
@@ -679,6 +683,8 @@ task automatic test_halt();
   wait_quiet();
   expect_count(prior, 18, "replay of two instruments");
   check_counters("after replays");
+
+  deep_park(90);
 endtask
 
 // Ports offered together after an idle gap are served in turn from the port served last.
@@ -1442,6 +1448,8 @@ task automatic test_store();
   if (late_fault != "")
     fail(late_fault);
   live_rows_twice(32);
+  for (int macro = 0; macro < STORE_MACROS; macro++)
+    patch_queue_depth(macro, 40);
 endtask
 
 // The live bits sit in 64 rows of 16, row {index[1:0], index[9:6]} (record macro and address bits 7:4), each
@@ -1692,7 +1700,9 @@ endtask
 // Prints that first differ from a level's trigger at each bit, once just beyond it and once just short
 // of it, with the level moved up by up to three nearer levels, so that every merge term of each
 // compare decides once. The reference model judges each crossing, and a final print clears the row.
-task automatic compare_bits(int instrument);
+// With deepest set, the level sits at one of the last four places of the row instead, behind LEVELS - 4
+// to LEVELS - 1 nearer levels.
+task automatic compare_bits(int instrument, bit deepest = 0);
   logic [31:0] patterns[2];
   logic [31:0] level;
   logic [31:0] print;
@@ -1705,7 +1715,7 @@ task automatic compare_bits(int instrument);
       for (int beyond = 0; beyond < 2; beyond++) begin
         level = patterns[(bit_index + direction + 1 - beyond) % 2];
         low_bits = (32'h1 << bit_index) - 32'h1;
-        nearer = bit_index % 4;
+        nearer = deepest ? LEVELS - 4 + bit_index % 4 : bit_index % 4;
         if ((direction == 0) == (beyond == 1))
           print = (level | (32'h1 << bit_index)) & ~low_bits;
         else
@@ -1874,4 +1884,222 @@ task automatic queue_burst(burst_t kind, int start, int walk_instrument, logic [
     end
   endcase
   wait_quiet();
+endtask
+
+// DEEPEST WORK ITEM
+// Every level of a ladder holds orders and one print crosses them all. The walk goes from level to level
+// without a gap, one release a cycle, and the emptied ladder takes every level again.
+task automatic deepest_walk(int instrument);
+  int t[$];
+  int sign;
+  longint prior;
+  logic [31:0] base;
+  logic [31:0] trigger;
+
+  open_instrument(instrument);
+  for (int direction = 0; direction < 2; direction++) begin
+    sign = direction ? -1 : 1;
+    base = model.instruments[instrument].last;
+    t.delete();
+    for (int i = 0; i < LEVELS; i++) begin
+      trigger = base + sign * 10 * (i + 1);
+      for (int k = 0; k < 1 + i % 3; k++)
+        t.push_back(send_entry(instrument, direction, k % 2, (i + k) % 2, random_quantity(), trigger, trigger));
+    end
+    foreach (t[i])
+      expect_code(t[i], ACK_RESTING, "filling every level");
+    expect_code(send_mit(instrument, direction, base + sign * (10 * LEVELS + 5)), ACK_LADDER_FULL,
+                "new price beyond the deepest level");
+    expect_code(send_mit(instrument, direction, base + sign * 15), ACK_LADDER_FULL, "new price inside a full ladder");
+    wait_quiet();
+
+    prior = model.released_count;
+    burst_measure = 1;
+    burst_count = 0;
+    latency_armed = 1;
+    latency_max = 0;
+    send_print(instrument, base + sign * (10 * LEVELS + 10));
+    wait_quiet();
+    burst_measure = 0;
+    expect_count(prior, t.size(), "print crossing every level");
+    $display("deepest walk: %0d levels, %0d orders in %0d cycles, first release %0d cycles after the print", LEVELS,
+             burst_count, burst_last - burst_first + 1, latency_max);
+    if (burst_last - burst_first + 1 != burst_count)
+      fail($sformatf("walk of %0d levels: %0d releases took %0d cycles, one a cycle expected", LEVELS, burst_count,
+                     burst_last - burst_first + 1));
+    if (latency_max > 10)
+      fail($sformatf("walk of %0d levels: first release %0d cycles after the print", LEVELS, latency_max));
+
+    // the emptied ladder
+    base = model.instruments[instrument].last;
+    t.delete();
+    for (int i = LEVELS; i >= 1; i--)
+      t.push_back(send_mit(instrument, direction, base + sign * 10 * i));
+    foreach (t[i])
+      expect_code(t[i], ACK_RESTING, "every level again after the deepest walk");
+    expect_code(send_mit(instrument, direction, base + sign * 5), ACK_LADDER_FULL, "full again");
+    prior = model.released_count;
+    send_print(instrument, base + sign * (10 * LEVELS + 10));
+    wait_quiet();
+    expect_count(prior, LEVELS, "second crossing of every level");
+  end
+endtask
+
+// DEEPEST PARKED WORK ITEM
+// A print crosses every level of a full ladder while the instrument is halted, so one work item of LEVELS
+// levels is parked, with a dead head inside it and a touched entry parked behind it. The ladder takes every
+// level again while halted. The resume replays the parked orders in trigger and time order against the bands
+// of the resume, ahead of the crossing of the new levels.
+task automatic deep_park(int instrument);
+  int t[$];
+  int added[$];
+  int touched;
+  longint prior;
+  logic [31:0] trigger;
+  logic [31:0] top;
+  tob_order order;
+  tob_order o[$];
+
+  open_instrument(instrument);
+  for (int i = 0; i < LEVELS; i++) begin
+    trigger = BASE_PRICE + 10 * (i + 1);
+    t.push_back(send_mit(instrument, 0, trigger));
+    t.push_back(send_entry(instrument, 0, 0, 1, 20 + i, i % 4 == 3 ? trigger + 1000 : trigger, trigger));
+  end
+  foreach (t[i]) begin
+    wait_tag(t[i], order);
+    if (order.ack_code != ACK_RESTING)
+      fail($sformatf("entry %0d of the deepest parked item got code %0d", i, order.ack_code));
+    o.push_back(order);
+  end
+  expect_code(send_cancel_of(o[LEVELS]), ACK_CANCELLED, "cancel of a head inside the deepest item");
+  wait_quiet();
+
+  prior = model.released_count;
+  top = BASE_PRICE + 10 * LEVELS + 10;
+  send_state(MD_STATE_HALT, instrument);
+  wait_sent();
+  send_print(instrument, top);
+  wait_sent();
+  touched = send_mit(instrument, 0, BASE_PRICE + 20);
+  expect_code(touched, ACK_TRIGGERED, "touched entry behind the deepest parked item");
+  expect_code(send_cancel_of(o[1]), ACK_CANCEL_UNKNOWN, "cancel of an order of the deepest parked item");
+  expect_code(send_cancel_of(o[2 * LEVELS - 1]), ACK_CANCEL_UNKNOWN, "cancel of the last parked order");
+  for (int i = 1; i <= LEVELS; i++)
+    added.push_back(send_mit(instrument, 0, top + 10 * i));
+  foreach (added[i])
+    expect_code(added[i], ACK_RESTING, "every level again while halted");
+  expect_code(send_mit(instrument, 0, top + 5), ACK_LADDER_FULL, "full again while halted");
+  wait_quiet();
+  expect_count(prior, 0, "halted instrument with the deepest item parked");
+  check_pending(instrument, "deepest item parked");
+
+  send_state(MD_STATE_BAND, instrument, 0, top + 100);
+  send_state(MD_STATE_RESUME, instrument);
+  send_print(instrument, top + 10 * LEVELS + 10);
+  wait_quiet();
+  expect_count(prior, 2 * LEVELS - 1 - LEVELS / 4 + 1 + LEVELS, "replay of the deepest item and the new levels");
+  foreach (o[i])
+    if (i != LEVELS && o[i].rejected != (i % 2 == 1 && (i / 2) % 4 == 3))
+      fail($sformatf("replay of the deepest item: %s %s rejected", model.describe(o[i]),
+                     o[i].rejected ? "was" : "not"));
+  expect_released(touched, 1, "touched entry behind the deepest item");
+  check_pending(instrument, "after the replay of the deepest item");
+  check_counters("after the replay of the deepest item");
+endtask
+
+// WRITE QUEUE AT ITS DEPTH
+// Only one macro has free records. A walk of one long level holds its port while every third order of
+// another level is cancelled, two pointer patches each and twice as many patches as the queue holds. The
+// ingress reserves room for the events in flight, so it takes exactly LEVELS / 2 of these cancels back to back,
+// which fill the queue to its depth of LEVELS, and then holds the gateway back. The orders behind the cancelled ones are cancelled afterwards, which reads their
+// patched prev pointers, and every freed record is reused before all levels are crossed, so that a lost or
+// misplaced patch changes the releases.
+task automatic patch_queue_depth(int macro, int first);
+  int t[$];
+  int walk_instrument;
+  int cancel_instrument;
+  int fill_instrument;
+  int run;
+  int held;
+  int kept;
+  tob_order chain[$];
+  tob_order behind[$];
+  tob_level level;
+
+  walk_instrument = first + 8;
+  cancel_instrument = first + 9;
+  fill_instrument = first + 10;
+  for (int i = 0; i <= 10; i++)
+    send_print(first + i, BASE_PRICE);
+  wait_quiet();
+  tick(100);
+  kept = model.live_records();
+
+  // every record in use, then the chosen macro's followers cancelled
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(first + k % 8, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "filling the store");
+  for (int i = 0; i < 8; i++) begin
+    level = model.instruments[first + i].rising[0];
+    foreach (level.orders[k])
+      if (k > 0 && level.orders[k].index % STORE_MACROS == macro)
+        void'(send_cancel_of(level.orders[k]));
+  end
+  wait_quiet();
+  tick(300);
+
+  t.delete();
+  for (int k = 0; k < 4 * LEVELS + 48; k++)
+    t.push_back(send_entry(walk_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  for (int k = 0; k < 3 * LEVELS + 8; k++)
+    t.push_back(send_entry(cancel_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "level in one macro");
+  wait_quiet();
+  chain = model.instruments[cancel_instrument].rising[0].orders;
+  foreach (chain[k])
+    if (chain[k].index % STORE_MACROS != macro)
+      fail($sformatf("record %0d of the one-macro level is not in macro %0d", chain[k].index, macro));
+
+  send_print(walk_instrument, BASE_PRICE + 20);
+  wait_sent();
+  t.delete();
+  for (int k = 0; k < LEVELS; k++) begin
+    t.push_back(send_cancel_of(chain[2 + 3 * k]));
+    behind.push_front(chain[3 + 3 * k]);
+  end
+  foreach (t[k])
+    expect_code(t[k], ACK_CANCELLED, "cancel while the walk holds the macro");
+  run = 1;
+  held = 0;
+  for (int k = 1; k < t.size(); k++) begin
+    if (order_of(t[k]).accept_cycle - order_of(t[k - 1]).accept_cycle != 2)
+      held++;
+    else if (held == 0)
+      run++;
+  end
+  $display("write queue of macro %0d: %0d cancels back to back, then %0d held back, %0d in all", macro, run, held,
+           t.size());
+  if (run != LEVELS / 2 || held == 0)
+    fail($sformatf("write queue of macro %0d took %0d cancels before the gateway was held, a depth of %0d takes %0d",
+                   macro, run, LEVELS, LEVELS / 2));
+  wait_quiet();
+
+  foreach (behind[k])
+    expect_code(send_cancel_of(behind[k]), ACK_CANCELLED, "cancel of an order whose prev pointer was patched");
+  wait_quiet();
+  tick(100);
+  t.delete();
+  for (int k = 0; k < RECORDS - model.held_firm; k++)
+    t.push_back(send_entry(fill_instrument, 0, k % 2, 1, random_quantity(), rng.next(), BASE_PRICE + 10));
+  foreach (t[k])
+    expect_code(t[k], ACK_RESTING, "reusing the freed records");
+  for (int i = 0; i <= 10; i++)
+    send_print(first + i, BASE_PRICE + 20);
+  wait_quiet();
+  if (model.live_records() != kept)
+    fail($sformatf("write queue round in macro %0d left %0d live records, %0d before it", macro, model.live_records(),
+                   kept));
 endtask

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tools/run_bench.sh [verilator|poppy] [plusargs entry ...], by default the entries of design.json
-# BENCH_DESIGN names another design description (revision 800b's), BENCH_BUILD its build folder.
+# BENCH_DESIGN names another design description (revision 800b's, the 16-level derivative's), BENCH_BUILD its build
+# folder. Defines of the design and of its bench go into the file list.
 # BENCH_BUILD_JOBS (default 4) compiles the bench with that many jobs; BENCH_JOBS (default 1) runs that many runs
 # side by side. Each run writes its own log, and the lines come out in the order of the runs when all have ended.
 set -euo pipefail
