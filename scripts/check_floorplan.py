@@ -19,6 +19,7 @@ CLOCK_CORNER_UM = 10.0              # clk on the south edge, within this distanc
 CHAINS = 8
 CFG_CHAIN = 7
 REPEATERS = ("BUF", "INV", "CKINV", "HB")   # placement may rebuffer with these, inverters in pairs
+GRID_TOLERANCE = 0.0005             # um, half a database unit
 STORE_MACROS = 4
 STATE_MACROS = 1
 LEVELS = 12                         # when the design description defines no TOB_LEVELS
@@ -182,7 +183,9 @@ def check_macros(placed, sizes, core, settings, levels, faults):
     names = sorted(boxes)
     for i, a in enumerate(names):
         for b in names[i + 1:]:
-            if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2] and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]:
+            # Abutting macros meet within a rounding error of the DEF's database unit, which is no overlap.
+            if (boxes[a][0] < boxes[b][2] - GRID_TOLERANCE and boxes[b][0] < boxes[a][2] - GRID_TOLERANCE
+                    and boxes[a][1] < boxes[b][3] - GRID_TOLERANCE and boxes[b][1] < boxes[a][3] - GRID_TOLERANCE):
                 faults.append(f"macros {a} and {b} overlap")
     # Keep-outs: rows stop short of every macro's halo, and no cell's centre lies on a macro.
     for row in placed["rows"]:
