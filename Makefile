@@ -75,8 +75,9 @@ lock:
 
 # THE WHOLE SIGN-OFF
 # Seven sign-off runs: the block's three grades and revisions 800b and 800c, and the derivative at 770 and
-# 800 MHz. At the last release's memory kill, each sign-off run held a 10 GB design-rule process and an 8 GB
-# timing process at once, so two runs fit in the 47 GB machine and three do not. The runs therefore share two
+# 800 MHz. At the last release's memory kill, each sign-off run held up to 10 GB in its own process and 8 GB
+# in a timing process at once, and two runs of the derivative with a third, partial one and some own checks
+# beside them peaked at 42.8 of the machine's 47 GB. Two runs fit, and three do not. The runs therefore share two
 # lanes: the block's lane builds its grades and revisions and signs off four of them, and the derivative's lane
 # builds its two layouts, signs them off, then 800c once the block's layouts exist, and runs every own check
 # last, beside one sign-off run at most, since the fault runs compile beside it. A sampler logs the memory in
