@@ -241,7 +241,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
 diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 --- a/tb/tob_tests.svh
 +++ b/tb/tob_tests.svh
-@@ -927,7 +927,7 @@
+@@ -933,7 +933,7 @@
    reg_write(REG_EVENTS, 32'h55);
    reg_write(REG_RELEASES, 32'h55);
    reg_write(REG_LIVE, 32'h55);
@@ -250,7 +250,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SCRATCH, value, "scratch after other writes");
    foreach (unmapped[i]) begin
      reg_write(unmapped[i], 32'hDEAD_BEEF);
-@@ -1025,6 +1025,12 @@
+@@ -1031,6 +1031,12 @@
    gen_enable = 0;
    wait_quiet();
    check_counters("after traffic");
@@ -263,7 +263,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  // RESETS
-@@ -1124,6 +1130,10 @@
+@@ -1130,6 +1136,10 @@
    gen_enable = 1;
    tick(1000);
    gen_enable = 0;
@@ -274,7 +274,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_cfg();
-@@ -1153,6 +1163,9 @@
+@@ -1159,6 +1169,9 @@
    gen_enable = 0;
    wait_quiet();
    check_counters("after cfg resets");
@@ -284,7 +284,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_both();
-@@ -1172,6 +1185,403 @@
+@@ -1178,6 +1191,403 @@
    gen_enable = 0;
  endtask
  

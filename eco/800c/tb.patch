@@ -29,7 +29,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
 diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
 --- a/tb/tob_tests.svh
 +++ b/tb/tob_tests.svh
-@@ -1031,6 +1031,8 @@
+@@ -1037,6 +1037,8 @@
    sequence_write_twice(42, 32'h6000_0000, 32'h7000_0000);
    sequence_write_at_load(44);
    sequence_core_reset(43);
@@ -38,7 +38,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  // RESETS
-@@ -1166,6 +1168,7 @@
+@@ -1172,6 +1174,7 @@
  
    sequence_cfg_reset_waiting(40);
    sequence_cfg_reset();
@@ -46,7 +46,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_both();
-@@ -1191,6 +1194,11 @@
+@@ -1197,6 +1200,11 @@
    check_reg(REG_RELEASES, model.released_count, {what, ", releases"});
  endtask
  
@@ -58,7 +58,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  // Rests orders on one rising level and crosses it, from any last print of the instrument.
  task automatic cross_level(int instrument, int orders);
    open_instrument(instrument);
-@@ -1272,9 +1280,14 @@
+@@ -1278,9 +1286,14 @@
    hold_releases(instrument, 3);
    shown = mc_release_data;
    released = model.released_count;
@@ -74,7 +74,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    if (mc_release_valid !== 1'b1 || mc_release_data !== shown || model.released_count != released)
      fail($sformatf("waiting release %h left or changed during a SEQUENCE write", shown));
    release_ready_pct = 100;
-@@ -1286,8 +1299,10 @@
+@@ -1292,8 +1305,10 @@
    hold_releases(instrument, 3);
    reg_write(REG_SEQUENCE, first);
    check_sequence("first of two writes");
@@ -85,7 +85,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    release_ready_pct = 100;
    wait_quiet();
    check_counters("after two SEQUENCE writes");
-@@ -1338,8 +1353,10 @@
+@@ -1344,8 +1359,10 @@
    // write in effect
    reg_write(REG_SEQUENCE, 32'h1234_5678);
    check_sequence("written ahead of a core reset");
@@ -96,7 +96,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SEQUENCE, 32'h0, "core reset after a write");
    check_reg(REG_RELEASES, 32'h0, "core reset after a write");
    check_counters("core reset after a write");
-@@ -1350,9 +1367,11 @@
+@@ -1356,9 +1373,11 @@
    hold_releases(instrument, 2);
    reg_write(REG_SEQUENCE, 32'h2345_6789);
    check_sequence("written while a release waits ahead of a core reset");
@@ -108,7 +108,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SEQUENCE, 32'h0, "core reset after a write not in effect");
    check_reg(REG_RELEASES, 32'h0, "core reset after a write not in effect");
    check_counters("core reset after a write not in effect");
-@@ -1371,6 +1390,7 @@
+@@ -1377,6 +1396,7 @@
      end
    join
    wait_run();
@@ -116,7 +116,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SEQUENCE, 32'h3456_789A, "write held across a core reset");
    check_reg(REG_RELEASES, 32'h0, "write held across a core reset");
    cross_level(instrument, 2);
-@@ -1438,6 +1458,7 @@
+@@ -1444,6 +1464,7 @@
      first = 32'h5800_0000 + (step << 16) + rng.below(1 << 16);
      second = 32'h5900_0000 + (step << 16) + rng.below(1 << 16);
      reg_write(REG_SEQUENCE, first);
@@ -124,7 +124,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
      fork
        reg_write(REG_SEQUENCE, second);
        begin
-@@ -1454,6 +1475,8 @@
+@@ -1460,6 +1481,8 @@
      else
        fail($sformatf("release behind the load shows %h, written %h then %h, transfer %0d cycles after the anchor",
                       shown, first, second, step));
@@ -133,7 +133,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
      check_reg(REG_SEQUENCE, second, $sformatf("second write, transfer %0d cycles after the anchor", step));
      check_sequence($sformatf("second write, transfer %0d cycles after the anchor", step));
      release_ready_pct = 100;
-@@ -1475,10 +1498,12 @@
+@@ -1481,10 +1504,12 @@
    value = 32'h6800_0000 | rng.below(1 << 16);
    reg_write(REG_SEQUENCE, value);
    check_sequence("written behind a held release");
@@ -146,7 +146,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  
    // reset after the acknowledge, request still up
    value = 32'h6A00_0000 | rng.below(1 << 16);
-@@ -1494,6 +1519,7 @@
+@@ -1500,6 +1525,7 @@
      fail("bench: cfg reset missed the SEQUENCE write");
    check_reg(REG_SEQUENCE, value, "cfg reset after the core served a SEQUENCE write behind a held release");
    check_sequence("cfg reset after the core served a SEQUENCE write behind a held release");
@@ -154,7 +154,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    if (mc_release_valid !== 1'b1)
      fail("bench: the held release left during the cfg resets");
    release_ready_pct = 100;
-@@ -1539,6 +1565,7 @@
+@@ -1545,6 +1571,7 @@
      fail("bench: cfg reset missed the SEQUENCE write");
    check_reg(REG_SEQUENCE, value, "cfg reset after the core served a SEQUENCE write");
    check_sequence("cfg reset after the core served a SEQUENCE write");
@@ -162,7 +162,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    kept = value;
  
    // Request raised and dropped by the reset between two cfg_clk edges, so the block never samples it.
-@@ -1556,6 +1583,7 @@
+@@ -1562,6 +1589,7 @@
    cfg_rst_n = 1'b1;
    check_reg(REG_SEQUENCE, kept, "SEQUENCE write taken down by a cfg reset");
    check_sequence("SEQUENCE write taken down by a cfg reset");
@@ -170,7 +170,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  
    // reset at every cfg_clk edge of the handshake: either outcome, and no other change
    for (int step = 0; step < 10; step++) begin
-@@ -1579,7 +1607,187 @@
+@@ -1585,7 +1613,187 @@
        fail($sformatf("SEQUENCE read %h after a cfg reset %0d cycles into a write of %h over %h", data, step,
                       value, kept));
      check_sequence($sformatf("cfg reset %0d cycles into a SEQUENCE write", step));
