@@ -319,6 +319,62 @@ BUFx4f, an SDFHx1 and, in 38 clusters, an ICGx2, all LVT, with every input on th
 is on a scan chain. ``make spare-report`` lists them by cluster, with their places, from any layout. Revision
 800c used three spares of cluster ``spare_03_00``, near the register port.
 
+16-level derivative
+-------------------
+
+The 16-level derivative is a second product, the same design at 16 levels per ladder with thirteen macros
+(specification, 16-level derivative). It is delivered as its own hard block at 770 and 800 MHz and is told
+apart by ID 0x534E0200 (interface, Revisions). Ports, port budgets, clocks, resets, modes and scan ports are
+the block's, so the top's netlist does not change between the two products. The outline, pin spans and power
+feed do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Block
+     - Derivative
+   * - Core
+     - 228.15 x 228.15 um
+     - 245.97 x 245.97 um
+   * - Die
+     - 232.47 x 232.47 um
+     - 250.29 x 250.29 um
+   * - Macros
+     - 10 x 256x128, 1 x 256x64
+     - 12 x 256x128, 1 x 256x64
+   * - West pins (``gw_*``)
+     - y 107 to 129
+     - y 87 to 109
+   * - North pins (``md_*``)
+     - x 46 to 62
+     - x 49 to 65
+   * - East pins (``mc_*``)
+     - y 83 to 99
+     - y 60 to 75
+   * - South pins
+     - ``clk`` at x 5.0, the rest x 71 to 81
+     - ``clk`` at x 5.0, the rest x 71 to 81
+   * - Bumps on the core
+     - 25 (13 VDD, 12 VSS)
+     - 36 (18 VDD, 18 VSS)
+   * - Scan chains 0 to 6 / 7
+     - 2,155 each / 87
+     - 2,411 in chains 0 to 5 and 2,407 in chain 6 / 87
+   * - ``clk`` period
+     - 1.298, 1.25 and 1.176 ns, and the revisions
+     - 1.298 and 1.25 ns
+
+- The pins keep the block's order and regions on each edge. The regions scale with the die, so the spans move.
+  ``make views-l16 views-l16-800`` writes ``pin_order.csv`` from the placed pins, with the block's columns.
+- The bump grid keeps its 40 um pitch and its first row and column 20 um in from the core edges, so the larger
+  core holds a sixth row and column. The M8 and M9 mesh follows the bumps.
+- The views are those of the block (Hand-off views), in ``build/l16/views/770`` and ``build/l16/views/800``,
+  each with the thirteen macros placed but empty in its GDS.
+- The derivative has spare cells on the same rule (100 clusters, 1,450 cells) and revision cells reading 0x00,
+  so later revisions of it can be made as the block's were.
+
 Changes since release 1.0
 -------------------------
 

@@ -783,6 +783,13 @@ its reason (Power). The outline stays as frozen.
 
 Synthesis of the release 1.2 RTL gives 57,989 cells.
 
+Release 1.5 added the revision cells (Revision cells). Release 1.6 changed the RTL for the 16-level derivative
+(commit 32c7930), with findings R16-1, R16-2 and R16-5 of the design review as its reason: ``LEVELS`` comes
+from the define ``TOB_LEVELS``, ID[15:8] holds the product code, and the store's write queue and patch slots
+and the port that carries their room count follow ``LEVELS``. At 12 levels the synthesized netlist is the same
+as release 1.5's, byte for byte, and the equivalence check proves it and 800b's and 800c's patched netlists
+equal to release 1.5's, register by register.
+
 Closure of the first stepping
 -----------------------------
 
