@@ -306,7 +306,9 @@ sequence number against the reference model.
      - A centred row in a core at the 1.2 aspect limit still overlaps the state macro's cut by about 5 um, so a
        wider core alone does not keep the west column.
      - medium
-     - The row moves east or the state macro moves, compared at trial placement.
+     - A wide core with the row moved east was compared at trial placement with a square core and the row
+       centred. The square core was chosen, since the wide one crowded the band between the store and the row
+       and lost 63 to 68 ps on the gateway and compare paths (specification, 16-level derivative).
      - the derivative's floorplan check and trial placement, run record *Release 1.6*
    * - R16-4
      - The derivative's mutants and coverage in CI would take CI past 20 minutes.
