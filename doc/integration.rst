@@ -365,13 +365,20 @@ feed do.
    * - ``clk`` period
      - 1.298, 1.25 and 1.176 ns, and the revisions
      - 1.298 and 1.25 ns
+   * - Insertion and skew at SS
+     - 316.3 ps, 41.9 ps
+     - 308.1 ps, 45.0 ps
+   * - Power at TT, IR drop (770 / 800 MHz)
+     - 40.90 / 41.54 mW, 1.76% / 1.80%
+     - 48.46 / 49.21 mW, 1.48% / 1.50%
 
 - The pins keep the block's order and regions on each edge. The regions scale with the die, so the spans move.
   ``make views-l16 views-l16-800`` writes ``pin_order.csv`` from the placed pins, with the block's columns.
 - The bump grid keeps its 40 um pitch and its first row and column 20 um in from the core edges, so the larger
   core holds a sixth row and column. The M8 and M9 mesh follows the bumps.
 - The views are those of the block (Hand-off views), in ``build/l16/views/770`` and ``build/l16/views/800``,
-  each with the thirteen macros placed but empty in its GDS.
+  each with the thirteen macros placed but empty in its GDS. Figures above are from sign-off run ``release16``
+  and the clock reports of its own checks.
 - The derivative has spare cells on the same rule (100 clusters, 1,450 cells) and revision cells reading 0x00,
   so later revisions of it can be made as the block's were.
 

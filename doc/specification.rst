@@ -1703,7 +1703,12 @@ flow.
 Power
 ~~~~~
 
-The macros draw 12 x 2.0 + 1.2 = 25.2 mW against the block's 21.2 mW (estimates, as in Power grid). Cell power
-scales with the registers, 12% more than the block's, so about 22 mW in cells and 47 mW in all at TT,
-under the block's goal of 54.2 mW. IR drop is expected near the block's 1.8%, since the bump grid and mesh
-spread over the larger die at the same pitch. The run record *Release 1.6* gives the signed-off figures.
+The macros' stated power is 12 x 2.0 + 1.2 = 25.2 mW against the block's 21.2 mW (estimates, as in Power
+grid), and their Liberty views add internal and leakage power on the same workload. The cells scale with the
+registers, 12% more than the block's. We planned about 47 mW at TT, under the block's goal of 54.2 mW, and an IR
+drop near the block's 1.8%, since the bump grid and mesh spread over the larger die at the same pitch.
+
+Sign-off of run ``release16`` measured 48.46 mW at 770 MHz and 49.21 mW at 800 MHz at TT. Of the 770 MHz
+figure, 35.07 mW is in the macros (25.20 mW stated and 9.87 mW from their views) and 13.39 mW in the cells,
+against 29.00 and 11.90 mW in the block. The IR drop is 1.48% and 1.50%, below the block's 1.76%, since the
+larger core holds 36 bumps against 25.

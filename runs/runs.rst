@@ -54,12 +54,24 @@ release15 800b (1.25 ns)    sign-off      +7.4      0         +10.5     0       
 release15 800c (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      013
 faults 800c, 10 cases       bench         -         -         -         -          -         -           014
 chain cut check, 800b       scan chains   -         -         -         -          -         -           014
+trial S, 16 levels          placement     +46.0     0         -         49         -         -           015
+trial W, 16 levels          placement     +44.7     0         -         1,532      -         -           015
+pre_l16 (16 levels)         sign-off      +52.1     0         +10.1     0          0         13,081      015
+pre_l16_800 (1.25 ns)       killed (OOM)  -         -         -         -          -         -           015
+release16 770 MHz           sign-off      +41.3     0         +9.2      0          0         11,477      015
+release16 800 MHz (1.25 ns) sign-off      +12.6     0         +9.3      0          0         11,477      015
+release16 850 MHz (1.176)   sign-off      +32.2     0         +9.3      0          0         11,633      015
+release16 800b (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      015
+release16 800c (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      015
+release16 l16 770 MHz       sign-off      +52.1     0         +10.1     0          0         13,081      015
+release16 l16 800 MHz       sign-off      +22.6     0         +10.1     0          0         13,081      015
 =========================== ============= ========= ========= ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the
 sign-off command holds later runs to it. The record column names the run record by its number in this folder.
 ``excerpts/`` holds short excerpts of the release runs' timing and IR reports, written by
 ``scripts/signoff_excerpts.py``, the power breakdowns of ``release11``, ``release12`` and the 850 MHz grade of
-``release13``, revision 800b of ``release14`` and revision 800c of ``release15``, written by ``scripts/power_breakdown.py``, and the activity
+``release13``, revision 800b of ``release14``, revision 800c of ``release15`` and the 16-level derivative at 770 MHz
+of ``release16``, written by ``scripts/power_breakdown.py``, and the activity
 probe's output (``tools/activity_probe.sh``) at seed 7 on the RTL of releases 1.1 and 1.2 (releases 1.3 and 1.4
 have the same synthesized RTL).

@@ -86,3 +86,37 @@ snipefly_tob_850,setup_slack_ns,0.032221
 snipefly_tob_850,synth_cells,58373
 snipefly_tob_850,timed_endpoints,64990
 snipefly_tob_850,wire_length_um,839152
+snipefly_tob_l16,bench_cycles,9981
+snipefly_tob_l16,bench_events_per_kcycle,500
+snipefly_tob_l16,bench_print_to_release_cycles,10
+snipefly_tob_l16,bench_releases_per_kcycle,1000
+snipefly_tob_l16,cell_area_um2,13080.9
+snipefly_tob_l16,core_area_um2,60501.2
+snipefly_tob_l16,die_area_um2,62645.1
+snipefly_tob_l16,excepted_endpoints,340
+snipefly_tob_l16,exceptions,16
+snipefly_tob_l16,hold_slack_ns,0.010055
+snipefly_tob_l16,max_delays_ns,11.298
+snipefly_tob_l16,period_ns,1.298
+snipefly_tob_l16,power_mw,48.4621
+snipefly_tob_l16,setup_slack_ns,0.052071
+snipefly_tob_l16,synth_cells,67284
+snipefly_tob_l16,timed_endpoints,72804
+snipefly_tob_l16,wire_length_um,981269
+snipefly_tob_l16_800,bench_cycles,9995
+snipefly_tob_l16_800,bench_events_per_kcycle,500
+snipefly_tob_l16_800,bench_print_to_release_cycles,10
+snipefly_tob_l16_800,bench_releases_per_kcycle,1000
+snipefly_tob_l16_800,cell_area_um2,13081.3
+snipefly_tob_l16_800,core_area_um2,60501.2
+snipefly_tob_l16_800,die_area_um2,62645.1
+snipefly_tob_l16_800,excepted_endpoints,340
+snipefly_tob_l16_800,exceptions,16
+snipefly_tob_l16_800,hold_slack_ns,0.010055
+snipefly_tob_l16_800,max_delays_ns,11.25
+snipefly_tob_l16_800,period_ns,1.25
+snipefly_tob_l16_800,power_mw,49.2086
+snipefly_tob_l16_800,setup_slack_ns,0.02262
+snipefly_tob_l16_800,synth_cells,67284
+snipefly_tob_l16_800,timed_endpoints,72804
+snipefly_tob_l16_800,wire_length_um,981301

@@ -8,7 +8,9 @@ instrument's band, converts MIT to market and LIT to limit, and stamps a sequenc
 ASAP7 with eleven SRAM macros. The first grade is built for 770 MHz, the second is raised to 800 MHz by timing
 ECO rounds on the routed 770 MHz database, and the third to 850 MHz by ECO rounds on the routed 800 MHz one.
 Revision 800b adds registers by a functional ECO on the 800 MHz layout, and revision 800c a status bit by a
-change of the lower metal layers alone, using spare cells that every layout carries.
+change of the lower metal layers alone, using spare cells that every layout carries. The 16-level derivative is
+the same design at 16 levels per ladder with thirteen macros, built at 770 MHz and raised to 800 MHz by one ECO
+round.
 
 <img src="doc/layout.png" width="280" alt="Placed floorplan">
 
@@ -17,63 +19,70 @@ orange, ingress green, release sequencer purple, gate red, state port cyan, regi
 white, unnamed logic grey), brighter where denser, and the 72 spare clusters as magenta squares. `scripts/floorplan_picture.py` draws it from the final DEF
 (`make picture`), which also draws the routed layout in `doc/layout_routed.png`.
 
+<img src="doc/layout_l16.png" width="300" alt="Placed floorplan of the 16-level derivative">
+
+The 16-level derivative's 770 MHz layout in the same colours (`make picture-l16`): eight ladder macros in four
+facing pairs along the north edge of a 245.97 um core, and 100 spare clusters.
+
 ## Status
 
-**Release 1.5, signed off at all three clocks and in revisions 800b and 800c** in run `release15`: `make signoff
-THREADS=8` from a clean checkout of commit `b70ef6b` beside the locked limits, which rebuilt the three grades on
-a base with spare cells and revision cells (770 MHz from the RTL, 800 MHz by its round on the 770 MHz layout,
-850 MHz by its round on the 800 MHz layout), revision 800b by its functional ECO on the 800 MHz layout and
-revision 800c by a metal-only ECO on the routed 800b layout, ran the project's own checks (all pass) and the
-sign-off command with `--record` on the five configurations. The 800b sign-off run was killed for memory
-inside that make run, and the 800b and 800c runs were made again in its build once the own checks had ended
-(run record *Release 1.5*).
+**Release 1.6, signed off in all seven configurations** in run `release16`: `make signoff THREADS=8` from a
+clean checkout of commit `95d2766` beside the locked limits, whole, in 191 minutes with a memory peak of
+44.9 of 47.2 GB. It built the block's three grades and revisions 800b and 800c as in release 1.5, and the 16-level
+derivative at 770 MHz from the RTL and at 800 MHz by one ECO round on its routed layout, ran the sign-off command
+with `--record` on the seven configurations in two lanes and every own check of both products (run record
+*Release 1.6*).
 
 - 770 MHz (`signoff/snipefly_tob.toml`): `SIGNOFF PASS snipefly_tob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 - 800 MHz (`signoff/snipefly_tob_800.toml`): `SIGNOFF PASS snipefly_tob_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 - 850 MHz (`signoff/snipefly_tob_850.toml`): `SIGNOFF PASS snipefly_tob_850: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 - 800b (`signoff/snipefly_tob_800b.toml`): `SIGNOFF PASS snipefly_tob_800b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 - 800c (`signoff/snipefly_tob_800c.toml`): `SIGNOFF PASS snipefly_tob_800c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
+- 16 levels, 770 MHz (`signoff/snipefly_tob_l16.toml`): `SIGNOFF PASS snipefly_tob_l16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- 16 levels, 800 MHz (`signoff/snipefly_tob_l16_800.toml`): `SIGNOFF PASS snipefly_tob_l16_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 
-The base now carries 72 clusters of spare cells (1,046 cells on a 25 um grid, every standard cell within 18.4 um
-of one) and a revision field in the ID register, whose bits sit on tie cells that a metal change can swap
-(specification, Spare cells and Revision cells). ID[7:0] reads 0x00 in the grades, 0x01 in 800b and 0x02 in
-800c. Revision 800c adds STATUS[1], which shows that a written SEQUENCE value is still waiting (interface,
-Revisions). It rewires three spare cells and two revision tie cells and changes only M1 to M4 and V1 to V3: no
-cell was added, removed, moved or resized, and M5 and up are held by the sign-off configuration.
+The derivative is the same RTL at 16 levels per ladder with thirteen macros and ID 0x534E0200 (specification,
+16-level derivative). Its core is 245.97 um square, fixed from its own first synthesis at 46% (67,297 cells), with
+the ladder row of four facing pairs centred on the north edge, chosen over a wide core at trial placement. The
+block's five layouts are byte for byte those of release 1.5, since its netlists are proved equal to release
+1.5's and no fix of this release changes them.
 
-| revision | setup at SS | hold at FF | change (against) | SLVT | power at TT | IR drop |
+| configuration | setup at SS | hold at FF | change (against) | SLVT | power at TT | IR drop |
 |---|---|---|---|---|---|---|
 | 770 MHz | +41.3 ps | +9.2 ps | - | 3.78% | 40.90 mW | 1.76% |
 | 800 MHz | +12.6 ps | +9.3 ps | 2 moved, 371 resized (770 MHz) | 3.90% | 41.54 mW | 1.80% |
 | 850 MHz | +32.2 ps | +9.3 ps | 1,399 added, 504 moved, 6,628 resized (770 MHz) | 9.71% | 42.93 mW | 1.87% |
 | 800b | +7.4 ps | +10.5 ps | 500 added, 1 moved, 13 resized (800 MHz) | 3.88% | 41.61 mW | 1.80% |
 | 800c | +7.4 ps | +10.5 ps | 0 added, removed, moved or resized, 13 nets rewired (800b) | 3.88% | 41.53 mW | 1.79% |
+| 16 levels, 770 MHz | +52.1 ps | +10.1 ps | - | 4.62% | 48.46 mW | 1.48% |
+| 16 levels, 800 MHz | +22.6 ps | +10.1 ps | 9 moved, 521 resized (16 levels, 770 MHz) | 4.72% | 49.21 mW | 1.50% |
 
-Release 1.4 for comparison: setup +51.4, +17.1, +16.3 and +14.9 ps, hold +10.8, +10.8, +10.7 and +10.8 ps, and
-40.95, 41.59, 42.81 and 41.65 mW in the 770, 800, 850 MHz grades and 800b.
+Changed for chip integration since release 1.5:
 
-Changed for chip integration since release 1.4:
+- The 16-level derivative and its views (`make views-l16 views-l16-800`) are new: outline, pin spans, bumps and
+  chains in the integration notes (16-level derivative).
+- ID[15:8] is a product code, 0x01 for the block (ID unchanged at 0x534E0100) and 0x02 for the derivative.
+- The block's views are as in release 1.5.
 
-- Every revision's netlist, Liberty, LEF, SPEF and GDS are new, since the base changed. Pins, pin order, outline,
-  macros, grid and port budgets are as before. Insertion at the latest sink is 316.3 ps at SS with 41.9 ps of
-  skew (was 302.8 and 41.2 ps).
-- ID[7:0] tells the revisions apart. Revision 800c and its views (`make views-800c`) are new.
-- 800b's scan chains are equal again: 2,165 flip-flops in chains 0 to 5 and 2,160 in chain 6.
-
-The run record *Release 1.5* in `runs/` has the base change, the spare map, the figures against release 1.4, the
-800c change with its spares, nets and masks, the fault runs, what failed and what went unchecked, and
-`runs/excerpts/` short excerpts of the five runs' reports.
+The run record *Release 1.6* in `runs/` has the derivative's synthesis, outline, floorplan options, layout,
+clock, ECO round and sign-off, the block against release 1.5, the findings of the review of release 1.5, the
+release run's lanes, time and memory, what failed and what went unchecked, and `runs/excerpts/` short excerpts
+of the seven runs' reports.
 
 Open:
 
-- One mutant survives the sign-off mutation run, listed in `signoff/pending`. It makes the ack merge prefer other
-  acks over a band reject, whose order the interface leaves free (interface, Where requests meet).
-- The 800b and 800c sign-off runs of `release15` ran after its make had ended, in its build, because the first
-  800b run was killed for memory. The order that commit `669533b` gives `make signoff` since, with the own checks
-  ahead of the revisions' runs, has not run whole.
-- The spares cost hold margin and insertion: 4,043 hold buffers in the 770 MHz layout against 3,266 without
-  spares, hold at FF 1.5 ps lower in every grade, and 13.5 ps more insertion. The 850 MHz round now buffers
-  (1,399 added, 2.71% of its 4% budget), where release 1.4 moved 22 cells.
+- One mutant survives the sign-off mutation run of the block and of the derivative, listed in `signoff/pending`.
+  It makes the ack merge prefer other acks over a band reject, whose order the interface leaves free
+  (interface, Where requests meet).
+- The store's write queue depth (`QUEUE_DEPTH`, now `LEVELS`) only caps the room that the store reports, and the
+  record buffer's share of at most 8 always binds first, so no test can see it mis-sized. The patch slots, which
+  do bind, are filled to their depth by a bench step that failed with 12 slots at 16 levels.
+- Two new bench steps, the deepest walk and the park of a full-depth work item, were not seen failing on a bad
+  input.
+- The floorplan options were compared on the derivative's first synthesis from an edited copy of the RTL
+  (64,853 cells), on cores sized from it, and not again on the final netlist and its 245.97 um core.
+- The derivative's locked limits leave out the die-area goal until its outline is fixed. The outline is now
+  fixed at 250.29 um square (62,645 um2 of die), and no goal bounds it yet.
 - The macros hold their read data through idle cycles since they have clock gates, so the bench would no longer
   see at once a reader that takes macro data a cycle late (design review, C1). No reader does so, which a scratch
   copy with random idle read data and assertions at every reader showed over all 12 bench runs.
@@ -83,6 +92,8 @@ Open:
 - Slack through a macro, power and IR drop rest on the macros' typical-only views and stated power, so they are
   estimates. The protocol pipeline model leaves out the state port and halt, park and resume.
 - The halt test runs inside the basic bench run, since the sign-off command takes at most 12 runs.
+- The new 800c faults ran in Verilator only. One of them (`status_kept_by_core_reset`) adds a flag without reset
+  and relies on the simulator starting it at 0.
 
 The RTL was frozen at commit `8bd4c16` and changed after freeze at commit `a79b263` (release 1.1), at commits
 `3716a50`, `c1b9c34` and `b942049` (release 1.2), at commit `096a5a7` (release 1.5, the revision cells) and at
@@ -94,36 +105,36 @@ synthesis (specification, RTL freeze).
 
 ## Targets and results
 
-Figures are from run `release15` (commit `b70ef6b`): each revision's configuration, and the project's own checks
-on the same build. The runs and their records are in `runs/`.
+Figures are from run `release16` (commit `95d2766`): each configuration's sign-off run, and the project's own
+checks on the same build. The block's figures are release 1.5's, since its layouts are the same. The runs and their records are in `runs/`.
 
-| target | limit | 770 MHz | 800 MHz | 850 MHz | 800b | 800c |
-|---|---|---|---|---|---|---|
-| clock `clk` | 1.298 / 1.25 / 1.176 ns | setup +41.3 ps at SS, hold +9.2 ps at FF | setup +12.6 ps, hold +9.3 ps | setup +32.2 ps, hold +9.3 ps | setup +7.4 ps, hold +10.5 ps | setup +7.4 ps, hold +10.5 ps |
-| register-port clock | 10 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
-| setup / hold uncertainty | 39 ps / 8 ps | as limited (`constraints/func.sdc`) | as limited | as limited (3.3% of the period) | as limited | as limited |
-| OCV | 5% early and late, 10% on macros | applied | applied | applied | applied | applied |
-| port budgets outside the block (gw, md, mc) | 40%, 45%, 50% of the period | 519, 584, 649 ps | 500, 563, 625 ps | 470, 529, 588 ps | 500, 563, 625 ps | 500, 563, 625 ps |
-| clock insertion at SS | at most 350 ps | 316.3 ps (`clock-check`), pin at the south-west corner | tree as frozen (`frozen` passes) | 316.7 ps (`clock-check-850`), tree as frozen | 316.4 ps (`clock-check-800b`) with the new sinks | 316.4 ps (`clock-check-800c`) |
-| clock skew | at most 80 ps | 41.9 ps (`clock-check`) | tree as frozen | 42.1 ps | 42.0 ps | 42.0 ps |
-| SLVT share of cells | at most 28% | 3.78% (`vt-check`) | 3.90% (`eco-rounds`) | 9.71% (`eco-rounds`) | 3.88% (`eco-report-800b`) | 3.88% (`eco-report-800c`) |
-| ECO instances added or moved, against 770 MHz | at most 4% | - | 2 of 70,206 (0.00%), 371 resized in place | 1,903 (2.71%: 1,399 added, 504 moved), 6,628 resized | - | - |
-| functional ECO instances added, removed or moved, against 800 MHz | at most 1% (686) | - | - | - | 501 (500 added, 1 moved, 0 removed, 13 resized) (`goals`) | - |
-| metal-only ECO instances added, removed, moved or resized, against 800b | 0 | - | - | - | - | 0 (0 added, 0 moved, 0 removed, 0 resized) (`goals`), 13 nets rewired, M1 to M4 changed |
-| static IR drop, block from its bumps | at most 3% per rail, and under release 1.1 (2.78%, 2.85%) | 1.76% | 1.80% | 1.87% (goal 2.84%) | 1.80% (goal 2.84%) | 1.79% (goal 2.84%) |
-| power at TT (estimate) | at most 54.2 / 55.5 / 55.5 mW | 40.90 mW | 41.54 mW | 42.93 mW | 41.61 mW (goal 55.5 mW) | 41.53 mW (goal 55.5 mW) |
-| die area (outline goal) | at most 54,043 um2 | 54,042 um2 (232.47 um square) | same | same | same | same |
-| utilization at the floorplan | 46% | 46.0% by the floorplan check (outline fixed at 46.0% at freeze) | same | same | same | same |
-| signal layers | M1 to M7, M8/M9 power only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same | same | same | same |
-| planned size | about 46,000 cells | 58,373 cells at synthesis (ceiling 92,000) | same | same | 58,381 cells at synthesis of the patched RTL | 58,382 cells at synthesis of the patched RTL |
-| spare cells | every standard cell within 20 um of a cluster | 1,046 in 72 clusters, 18.36 um at most (`spare-report`) | the same spares | the same spares | the same spares, 18.67 um at most | the same spares, 3 used |
-| `events_per_kcycle` | at least 500 | 500 | 500 | 500 | 500 | 500 |
-| `releases_per_kcycle` | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 |
-| `print_to_release_cycles` | at most 10 | 10 | 10 | 10 | 10 | 10 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same bench | same bench | 99.7% lines, 99.4% branches (patched RTL and bench) | 99.7% lines, 99.4% branches (patched RTL and bench) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor listed in `signoff/pending`) | same bench | same bench | 29 of 30, 20 of 20 (patched RTL and bench) | 29 of 30, 20 of 20 (patched RTL and bench) |
-| scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | same chains | same chains | 15,237 of 15,237 in 8 chains, clk chains of 2,165 and 2,160, shift test passes (`scan-check-800b`) | as 800b (`scan-check-800c`) |
+| target | limit | 770 MHz | 800 MHz | 850 MHz | 800b | 800c | 16 levels, 770 MHz | 16 levels, 800 MHz |
+|---|---|---|---|---|---|---| --- | --- |
+| clock `clk` | 1.298 / 1.25 / 1.176 ns | setup +41.3 ps at SS, hold +9.2 ps at FF | setup +12.6 ps, hold +9.3 ps | setup +32.2 ps, hold +9.3 ps | setup +7.4 ps, hold +10.5 ps | setup +7.4 ps, hold +10.5 ps | setup +52.1 ps at SS, hold +10.1 ps at FF | setup +22.6 ps, hold +10.1 ps |
+| register-port clock | 10 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
+| setup / hold uncertainty | 39 ps / 8 ps | as limited (`constraints/func.sdc`) | as limited | as limited (3.3% of the period) | as limited | as limited | as limited | as limited |
+| OCV | 5% early and late, 10% on macros | applied | applied | applied | applied | applied | applied | applied |
+| port budgets outside the block (gw, md, mc) | 40%, 45%, 50% of the period | 519, 584, 649 ps | 500, 563, 625 ps | 470, 529, 588 ps | 500, 563, 625 ps | 500, 563, 625 ps | 519, 584, 649 ps | 500, 563, 625 ps |
+| clock insertion at SS | at most 350 ps | 316.3 ps (`clock-check`), pin at the south-west corner | tree as frozen (`frozen` passes) | 316.7 ps (`clock-check-850`), tree as frozen | 316.4 ps (`clock-check-800b`) with the new sinks | 316.4 ps (`clock-check-800c`) | 308.1 ps (`clock-check-l16`) | 308.1 ps (`clock-check-l16-800`), tree as frozen |
+| clock skew | at most 80 ps | 41.9 ps (`clock-check`) | tree as frozen | 42.1 ps | 42.0 ps | 42.0 ps | 45.0 ps | 45.0 ps |
+| SLVT share of cells | at most 28% | 3.78% (`vt-check`) | 3.90% (`eco-rounds`) | 9.71% (`eco-rounds`) | 3.88% (`eco-report-800b`) | 3.88% (`eco-report-800c`) | 4.62% (`vt-check-l16`) | 4.72% (`eco-report-l16`) |
+| ECO instances added or moved, against 770 MHz | at most 4% | - | 2 of 70,206 (0.00%), 371 resized in place | 1,903 (2.71%: 1,399 added, 504 moved), 6,628 resized | - | - | - | 9 of 80,835 (0.01%, moved by legalization), 521 resized in place |
+| functional ECO instances added, removed or moved, against 800 MHz | at most 1% (686) | - | - | - | 501 (500 added, 1 moved, 0 removed, 13 resized) (`goals`) | - | - | - |
+| metal-only ECO instances added, removed, moved or resized, against 800b | 0 | - | - | - | - | 0 (0 added, 0 moved, 0 removed, 0 resized) (`goals`), 13 nets rewired, M1 to M4 changed | - | - |
+| static IR drop, block from its bumps | at most 3% per rail, and under release 1.1 (2.78%, 2.85%) | 1.76% | 1.80% | 1.87% (goal 2.84%) | 1.80% (goal 2.84%) | 1.79% (goal 2.84%) | 1.48% | 1.50% (goal 2.84%) |
+| power at TT (estimate) | at most 54.2 / 55.5 / 55.5 mW | 40.90 mW | 41.54 mW | 42.93 mW | 41.61 mW (goal 55.5 mW) | 41.53 mW (goal 55.5 mW) | 48.46 mW | 49.21 mW (goal 55.5 mW) |
+| die area (outline goal) | at most 54,043 um2 | 54,042 um2 (232.47 um square) | same | same | same | same | 62,645 um2 (250.29 um square), no goal in the derivative's limits | same |
+| utilization at the floorplan | 46% | 46.0% by the floorplan check (outline fixed at 46.0% at freeze) | same | same | same | same | 46.0% by the floorplan script, 46.4% by the floorplan check at global placement | same |
+| signal layers | M1 to M7, M8/M9 power only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same | same | same | same | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same |
+| planned size | about 46,000 cells | 58,373 cells at synthesis (ceiling 92,000) | same | same | 58,381 cells at synthesis of the patched RTL | 58,382 cells at synthesis of the patched RTL | 67,284 cells at synthesis | same |
+| spare cells | every standard cell within 20 um of a cluster | 1,046 in 72 clusters, 18.36 um at most (`spare-report`) | the same spares | the same spares | the same spares, 18.67 um at most | the same spares, 3 used | 1,450 in 100 clusters, 17.68 um at most (`spare-report-l16`) | the same spares |
+| `events_per_kcycle` | at least 500 | 500 | 500 | 500 | 500 | 500 | 500 | 500 |
+| `releases_per_kcycle` | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 |
+| `print_to_release_cycles` | at most 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same bench | same bench | 99.7% lines, 99.4% branches (patched RTL and bench) | 99.7% lines, 99.4% branches (patched RTL and bench) | 99.7% lines, 99.4% branches at 16 levels | same bench |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor listed in `signoff/pending`) | same bench | same bench | 29 of 30, 20 of 20 (patched RTL and bench) | 29 of 30, 20 of 20 (patched RTL and bench) | 29 of 30, 20 of 20 at 16 levels (the block's survivor) | same bench |
+| scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | same chains | same chains | 15,237 of 15,237 in 8 chains, clk chains of 2,165 and 2,160, shift test passes (`scan-check-800b`) | as 800b (`scan-check-800c`) | 16,960 of 16,960 in 8 chains, shift test passes (`scan-check-l16`) | same chains, shift test passes |
 
 Leakage recovery on the 770 MHz layout moved 48,336 logic cells to RVT. The standard cells leak 0.139 mW at TT
 (0.084 mW of it in the 2,653 SLVT cells, mostly clock buffers) against the macros' stated 1.418 mW. The 850 MHz
@@ -136,17 +147,18 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `make ci` (lint, lock, the bench with mutants and coverage through the sign-off command, the four-state
-reset check, the lint and all bench runs of revisions 800b's and 800c's patched copies, synthesis to global placement with its
-checks, the early sign-off of constraints and taps, the equivalence proof of the placed netlist and the floorplan
-check) and ends with a `N passed, N failed` line. The sign-off command's bench, mutants and coverage (`ci-bench`)
-run in a lane of their own beside the other steps, which run one after another. Each step writes
-`build/ci/STEP.log`, printed when the step ends and followed by its verdict and wall time (`PASS lint 6 s`), and
-the run ends with every step's time. Threads are pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the
-`Makefile`), about 6 cores in all. In a clean clone of commit `669533b`, CI gave 13 passed, 0 failed in 704 s
-beside two sign-off runs (release 1.4: 1,444 s; release 1.3: 735 s), bounded by `ci-bench` (602 s). Most of
-release 1.4's rise was the build of revision 800b's bench, whose main initial block the compiler took over 12
-minutes to optimize. The bench runner now builds it unoptimized, in about a minute (run record *Release 1.5*).
+It runs `make ci` (lint, lock, the bench with mutants and coverage through the sign-off command, the 16-level
+derivative's lock, design and bench, the four-state reset check, the lint and all bench runs of revisions 800b's
+and 800c's patched copies, synthesis to global placement with its checks, the early sign-off of constraints and
+taps, the equivalence proof of the placed netlist, the floorplan check and its fault case, and the derivative's
+synthesis with its macro count) and ends with a `N passed, N failed` line. The sign-off command's bench, mutants
+and coverage (`ci-bench`) and the derivative's bench (`ci-bench-l16`) run in lanes of their own beside the other
+steps, which run one after another. The derivative's mutants and coverage run only in its sign-off, since they
+would take about as long as the block's. Each step writes `build/ci/STEP.log`, printed when the step ends and
+followed by its verdict and wall time (`PASS lint 6 s`), and the run ends with every step's time. Threads are
+pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the `Makefile`), about 9 cores in all. In a clean
+clone of commit `95d2766`, CI gave 16 passed, 0 failed in 763 s beside two sign-off runs (release 1.5: 13 passed
+in 704 s), bounded by `ci-bench` (635 s).
 
 - `make final views picture` builds the 770 MHz layout (with its leakage recovery), its GDS and hand-off views
   under `build/views/770`.
@@ -165,14 +177,17 @@ minutes to optimize. The bench runner now builds it unoptimized, in about a minu
   before the patch and on its planted faults (`eco/*/faults/`), side by side, and fail unless the patched RTL
   passes and every other case fails a run. `make spare-report` lists the spare cells of a layout and checks them
   against the 770 MHz layout.
-- `make signoff` builds the three grades, then runs their sign-off runs (with `--record`) in one lane while a
-  second lane builds revisions 800b and 800c, runs the project's own checks (`make own-checks`: floorplan, clock,
-  SLVT, scan and four-state checks of every layout, the rounds' and revisions' change reports, the spare-cell
-  reports, `unchanged-800b`, the leakage reports and the fault runs) and then the revisions' sign-off runs.
+- `make signoff` builds and signs off all seven configurations (with `--record`) in two lanes. The block's lane
+  builds the three grades and revisions 800b and 800c, then signs off 770, 800, 850 MHz and 800b. The
+  derivative's lane builds its two layouts, signs them off, then 800c, and runs the project's own checks last
+  (`make own-checks`: floorplan, clock, SLVT, scan and four-state checks of every layout, the rounds' and
+  revisions' change reports, the spare-cell reports, `unchanged-800b`, the leakage reports and the fault runs;
+  `make own-checks-l16` for the derivative). A failed step is listed in `build/signoff/failed` and the lanes go
+  on. The run logs its memory in `build/signoff/memory.csv` and ends with its time and peak.
 - `make final-l16 eco-l16 views-l16 views-l16-800` builds the 16-level derivative with the same recipes in
   `build/l16`, from its design description `designs/snipefly_tob_l16.json`: the 770 MHz layout and its views,
-  then one 800 MHz ECO round on it. `make own-checks-l16` runs its floorplan, clock, SLVT, spare, scan and
-  change checks, and `make picture-l16` draws `doc/layout_l16.png`. Its sign-off configurations are
+  then one 800 MHz ECO round on it. `make own-checks-l16` runs its floorplan, clock, SLVT, spare, scan,
+  four-state and change checks, and `make picture-l16` draws `doc/layout_l16.png`. Its sign-off configurations are
   `signoff/snipefly_tob_l16.toml` and `signoff/snipefly_tob_l16_800.toml`.
 - `make path-classes` (`scripts/path_classes.tcl`) splits a layout's failing paths at one corner by class, as
   used for the 850 MHz diagnosis (run record *Release 1.3* gives the command).
@@ -192,7 +207,9 @@ faults.
 The project needs the installed sign-off command `signoff`, which judges every result; its configurations are
 `signoff/snipefly_tob.toml` (770 MHz), `signoff/snipefly_tob_800.toml` (800 MHz),
 `signoff/snipefly_tob_850.toml` (850 MHz), `signoff/snipefly_tob_800b.toml` and `signoff/snipefly_tob_800c.toml`
-(revisions 800b and 800c), the last four written from the first by `scripts/make_grade_configs.py`, which CI holds them to, as it does the 16-level derivative's two. Synthesis, placement and routing, simulation and equivalence run on the team's
+(revisions 800b and 800c), and `signoff/snipefly_tob_l16.toml` and `signoff/snipefly_tob_l16_800.toml` (the
+16-level derivative at 770 and 800 MHz), all but the first written from it by `scripts/make_grade_configs.py`,
+which CI holds them to. Synthesis, placement and routing, simulation and equivalence run on the team's
 tools, which the README in `tools/` lists with their versions and steps; everything that names them stays in
 `tools/`. KLayout merges the GDS, OpenROAD draws the routed picture and reports leakage, Verilator and Yosys
 lint, and rumur runs the protocol models. The macros are the kit's fakeram views with our own behavioural models
