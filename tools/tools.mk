@@ -151,3 +151,6 @@ include tools/eco800b.mk
 
 # METAL-ONLY ECO OF REVISION 800C
 include tools/eco800c.mk
+
+# FLOORPLAN TRIAL OF THE 16-LEVEL DERIVATIVE
+include tools/trial.mk
