@@ -204,15 +204,16 @@ check: lint lock xcheck
 # writes build/ci/STEP.log, printed whole when the step ends and followed by its verdict and wall time
 # (PASS lint 5 s), which build/ci/results keeps; a step that leaves no line fails. Threads are pinned for each step
 # (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
-# busy, 3 for the derivative's bench, 4 for ci-early, whose two audits wait for each other below 4, and
-# CI_THREADS for the others: about 9 cores.
-CI_STEPS := lint lock configs ci-bench ci-bench-l16 xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early \
+# busy, 3 for the derivative's bench, 3 for its step faults, 4 for ci-early, whose two audits wait for each other
+# below 4, and CI_THREADS for the others: about 12 cores.
+CI_STEPS := lint lock configs ci-bench ci-bench-l16 step-faults-l16 xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early \
             eq-place floorplan-check floorplan-check-fault synth-l16
 CI_RESULTS := $(BUILD)/ci/results
-CI_ALONE := ci-bench ci-bench-l16
+CI_ALONE := ci-bench ci-bench-l16 step-faults-l16
 CI_THREADS := 2
 CI_THREADS_ci-bench := 4
 CI_THREADS_ci-bench-l16 := 3
+CI_THREADS_step-faults-l16 := 3
 CI_THREADS_ci-early := 4
 ci_space := $(subst ,, )
 ci_comma := ,
@@ -273,7 +274,8 @@ L16_CONFIGS := l16 l16_800
 L16_MAKE     = $(MAKE) --no-print-directory BUILD=$(L16_BUILD) DESIGN=$(L16_DESIGN)
 
 .PHONY: final-l16 eco-l16 views-l16 views-l16-800 picture-l16 own-checks-l16 floorplan-check-l16 clock-check-l16 \
-        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 scan-check-l16 xcheck-l16
+        clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 scan-check-l16 xcheck-l16 step-faults-l16 \
+        step-faults-l16-fault
 
 final-l16:
 	$(L16_MAKE) final
@@ -292,7 +294,22 @@ picture-l16:
 
 # CHECKS OF THE DERIVATIVE
 own-checks-l16: floorplan-check-l16 clock-check-l16 clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 \
-                scan-check-l16 xcheck-l16
+                scan-check-l16 xcheck-l16 step-faults-l16 step-faults-l16-fault
+
+# BENCH STEPS AGAINST PLANTED FAULTS
+# Each fault in tests/faults_l16 must fail the run and the step that its table names, at 16 levels, and the clean
+# RTL must pass those runs. The second target holds the check to a fault that the named run misses.
+step-faults-l16:
+	python3 scripts/run_step_faults.py --design $(L16_DESIGN) --cases tests/faults_l16/cases.txt \
+	  --faults tests/faults_l16 --out $(BUILD)/step_faults_l16 --jobs $(THREADS)
+
+step-faults-l16-fault:
+	python3 scripts/run_step_faults.py --design $(L16_DESIGN) --cases tests/cases/step_faults/missed.txt \
+	  --faults tests/faults_l16 --out $(BUILD)/step_faults_l16_fault --jobs $(THREADS) \
+	  > $(BUILD)/step_faults_l16_fault.txt; status=$$?; cat $(BUILD)/step_faults_l16_fault.txt; \
+	  test $$status = 1 || { echo "step-faults-l16-fault: exit $$status, not 1"; exit 1; }; \
+	  grep -q '^FAIL clear_all_literal +test=ladder: BENCH PASS$$' $(BUILD)/step_faults_l16_fault.txt \
+	    || { echo "step-faults-l16-fault: the missed fault was not reported"; exit 1; }
 
 floorplan-check-l16:
 	python3 scripts/check_floorplan.py $(L16_BUILD)/pdn/pdn.def $(L16_BUILD)/place/3_gpl.def --settings flow/settings.tcl \
