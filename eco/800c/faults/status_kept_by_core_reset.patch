@@ -1,4 +1,4 @@
-# Deliberate test bug: STATUS[1] reads a flag of its own that the write sets and the load clears but the core reset leaves, so a value cleared by the reset still reads as waiting.
+# Deliberate test bug: STATUS[1] reads a flag of its own that the write sets and the load clears but the core reset leaves, so a value cleared by the reset still reads as waiting. The flag starts at 0 by an initial value, as no reset clears it.
 diff -ru a/rtl/snipefly_tob.sv b/rtl/snipefly_tob.sv
 --- a/rtl/snipefly_tob.sv
 +++ b/rtl/snipefly_tob.sv
@@ -41,11 +41,13 @@ diff -ru a/rtl/tob_gate.sv b/rtl/tob_gate.sv
  );
  
    localparam int OUT_DEPTH = 4;
-@@ -230,6 +231,15 @@
+@@ -230,6 +231,17 @@
      end
    end
  
 +  // STATUS[1]
++  initial seq_shown = 1'b0;
++
 +  always_ff @(posedge clk) begin
 +    if (seq_write) begin
 +      seq_shown <= 1'b1;
