@@ -307,9 +307,11 @@ sequence number against the reference model.
        wider core alone does not keep the west column.
      - medium
      - A wide core with the row moved east was compared at trial placement with a square core and the row
-       centred. The square core was chosen, since the wide one crowded the band between the store and the row
-       and lost 63 to 68 ps on the gateway and compare paths (specification, 16-level derivative).
-     - the derivative's floorplan check and trial placement, run record *Release 1.6*
+       centred. The square core was chosen, since on the derivative's synthesis the wide one had 287 edges over
+       capacity against 109 at global route and lost 42 ps on the gateway's inputs, 24 ps on the compare paths
+       and 70 ps on the release output path (specification, 16-level derivative).
+     - the derivative's floorplan check and trial placement (``make floorplan-trial-l16``), run record
+       *Release 1.6*
    * - R16-4
      - The derivative's mutants and coverage in CI would take CI past 20 minutes.
      - medium

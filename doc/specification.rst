@@ -1666,13 +1666,14 @@ the west edge to keep the west column free from the ingress to the north edge.
   from the west edge, which leaves about 23 um at the east end.
 
 Both options are built to trial placement and compared on the event-price broadcast to the 16 comparators of
-the engine, the congestion of the four ladder pin channels and the gateway port paths (run record
-*Release 1.6*). We chose the square core with the row centred. In the wide core the band between the store
-and the row is 46 um high against 72 um, so the engine and the gate crowd there and the store's pin channels
-open into it, and global routing after placement had 1,532 edges over capacity against 49. The store logic
-then split to the south-west corner and the sequencer and gate to the east edge, so the gateway's input paths
-lost 63 ps and the compare paths 68 ps, and the room that the wide core keeps in the west column went
-unused. The square core is worse only on the gateway's ready output, which keeps about 290 ps of slack.
+the engine, the congestion near the ladder pin channels and the gateway port paths (``make floorplan-trial-l16``,
+run record *Release 1.6*). We chose the square core with the row centred. The band between the store and the
+row is 73.7 um high in the square core against 52.3 um in the wide one. On the derivative's synthesis, global
+routing after placement had 109 edges over capacity in the square core against 287, most of them in both at
+the store's west end, below the band. In the wide core the release sequencer took the north-west strip that
+the moved row leaves free, far from the gate and the ``mc_release`` pins, so the worst path, from the
+sequencer to those pins, lost 70 ps, the gateway's input paths 42 ps and the compare paths 24 ps. The room that
+the wide core keeps in the west column served no gateway path.
 
 Floorplan
 ~~~~~~~~~

@@ -95,6 +95,36 @@ chose S. The rule that moved the row east is not in the scripts.
 
 On the derivative's own synthesis and its 245.97 um core the row runs from 16.09 to 229.85 um.
 
+After the release run both options were built again from the derivative's own synthesis (67,297 cells) by
+``make floorplan-trial-l16 THREADS=8`` at commit 88a0401 (run ``l16_trial``). S is the derivative's own
+placement on its 245.97 um core. W is a copy of the layout scripts with a core of about the same area at the
+aspect limit, 269.46 x 224.64 um (60,531 against 60,501 um2), and the row from 32.72 to 246.48 um. ``scripts/floorplan_trial.tcl`` read both at SS
+with ideal clocks, OCV and uncertainty, and global-routed them with the route stage's settings:
+
+======================================================== ============ ============
+after placement and repair                               S            W
+======================================================== ============ ============
+worst slack (``u_gate.seq_next`` to ``mc_release``)      +140.6 ps    +70.8 ps
+``c4_price`` to the write-back, worst                    +202.6 ps    +178.6 ps
+``c3_price`` to its 16 copies, bounding boxes            3,769 um     3,689 um
+farthest copy from its source                            123.4 um     134.6 um
+``gw_*`` inputs, worst                                   +211.4 ps    +169.8 ps
+``gw_*`` outputs, worst                                  +267.9 ps    +257.3 ps
+global route, edges over capacity                        109          287
+  of them within 10 um of a pin channel                  15           17
+wire after detailed placement                            872 mm       954 mm
+======================================================== ============ ============
+
+The band between the store's top and the row's bottom is 73.7 um high in S and 52.3 um in W. The edges over
+capacity lie in both mostly at the store's west end, x 100 to 150 um and y 50 to 125 um: 97 of 109 in S and
+261 of 287 in W. In W's placement
+the release sequencer took the strip that the moved row leaves free in the north-west, beside the ingress and
+far from the gate and the ``mc_release`` pins on the east edge, where S keeps it between the engine and the
+store. The sequencer's path to those pins is the worst in both and loses 70 ps in W. The gateway's inputs lose 42 ps and the compare paths
+24 ps. The figures differ from the first trial, whose netlist and cores were smaller and whose broadcast figure
+was the nets' wire length rather than the bounding box of each bit's register copies, but every comparison
+but the broadcast's bounding boxes points the same way, so the choice of S stands.
+
 Layout at 770 MHz
 ~~~~~~~~~~~~~~~~~
 
@@ -329,6 +359,25 @@ Diff of ``tb/`` against release 1.5 (``git diff --stat 24907b7 -- tb/``)::
   places 0 to 3.
 - 800b's and 800c's bench patches were made again on the new bench and apply without offsets.
 
+After the release run, ``make step-faults-l16 THREADS=3`` at commit 1921a6e (run ``step_faults``) planted two
+faults in copies of the RTL and built the bench at 16 levels for each. Both faults leave the 12-level build
+unchanged, since they only touch items deeper than 12 levels:
+
+- ``walk_level_bubble`` holds the walk for a cycle after each level step of an item with more than 12 levels
+  left. The ladder run failed in the deepest walk (``walk of 16 levels: 31 releases took 35 cycles, one a cycle
+  expected``).
+- ``park_tail_literal`` picks the parked item's last tail from its first 12 levels only. The basic run failed
+  in the replay of the deepest parked item (``release ... instr 90 idx 37: out of order``), instrument 90 being
+  the deep-park step's own.
+
+The clean RTL passed both runs. Each case takes about 5 minutes, most of it the unoptimized build. Two other
+faults were tried and left out of the table, because an earlier step catches them: a 4-bit level count
+(``NLEV_W`` from ``$clog2(LEVELS)``) failed the ladder run in a wait that began near cycle 475, long before the
+deepest walk's first print in cycle 16,743, and a row clear on the 12th level
+crossed (``clear_all_literal``) passed the ladder run and failed the basic run. The second one serves as the
+check's own bad input: ``make step-faults-l16-fault`` holds the check to it against the ladder run, and the
+check failed there as it must (``FAIL clear_all_literal +test=ladder: BENCH PASS``, exit 1).
+
 The derivative's mutation run after the new compare step: 29 of 30 and 20 of 20, with mutant 18 (the ack merge)
 the only survivor, as in the block. Coverage: 99.68% of lines and 99.38% of branches.
 
@@ -351,20 +400,24 @@ Not run or not checked
   stopped by hand after its lock, design, structure, crossings, bench, equiv, rtl, coverage, slack and
   electrical checks had passed, to free the memory for the release run. The derivative's 800 MHz run in
   ``release16`` is its first whole run.
-- The floorplan options were compared on the edited copy's synthesis and on cores sized from it, not again on
-  the final netlist and its 245.97 um core.
+- The floorplan options were first compared on the edited copy's synthesis. Run ``l16_trial`` compared them
+  again on the derivative's own synthesis after the release run (Floorplan options), at placement and global
+  route only.
 - The store's write queue depth only caps the room that the store reports, and the record buffer's share of at
   most 8 always binds first, so no test sees it mis-sized at 12 or 16. The patch slots bind, and their step
   failed with 12 slots at 16 levels.
-- The deepest-walk and deep-park steps were not seen failing on a bad input. The patch-queue step and the check
-  that the package's ``LEVELS`` matches the define were, in scratch builds.
+- The deepest-walk and deep-park steps were seen failing on planted faults only after the release run (run
+  ``step_faults``), and the release run did not include that check. The patch-queue step and the check that the
+  package's ``LEVELS`` matches the define were seen failing in scratch builds, which are not committed.
 - The derivative's locked limits leave out the die-area goal until its outline is fixed. The outline is now
   fixed (die 250.29 um square, 62,645 um2), and no goal bounds it yet.
 - The leakage recovery leaves two pins of the derivative at 310.0 and 310.7 ps, over its own 310 ps margin,
   where the finish stage had left them. Both are under the library's 320 ps, and sign-off's electrical check
   passed.
-- The new 800c faults ran in Verilator only. ``status_kept_by_core_reset`` adds a flag without a reset and
-  relies on the simulator starting it at 0.
+- The new 800c faults ran in Verilator only. ``status_kept_by_core_reset`` adds a flag without a reset, which
+  relied on the simulator starting it at 0 in ``release16``. After that run the flag got an initial value of 0
+  in the fault patch, and the case alone (``scripts/run_faults.sh 800c status_kept_by_core_reset``, run
+  ``f800c``) still failed the regs run after a core reset (``STATUS read 00000003, expected 00000001``).
 - The simulator's bench runs at 16 levels agree with Verilator's verdicts and figures, with slightly different
   cycle counts (workload 10,004 against 9,981 cycles). Its compile threads are not pinned by the runner.
 - The chain cut of 800b is a procedure now. The full ``make eco-800b`` ran in ``release16`` and wrote release

@@ -77,12 +77,10 @@ Open:
 - The store's write queue depth (`QUEUE_DEPTH`, now `LEVELS`) only caps the room that the store reports, and the
   record buffer's share of at most 8 always binds first, so no test can see it mis-sized. The patch slots, which
   do bind, are filled to their depth by a bench step that failed with 12 slots at 16 levels.
-- Two new bench steps, the deepest walk and the park of a full-depth work item, were not seen failing on a bad
-  input.
-- The floorplan options were compared on the derivative's first synthesis from an edited copy of the RTL
-  (64,853 cells), on cores sized from it, and not again on the final netlist and its 245.97 um core.
-- The derivative's locked limits leave out the die-area goal until its outline is fixed. The outline is now
-  fixed at 250.29 um square (62,645 um2 of die), and no goal bounds it yet.
+- The derivative's locked limits hold no die-area goal, although its outline is now fixed at 250.29 um square
+  (62,645 um2 of die). The item is listed in `signoff/pending`, and no goal bounds the outline until the locked
+  file carries one.
+- The floorplan options were compared at placement and global route only, not routed or signed off.
 - The macros hold their read data through idle cycles since they have clock gates, so the bench would no longer
   see at once a reader that takes macro data a cycle late (design review, C1). No reader does so, which a scratch
   copy with random idle read data and assertions at every reader showed over all 12 bench runs.
@@ -92,8 +90,7 @@ Open:
 - Slack through a macro, power and IR drop rest on the macros' typical-only views and stated power, so they are
   estimates. The protocol pipeline model leaves out the state port and halt, park and resume.
 - The halt test runs inside the basic bench run, since the sign-off command takes at most 12 runs.
-- The new 800c faults ran in Verilator only. One of them (`status_kept_by_core_reset`) adds a flag without reset
-  and relies on the simulator starting it at 0.
+- The fault runs of 800b and 800c and the derivative's step faults use Verilator only.
 
 The RTL was frozen at commit `8bd4c16` and changed after freeze at commit `a79b263` (release 1.1), at commits
 `3716a50`, `c1b9c34` and `b942049` (release 1.2), at commit `096a5a7` (release 1.5, the revision cells) and at
@@ -187,8 +184,11 @@ in 704 s), bounded by `ci-bench` (635 s).
 - `make final-l16 eco-l16 views-l16 views-l16-800` builds the 16-level derivative with the same recipes in
   `build/l16`, from its design description `designs/snipefly_tob_l16.json`: the 770 MHz layout and its views,
   then one 800 MHz ECO round on it. `make own-checks-l16` runs its floorplan, clock, SLVT, spare, scan,
-  four-state and change checks, and `make picture-l16` draws `doc/layout_l16.png`. Its sign-off configurations are
-  `signoff/snipefly_tob_l16.toml` and `signoff/snipefly_tob_l16_800.toml`.
+  four-state and change checks and the step faults, and `make picture-l16` draws `doc/layout_l16.png`.
+  `make step-faults-l16` plants RTL faults (`tests/faults_l16/`) that the deepest-walk and deep-park steps must
+  each catch in their own bench run at 16 levels, and `make floorplan-trial-l16` places the derivative on its
+  square core and on a wide core with the ladder row moved east, and reports both. The derivative's sign-off
+  configurations are `signoff/snipefly_tob_l16.toml` and `signoff/snipefly_tob_l16_800.toml`.
 - `make path-classes` (`scripts/path_classes.tcl`) splits a layout's failing paths at one corner by class, as
   used for the 850 MHz diagnosis (run record *Release 1.3* gives the command).
 - `make model` runs the two protocol models (outside CI; needs Debian's `rumur`).
