@@ -199,17 +199,17 @@ floorplan-check-fault:
 check: lint lock xcheck
 
 # CONTINUOUS INTEGRATION
-# Each step passes or fails on its own, and a step whose target does not exist fails. Each step of CI_ALONE runs in
-# a lane of its own, beside one lane of all other steps, one after another in the order of CI_STEPS. Each step
-# writes build/ci/STEP.log, printed whole when the step ends and followed by its verdict and wall time
-# (PASS lint 5 s), which build/ci/results keeps; a step that leaves no line fails. Threads are pinned for each step
-# (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants keep about 3
-# busy, 3 for the derivative's bench, 3 for its step faults, 4 for ci-early, whose two audits wait for each other
-# below 4, and CI_THREADS for the others: about 12 cores.
+# Each step passes or fails on its own, and a step whose target does not exist fails. Each group of CI_SIDE (steps
+# joined by +) runs in a lane of its own, one step after another, beside one lane of all other steps in the order
+# of CI_STEPS. Each step writes build/ci/STEP.log, printed whole when the step ends and followed by its verdict and
+# wall time (PASS lint 5 s), which build/ci/results keeps; a step that leaves no line fails. Threads are pinned
+# for each step (THREADS, and the bench runner's build jobs and runs side by side): 4 for ci-bench, whose mutants
+# keep about 3 busy, 3 for the derivative's bench and for its step faults, 4 for ci-early, whose two audits wait
+# for each other below 4, and CI_THREADS for the others: 12 cores at the start, fewer as the lanes end.
 CI_STEPS := lint lock configs ci-bench ci-bench-l16 step-faults-l16 xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early \
             eq-place floorplan-check floorplan-check-fault synth-l16
 CI_RESULTS := $(BUILD)/ci/results
-CI_ALONE := ci-bench ci-bench-l16 step-faults-l16
+CI_SIDE := ci-bench ci-bench-l16+lint-800c+bench-800c step-faults-l16+lint-800b+bench-800b
 CI_THREADS := 2
 CI_THREADS_ci-bench := 4
 CI_THREADS_ci-bench-l16 := 3
@@ -218,8 +218,8 @@ CI_THREADS_ci-early := 4
 ci_space := $(subst ,, )
 ci_comma := ,
 ci_lane = $(subst $(ci_space),$(ci_comma),$(foreach step,$(1),$(step):$(or $(CI_THREADS_$(step)),$(CI_THREADS))))
-CI_LANES = $(foreach step,$(filter $(CI_ALONE),$(CI_STEPS)),$(call ci_lane,$(step))) \
-           $(call ci_lane,$(filter-out $(CI_ALONE),$(CI_STEPS)))
+CI_LANES = $(foreach group,$(CI_SIDE),$(call ci_lane,$(subst +, ,$(group)))) \
+           $(call ci_lane,$(filter-out $(subst +, ,$(CI_SIDE)),$(CI_STEPS)))
 
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench
