@@ -48,6 +48,51 @@ layouts and views               01:06 to 01:30                              24
 - The 800c sign-off run and the own checks ran after the block's layouts existed (``layouts.done`` at 01:30),
   as the lane waits for them.
 
+A second release run
+--------------------
+
+Run ``release16_2``: ``make signoff THREADS=8`` in a clean clone of commit 7195ef2, started at 06:02:19. The
+commits after 95d2766 change no input of a layout or a sign-off run. They add the floorplan trial, the step
+faults and their CI lane, change one 800c fault patch, add a pending row and change documents. The run was
+not whole:
+
+- Both products' layouts took 1.7 times as long as in ``release16`` (22 and 40 minutes against 12 and 24),
+  and each sign-off run about 1.8 times as long.
+- The derivative's 770 MHz run and the block's 770 MHz run passed with the figures of ``release16``: the
+  excerpts that ``scripts/signoff_excerpts.py`` writes from both equal those of ``release16`` line for line but
+  the heading, and ``make picture-l16`` and ``make picture`` drew the committed pictures byte for byte.
+- The block's 800 MHz run and revision 800c's run passed with the figures of ``release16`` too (their excerpts
+  equal line for line but the heading)::
+
+      SIGNOFF PASS snipefly_tob_l16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS snipefly_tob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS snipefly_tob_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS snipefly_tob_800c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- The kernel killed the derivative's 800 MHz sign-off run at 08:08, 125 minutes into the run, while the block's
+  800 MHz run was beside it (``Out of memory: Killed process 12254 (python3) ... anon-rss:12242212kB``). The
+  memory sampler read a peak of 46.0 of 47.2 GB then, with the two runs' own processes at 11.6 and 9.6 GB and a
+  4.7 GB timing process. The same pair of runs had read 44.9 GB in ``release16``.
+- We stopped the run at 09:37, 215 minutes in, to keep to the time available. The 850 MHz run and the block's
+  own checks had begun and did not finish, and the 800b run and the derivative's own checks did not start.
+  ``--record`` left ``runs/signoff.csv`` as it was.
+
+The layouts of ``release16_2`` (``sha256sum``, for a later run to compare with)::
+
+    03fcd704b7b99d05d06c59e0c6f8195672bae7b50c65ef34a68f92bd39ddbc2a  recover/snipefly_tob.def
+    845d2ca7eae194a3d8b739bdbe9f8200192ff9baafcf4d32effa585e1d68770a  eco/final/snipefly_tob.def
+    7a492972cd81abc6e9390286c80ed80049cccf397b90c249fdf2d6a156225c63  eco850/final/snipefly_tob.def
+    56caf97a4203eea07d53385ec39f45881d0c39da5cbe6a206b6c01bbdf8f2423  eco800b/layout/snipefly_tob.def
+    a2ff1a178e99689abfdd19596eb85ef7f944d1e8f566247dcf370593b3a9dfcd  eco800c/layout/snipefly_tob.def
+    6e995edb0da72ed3f6e4f19f3476d0c447e44044bcf301298584228d03519821  l16/recover/snipefly_tob.def
+    6b5b674708abeefafb330867a709e2cb718968199aa224dbc819c1cac883cb72  l16/eco/final/snipefly_tob.def
+
+Two sign-off runs side by side, as ``make signoff`` plans them, leave less than 2 GB of this machine's memory
+free when their largest phases meet, and which phases meet depends on the machine's speed. Run one at a time,
+the seven runs and the layouts before them would take an estimated 6 to 7 hours on this machine, from the
+figures above, so the plan has to change before the next release run (listed in ``signoff/pending``).
+Release 1.6's figures stay those of ``release16``, the one whole run, at commit 95d2766.
+
 The derivative
 --------------
 
@@ -391,6 +436,10 @@ against the derivative's description. Its mutants and coverage run only in its s
 
 Not run or not checked
 ----------------------
+
+- The ``make signoff`` of commit 7195ef2 did not run whole (A second release run). Its 850 MHz, 800b and
+  derivative 800 MHz runs and the own checks of both products did not finish there. The step faults and
+  the changed 800c fault ran on their own (runs ``step_faults`` and ``f800c``), and the step faults in CI.
 
 - The protocol models (``make model``, outside CI and sign-off).
 - Before the release run, the derivative was signed off in a trial build at both clocks. The 770 MHz trial

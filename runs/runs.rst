@@ -65,6 +65,14 @@ release16 800b (1.25 ns)    sign-off      +7.4      0         +10.5     0       
 release16 800c (1.25 ns)    sign-off      +7.4      0         +10.5     0          0         11,542      015
 release16 l16 770 MHz       sign-off      +52.1     0         +10.1     0          0         13,081      015
 release16 l16 800 MHz       sign-off      +22.6     0         +10.1     0          0         13,081      015
+l16_trial S, 16 levels      global route  +140.6    0         -         109        -         -           015
+l16_trial W, 16 levels      global route  +70.8     0         -         287        -         -           015
+release16_2 770 MHz         sign-off      +41.3     0         +9.2      0          0         11,477      015
+release16_2 l16 770 MHz     sign-off      +52.1     0         +10.1     0          0         13,081      015
+release16_2 l16 800 MHz     killed (OOM)  -         -         -         -          -         -           015
+release16_2 800 MHz (1.25)  sign-off      +12.6     0         +9.3      0          0         11,477      015
+release16_2 800c (1.25 ns)  sign-off      +7.4      0         +10.5     0          0         11,542      015
+release16_2 850 MHz (1.176) stopped       -         -         -         -          -         -           015
 =========================== ============= ========= ========= ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the

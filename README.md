@@ -33,6 +33,12 @@ derivative at 770 MHz from the RTL and at 800 MHz by one ECO round on its routed
 with `--record` on the seven configurations in two lanes and every own check of both products (run record
 *Release 1.6*).
 
+A second `make signoff` at commit `7195ef2` (run `release16_2`), whose changes since `95d2766` touch no layout
+or sign-off input, was not whole. The kernel killed the derivative's 800 MHz run for memory (46.0 of 47.2 GB)
+while the block's 800 MHz run was beside it. The 770 MHz runs of both products and the block's 800 MHz and 800c
+runs passed with the figures of `release16`, and the run was stopped at 215 minutes, before its 850 MHz and 800b
+runs and own checks had finished.
+
 - 770 MHz (`signoff/snipefly_tob.toml`): `SIGNOFF PASS snipefly_tob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 - 800 MHz (`signoff/snipefly_tob_800.toml`): `SIGNOFF PASS snipefly_tob_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 - 850 MHz (`signoff/snipefly_tob_850.toml`): `SIGNOFF PASS snipefly_tob_850: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
@@ -81,6 +87,10 @@ Open:
   (62,645 um2 of die). The item is listed in `signoff/pending`, and no goal bounds the outline until the locked
   file carries one.
 - The floorplan options were compared at placement and global route only, not routed or signed off.
+- `make signoff` runs two whole sign-off runs side by side, and on this machine their memory peaks meet within
+  2 GB of its 47.2 GB, as the kill in `release16_2` showed. The release run of commit `7195ef2` is thus not
+  whole. The lanes must change before the next release run (listed in `signoff/pending`), and one run at a time
+  would take an estimated 6 to 7 hours here.
 - The macros hold their read data through idle cycles since they have clock gates, so the bench would no longer
   see at once a reader that takes macro data a cycle late (design review, C1). No reader does so, which a scratch
   copy with random idle read data and assertions at every reader showed over all 12 bench runs.
@@ -145,17 +155,21 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `make ci` (lint, lock, the bench with mutants and coverage through the sign-off command, the 16-level
-derivative's lock, design and bench, the four-state reset check, the lint and all bench runs of revisions 800b's
-and 800c's patched copies, synthesis to global placement with its checks, the early sign-off of constraints and
-taps, the equivalence proof of the placed netlist, the floorplan check and its fault case, and the derivative's
-synthesis with its macro count) and ends with a `N passed, N failed` line. The sign-off command's bench, mutants
-and coverage (`ci-bench`) and the derivative's bench (`ci-bench-l16`) run in lanes of their own beside the other
-steps, which run one after another. The derivative's mutants and coverage run only in its sign-off, since they
+derivative's lock, design and bench and its step faults, the four-state reset check, the lint and all bench runs
+of revisions 800b's and 800c's patched copies, synthesis to global placement with its checks, the early sign-off
+of constraints and taps, the equivalence proof of the placed netlist, the floorplan check and its fault case, and
+the derivative's synthesis with its macro count) and ends with a `N passed, N failed` line. The sign-off
+command's bench, mutants and coverage (`ci-bench`) run in a lane of their own, the derivative's bench and then
+800c's lint and bench in a second, the step faults and then 800b's lint and bench in a third, and the other
+steps one after another in a fourth. The derivative's mutants and coverage run only in its sign-off, since they
 would take about as long as the block's. Each step writes `build/ci/STEP.log`, printed when the step ends and
 followed by its verdict and wall time (`PASS lint 6 s`), and the run ends with every step's time. Threads are
-pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the `Makefile`), about 9 cores in all. In a clean
-clone of commit `95d2766`, CI gave 16 passed, 0 failed in 763 s beside two sign-off runs (release 1.5: 13 passed
-in 704 s), bounded by `ci-bench` (635 s).
+pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the `Makefile`), 12 cores at the start. In a clean
+clone of commit `7195ef2` with nothing else running, CI gave 17 passed, 0 failed in 1,090 s, bounded by
+`ci-bench` (1,082 s). With three lanes, a clean clone of commit `1921a6e` gave 17 passed in 1,660 s, bounded by
+the one-after-another lane (1,653 s). On these commits the block's bench and mutants took 1,054 to 1,082 s,
+where they had taken 635 s on commit `95d2766` beside two sign-off runs in an earlier session. The bench and
+mutants did not change between those commits, and the cause of the difference was not found.
 
 - `make final views picture` builds the 770 MHz layout (with its leakage recovery), its GDS and hand-off views
   under `build/views/770`.
