@@ -96,7 +96,7 @@ module tob_order_store
   // WHOLE RECORDS
   // Every queued change of a record sits in exactly one entry: a patch for a record that waits
   // here is applied to it, and a new record drops the patches queued for its index.
-  localparam int RECORD_SLOTS = 4;
+  localparam int RECORD_SLOTS = 5;
   localparam int PATCH_SLOTS = LEVELS;
   localparam int PATCH_FREE_W = $clog2(PATCH_SLOTS + 1);
 

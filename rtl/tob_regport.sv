@@ -104,7 +104,7 @@ module tob_regport
   end
 
   // CLK SIDE
-  // The access is one-hot over core_decode, reg_st_req and core_ack, and idle
+  // The access is one-hot over core_decode, core_wait, reg_st_req and core_ack, and idle
   // when none is set.
   logic        core_decode;
   logic        core_idle;
@@ -116,19 +116,37 @@ module tob_regport
   logic [31:0] scratch;
 
   logic [4:0]  settle_count;
+  logic        settled;
+  logic        core_wait;                        // decoded, answer held until settled
+  logic        core_answer;
+  logic        core_write;
 
-  assign core_idle = ~core_decode & ~reg_st_req & ~core_ack;
-  assign core_start = core_idle & core_request & (settle_count == 5'd0);
+  assign core_idle = ~core_decode & ~core_wait & ~reg_st_req & ~core_ack;
+  assign core_start = core_idle & core_request;
 
-  // A core reset can cut an acknowledge that the cfg side has already seen,
-  // and that side still captures core_rdata up to three cfg_clk periods later.
-  // No new access starts for 31 cycles (40 ns) after the reset, so a repeated
-  // access never changes core_rdata under that capture.
+  // A core reset can cut an acknowledge that the cfg side has already seen, and that side still
+  // captures core_rdata up to three cfg_clk periods later. An access may start at once after the
+  // reset, so a request held across it is served even if it falls soon after, but core_rdata and
+  // the acknowledge wait 31 cycles (40 ns) until the capture is safely over.
   always_ff @(posedge clk) begin
     if (rst) begin
       settle_count <= 5'd31;
     end else if (settle_count != 5'd0) begin
       settle_count <= settle_count - 5'd1;
+    end
+  end
+
+  assign settled = settle_count == 5'd0;
+  assign core_answer = (core_decode | core_wait) & settled & core_request;
+
+  // A wait ends when its request falls, so that an answer never goes to a later request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_wait <= 1'b0;
+    end else if (core_decode & ~settled) begin
+      core_wait <= 1'b1;
+    end else if (settled | ~core_request) begin
+      core_wait <= 1'b0;
     end
   end
 
@@ -179,7 +197,7 @@ module tob_regport
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_st_req <= 1'b0;
-    end else if (core_decode & core_request & state_read) begin
+    end else if (core_answer & state_read) begin
       reg_st_req <= 1'b1;
     end else if (reg_st_ack) begin
       reg_st_req <= 1'b0;
@@ -202,7 +220,7 @@ module tob_regport
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ack <= 1'b0;
-    end else if (core_decode & core_request & ~state_read) begin
+    end else if (core_answer & ~state_read) begin
       core_ack <= 1'b1;
     end else if (reg_st_req & reg_st_ack & core_request & ~core_dropped) begin
       core_ack <= 1'b1;
@@ -220,16 +238,20 @@ module tob_regport
   end
 
   // ACCESS
+  // A write takes effect in its decode cycle, also when its request has just fallen, since the
+  // operands hold until the next transfer starts.
+  assign core_write = core_decode & core_we;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scratch <= '0;
-    end else if (core_decode & core_request & core_we & sel_scratch) begin
+    end else if (core_write & sel_scratch) begin
       scratch <= cfg_wdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_decode & core_request & ~state_read) begin
+    if (core_answer & ~state_read) begin
       core_rdata <= read_value;
     end else if (reg_st_req & reg_st_ack & core_request & ~core_dropped) begin
       core_rdata <= core_addr[2] ? reg_st_rdata[63:32] : reg_st_rdata[31:0];

@@ -83,8 +83,17 @@ module tob_store_records
     end
   end
 
-  assign drain_idx = entry_idx[drain_slot];
-  assign drain_record = entry_data[drain_slot];
+  // The depth need not be a power of two, so the entry is picked by compare and never read past the end.
+  always_comb begin
+    drain_idx = '0;
+    drain_record = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (drain_slot == SLOT_W'(e)) begin
+        drain_idx = entry_idx[e];
+        drain_record = entry_data[e];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,6 +1,6 @@
 diff -ru a/rtl/snipefly_tob.sv b/rtl/snipefly_tob.sv
---- a/rtl/snipefly_tob.sv	2026-12-24 15:16:51.124131909 +0000
-+++ b/rtl/snipefly_tob.sv	2026-12-24 15:16:51.131797758 +0000
+--- a/rtl/snipefly_tob.sv	2026-12-25 16:12:19.813020279 +0000
++++ b/rtl/snipefly_tob.sv	2026-12-25 16:12:17.342413602 +0000
 @@ -156,6 +156,9 @@
    logic [SEQ_W-1:0]     seq_next;
    logic [31:0]          release_count;
@@ -34,8 +34,8 @@ diff -ru a/rtl/snipefly_tob.sv b/rtl/snipefly_tob.sv
      .reg_st_addr          (reg_st_addr),
      .reg_st_ack           (reg_st_ack),
 diff -ru a/rtl/tob_gate.sv b/rtl/tob_gate.sv
---- a/rtl/tob_gate.sv	2026-12-24 15:16:51.124236574 +0000
-+++ b/rtl/tob_gate.sv	2026-12-24 15:16:51.132073594 +0000
+--- a/rtl/tob_gate.sv	2026-12-25 16:12:19.813308791 +0000
++++ b/rtl/tob_gate.sv	2026-12-25 16:12:17.342908841 +0000
 @@ -29,7 +29,12 @@
    input  logic                   gate_ack_ready,
    output logic [63:0]            gate_ack_data,
@@ -107,8 +107,8 @@ diff -ru a/rtl/tob_gate.sv b/rtl/tob_gate.sv
    // CREDIT
    // A high ready promises room for a record in the next cycle, whatever the
 diff -ru a/rtl/tob_pkg.sv b/rtl/tob_pkg.sv
---- a/rtl/tob_pkg.sv	2026-12-24 15:16:51.124806321 +0000
-+++ b/rtl/tob_pkg.sv	2026-12-24 15:17:09.984719033 +0000
+--- a/rtl/tob_pkg.sv	2026-12-25 16:12:19.814303688 +0000
++++ b/rtl/tob_pkg.sv	2026-12-25 16:12:17.343201681 +0000
 @@ -164,7 +164,7 @@
    localparam logic [15:0] REG_STATE_BASE = 16'h1000;   // 0x1000 to 0x17FC: {instrument, word, half}
    localparam logic [7:0] PRODUCT = LEVELS == 16 ? 8'h02 : 8'h01;   // ID[15:8]
@@ -119,8 +119,8 @@ diff -ru a/rtl/tob_pkg.sv b/rtl/tob_pkg.sv
  
  endpackage
 diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
---- a/rtl/tob_regport.sv	2026-12-24 15:16:51.124861795 +0000
-+++ b/rtl/tob_regport.sv	2026-12-24 15:17:09.973681113 +0000
+--- a/rtl/tob_regport.sv	2026-12-25 16:12:19.815637371 +0000
++++ b/rtl/tob_regport.sv	2026-12-25 16:12:19.802853599 +0000
 @@ -22,6 +22,11 @@
    input  logic [31:0]           release_count,
    input  logic [IDX_W:0]        live_count,
@@ -133,7 +133,7 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
    // STATE WORDS, CLK
    output logic                  reg_st_req,
    output logic [ROW_ADDR_W-1:0] reg_st_addr,
-@@ -146,17 +151,19 @@
+@@ -164,17 +169,19 @@
    // ADDRESS DECODE
    logic        sel_state;
    logic        sel_scratch;
@@ -154,13 +154,13 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
        REG_EVENTS:   read_value = events_count;
        REG_RELEASES: read_value = release_count;
        REG_LIVE:     read_value = {{(31 - IDX_W){1'b0}}, live_count};
-@@ -228,6 +235,16 @@
+@@ -250,6 +257,16 @@
      end
    end
  
 +  // The written number is held here in clk's domain until the gate loads it, so only this register
 +  // samples the cfg_clk operands.
-+  assign seq_write = core_decode & core_request & core_we & sel_sequence;
++  assign seq_write = core_write & sel_sequence;
 +
 +  always_ff @(posedge clk) begin
 +    if (seq_write) begin
@@ -169,5 +169,5 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
 +  end
 +
    always_ff @(posedge clk) begin
-     if (core_decode & core_request & ~state_read) begin
+     if (core_answer & ~state_read) begin
        core_rdata <= read_value;

@@ -6,8 +6,8 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
  
    // The written number is held here in clk's domain until the gate loads it, so only this register
    // samples the cfg_clk operands.
--  assign seq_write = core_decode & core_request & core_we & sel_sequence;
-+  assign seq_write = core_decode & core_request & core_we & sel_sequence & init_done;
+-  assign seq_write = core_write & sel_sequence;
++  assign seq_write = core_write & sel_sequence & init_done;
  
    always_ff @(posedge clk) begin
      if (seq_write) begin

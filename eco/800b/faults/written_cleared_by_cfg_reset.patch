@@ -3,7 +3,7 @@ diff -ru a/rtl/tob_regport.sv b/rtl/tob_regport.sv
 --- a/rtl/tob_regport.sv
 +++ b/rtl/tob_regport.sv
 @@ -240,7 +240,9 @@
-   assign seq_write = core_decode & core_request & core_we & sel_sequence;
+   assign seq_write = core_write & sel_sequence;
  
    always_ff @(posedge clk) begin
 -    if (seq_write) begin
