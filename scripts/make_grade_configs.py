@@ -51,8 +51,10 @@ def = "{grade['layout']}/snipefly_tob.def"
 gds = "{grade['layout']}/snipefly_tob.gds"
 
 # FROZEN LAYOUT
-# Macros, pins, outline, grid and clock tree stay as in the 770 MHz layout; only sizes, Vt swaps and buffers
-# may differ, and the budget of changed cells counts from there.
+# Logic, pins and their order, outline, ports and clock tree are held to the 770 MHz layout, and the budget of
+# changed cells counts from there. Only sizes, Vt swaps and buffers may differ. The table has no key for macros
+# or the power grid, so the own check make unchanged-{grade['name']} compares the macros, pins, outline and special nets
+# of the two DEFs.
 [frozen]
 start = "build/recover/snipefly_tob.def"
 keep = ["logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
@@ -68,7 +70,8 @@ gds = "{revision['layout']}/snipefly_tob.gds"
 
 # FROZEN LAYOUT
 # Pins, outline, ports and the clock tree stay as in the routed 800 MHz layout. The new registers hang on its
-# leaf nets and the counter's gate, which are the only new sinks and tree cells.
+# leaf nets and the counter's gate, which are the only new sinks and tree cells. The own check make
+# unchanged-{revision['name']} compares the macros, pins, outline and special nets of the two DEFs.
 [frozen]
 start = "{revision['start']}"
 keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
@@ -203,14 +206,17 @@ synth = "{build}/synth/snipefly_tob.v"
 def = "{build}/recover/snipefly_tob.def"
 gds = "{build}/final/snipefly_tob.gds"
 """
+    target = "unchanged-" + grade["name"].replace("_", "-")
     return f"""[files]
 synth = "{build}/synth/snipefly_tob.v"
 def = "{build}/eco/final/snipefly_tob.def"
 gds = "{build}/eco/final/snipefly_tob.gds"
 
 # FROZEN LAYOUT
-# Macros, pins, outline, grid and clock tree stay as in the derivative's 770 MHz layout; only sizes, Vt swaps
-# and buffers may differ, and the budget of changed cells counts from there.
+# Logic, pins and their order, outline, ports and clock tree are held to the derivative's 770 MHz layout, and
+# the budget of changed cells counts from there. Only sizes, Vt swaps and buffers may differ. The table has no
+# key for macros or the power grid, so the own check make {target} compares the macros, pins, outline
+# and special nets of the two DEFs.
 [frozen]
 start = "{build}/recover/snipefly_tob.def"
 keep = ["logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
