@@ -13,9 +13,9 @@ DEFINES  := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.a
 MODELS   := $(wildcard models/*.v)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff early check ci xcheck lock own-checks configs \
-        release-layouts release-layouts-l16 signoff-770 signoff-lane-block signoff-lane-l16 \
-        ci-bench ci-bench-l16 synth-l16 ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c unchanged-800b spare-report \
-        spare-report-grades spare-report-fault
+        release-layouts release-layouts-l16 signoff-770 signoff-layouts-block signoff-layouts-l16 signoff-lane-runs signoff-lane-checks \
+        ci-bench ci-bench-l16 synth-l16 ci-early floorplan-check floorplan-check-fault design-files faults-800b faults-800c \
+        unchanged-800 unchanged-850 unchanged-800b unchanged-fault spare-report spare-report-grades spare-report-fault
 
 all: check
 
@@ -75,22 +75,21 @@ lock:
 
 # THE WHOLE SIGN-OFF
 # Seven sign-off runs: the block's three grades and revisions 800b and 800c, and the derivative at 770 and
-# 800 MHz. At the last release's memory kill, each sign-off run held up to 10 GB in its own process and 8 GB
-# in a timing process at once, and two runs of the derivative with a third, partial one and some own checks
-# beside them peaked at 42.8 of the machine's 47 GB. Two runs fit, and three do not. The runs therefore share two
-# lanes: the block's lane builds its grades and revisions and signs off four of them, and the derivative's lane
-# builds its two layouts, signs them off, then 800c once the block's layouts exist, and runs every own check
-# last, beside one sign-off run at most, since the fault runs compile beside it. A sampler logs the memory in
-# use, and the run ends with its time and peak.
+# 800 MHz. A sign-off run holds up to about 12 GB in its own process and 4 to 8 GB in its timing processes, and
+# two runs side by side came within 2 GB of the machine's 47 GB and were once killed for memory. Both products'
+# layouts are therefore built side by side first, and the seven runs then go one at a time in one lane, while
+# the project's own checks run in a second lane beside them. A sampler logs the memory in use, and the run ends
+# with its time and peak.
 GRADES          := 800 850 800b 800c
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 8
 CHECK_THREADS   ?= 3
-LAYOUTS_DONE    := $(BUILD)/signoff/layouts.done
+SIGNOFF_RUNS    := 770 800 850 800b 800c l16 l16_800
 
 signoff:
-	@mkdir -p $(BUILD)/signoff && rm -f $(LAYOUTS_DONE) $(SIGNOFF_FAILED)
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	@python3 scripts/memory_log.py $(BUILD)/signoff/memory.csv & logger=$$!; began=$$(date +%s); \
-	$(MAKE) -j 2 signoff-lane-block signoff-lane-l16; status=$$?; \
+	$(MAKE) -j 2 signoff-layouts-block signoff-layouts-l16 && $(MAKE) -j 2 signoff-lane-runs signoff-lane-checks; \
+	status=$$?; \
 	kill $$logger; wait $$logger 2> /dev/null; \
 	echo "signoff: exit $$status after $$(( ($$(date +%s) - began) / 60 )) min"; \
 	python3 scripts/memory_log.py $(BUILD)/signoff/memory.csv --summary; \
@@ -107,28 +106,22 @@ signoff-%:
 
 # Each lane's steps run one at a time (-j 1), since a stage's report target follows its layout only by order
 # and not by a prerequisite. A failed step is listed and the lane goes on, so that one failure leaves the other
-# runs' verdicts. The derivative's lane waits for the block's layouts before 800c's run.
+# runs' verdicts. A failed layout build is listed too, and its runs then fail on their own.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
 lane_step = $(MAKE) -j 1 $(1) || echo "$(1)" >> $(SIGNOFF_FAILED)
 
-signoff-lane-block:
+signoff-layouts-block:
 	$(call lane_step,release-layouts)
-	touch $(LAYOUTS_DONE)
-	$(call lane_step,signoff-770)
-	$(call lane_step,signoff-800)
-	$(call lane_step,signoff-850)
-	$(call lane_step,signoff-800b)
-signoff-lane-l16:
+signoff-layouts-l16:
 	$(call lane_step,release-layouts-l16)
-	$(call lane_step,signoff-l16)
-	$(call lane_step,signoff-l16_800)
-	@for minute in $$(seq 120); do test -f $(LAYOUTS_DONE) && break; sleep 60; done; \
-	  test -f $(LAYOUTS_DONE) || { echo "signoff-lane-l16: the block's layouts were not built within 2 hours"; exit 1; }
-	$(call lane_step,signoff-800c)
+signoff-lane-runs:
+	for run in $(SIGNOFF_RUNS); do $(call lane_step,signoff-$$run); done
+signoff-lane-checks:
 	$(call lane_step,THREADS=$(CHECK_THREADS) own-checks)
 	$(call lane_step,THREADS=$(CHECK_THREADS) own-checks-l16)
 
 own-checks: floorplan-check floorplan-check-fault clock-check clock-check-850 vt-check scan-check xcheck eco-rounds leakage-report leakage-report-850 \
+            unchanged-800 unchanged-850 unchanged-fault \
             eco-report-800b unchanged-800b clock-check-800b scan-check-800b chain-cut-check-800b xcheck-800b \
             faults-800b spare-report spare-report-grades spare-report-fault eco-report-fault \
             eco-report-800c clock-check-800c scan-check-800c xcheck-800c check-faults-800c faults-800c
@@ -158,10 +151,34 @@ spare-report-fault:
 	  test $$status = 1 || { echo "spare-report-fault: $$case gave exit $$status, not 1"; exit 1; }; \
 	done
 
-# UNCHANGED BY REVISION 800B
-# Outline, pins, macros and power grid of the ECO layout against the routed 800 MHz layout.
+# UNCHANGED LAYOUT
+# Outline, pins, macros and special nets of each grade against the 770 MHz layout that its [frozen] table starts
+# from, and of revision 800b against the routed 800 MHz layout.
+unchanged-800:
+	python3 scripts/check_unchanged.py $(FINAL_DEF) $(ECO_BUILD)/final/$(TOP).def
+
+unchanged-850:
+	python3 scripts/check_unchanged.py $(FINAL_DEF) $(ECO850_BUILD)/final/$(TOP).def
+
 unchanged-800b:
 	python3 scripts/check_unchanged.py $(BUILD)/eco/final/$(TOP).def $(BUILD)/eco800b/layout/$(TOP).def
+
+# The comparison has to pass a copy with its grid segments in another order, and refuse a macro moved by 1.08 um
+# and an M8 strap of VDD moved by as much (exit 1).
+UNCHANGED_CASES := tests/cases/unchanged
+
+unchanged-fault:
+	python3 scripts/check_unchanged.py $(UNCHANGED_CASES)/good.def $(UNCHANGED_CASES)/good.def
+	python3 scripts/check_unchanged.py $(UNCHANGED_CASES)/good.def $(UNCHANGED_CASES)/reordered.def
+	@for case in moved strap; do \
+	  python3 scripts/check_unchanged.py $(UNCHANGED_CASES)/good.def $(UNCHANGED_CASES)/$$case.def \
+	    > $(BUILD)/unchanged_$$case.txt; status=$$?; grep '^FAIL' $(BUILD)/unchanged_$$case.txt; \
+	  test $$status = 1 || { echo "unchanged-fault: $$case gave exit $$status, not 1"; exit 1; }; \
+	done
+	@grep -q '^FAIL macro u_state.u_mem.u_macro is .* ( 14160 32400 ) S, not .* ( 14160 31320 ) S$$' \
+	  $(BUILD)/unchanged_moved.txt || { echo "unchanged-fault: the moved macro was not named"; exit 1; }
+	@grep -q '^FAIL special net VDD lost ROUTED M8 1600 + SHAPE STRIPE ( 2160 43460 ) ( 57840 43460 )$$' \
+	  $(BUILD)/unchanged_strap.txt || { echo "unchanged-fault: the moved strap was not named"; exit 1; }
 
 # FAULTS OF REVISIONS 800B AND 800C
 # The patched bench must pass on the patched RTL and fail on the unpatched RTL and on each planted fault. The
@@ -207,7 +224,7 @@ check: lint lock xcheck
 # keep about 3 busy, 3 for the derivative's bench and for its step faults, 4 for ci-early, whose two audits wait
 # for each other below 4, and CI_THREADS for the others: 12 cores at the start, fewer as the lanes end.
 CI_STEPS := lint lock configs ci-bench ci-bench-l16 step-faults-l16 xcheck lint-800b bench-800b lint-800c bench-800c place-ci ci-early \
-            eq-place floorplan-check floorplan-check-fault synth-l16
+            eq-place floorplan-check floorplan-check-fault unchanged-fault synth-l16
 CI_RESULTS := $(BUILD)/ci/results
 CI_SIDE := ci-bench ci-bench-l16+lint-800c+bench-800c step-faults-l16+lint-800b+bench-800b
 CI_THREADS := 2
@@ -275,7 +292,7 @@ L16_MAKE     = $(MAKE) --no-print-directory BUILD=$(L16_BUILD) DESIGN=$(L16_DESI
 
 .PHONY: final-l16 eco-l16 views-l16 views-l16-800 picture-l16 own-checks-l16 floorplan-check-l16 clock-check-l16 \
         clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 scan-check-l16 xcheck-l16 step-faults-l16 \
-        step-faults-l16-fault
+        step-faults-l16-fault unchanged-l16-800
 
 final-l16:
 	$(L16_MAKE) final
@@ -294,7 +311,7 @@ picture-l16:
 
 # CHECKS OF THE DERIVATIVE
 own-checks-l16: floorplan-check-l16 clock-check-l16 clock-check-l16-800 vt-check-l16 spare-report-l16 eco-report-l16 \
-                scan-check-l16 xcheck-l16 step-faults-l16 step-faults-l16-fault
+                scan-check-l16 xcheck-l16 step-faults-l16 step-faults-l16-fault unchanged-l16-800
 
 # BENCH STEPS AGAINST PLANTED FAULTS
 # Each fault in tests/faults_l16 must fail the run and the step that its table names, at 16 levels, and the clean
@@ -324,6 +341,10 @@ clock-check-l16-800:
 
 vt-check-l16:
 	$(L16_MAKE) vt-check
+
+# Outline, pins, macros and special nets of the 800 MHz round against the 770 MHz layout.
+unchanged-l16-800:
+	python3 scripts/check_unchanged.py $(L16_BUILD)/recover/$(TOP).def $(L16_BUILD)/eco/final/$(TOP).def
 
 # The 770 MHz layout on its own, and the 800 MHz layout against it.
 spare-report-l16:

@@ -71,3 +71,6 @@ min = 1000
 figure = "bench_print_to_release_cycles"
 max = 10
 
+[[goal]]
+figure = "die_area_um2"
+max = 62646

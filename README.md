@@ -192,9 +192,11 @@ mutants did not change between those commits, and the cause of the difference wa
   builds the three grades and revisions 800b and 800c, then signs off 770, 800, 850 MHz and 800b. The
   derivative's lane builds its two layouts, signs them off, then 800c, and runs the project's own checks last
   (`make own-checks`: floorplan, clock, SLVT, scan and four-state checks of every layout, the rounds' and
-  revisions' change reports, the spare-cell reports, `unchanged-800b`, the leakage reports and the fault runs;
-  `make own-checks-l16` for the derivative). A failed step is listed in `build/signoff/failed` and the lanes go
-  on. The run logs its memory in `build/signoff/memory.csv` and ends with its time and peak.
+  revisions' change reports, the spare-cell reports, the outline, pins, macros and special nets of the 800 MHz,
+  850 MHz and 800b layouts against their starting layouts (`unchanged-800`, `unchanged-850`, `unchanged-800b`,
+  with the fault case `unchanged-fault`), the leakage reports and the fault runs; `make own-checks-l16` for the
+  derivative, `unchanged-l16-800` among them). A failed step is listed in `build/signoff/failed` and the lanes
+  go on. The run logs its memory in `build/signoff/memory.csv` and ends with its time and peak.
 - `make final-l16 eco-l16 views-l16 views-l16-800` builds the 16-level derivative with the same recipes in
   `build/l16`, from its design description `designs/snipefly_tob_l16.json`: the 770 MHz layout and its views,
   then one 800 MHz ECO round on it. `make own-checks-l16` runs its floorplan, clock, SLVT, spare, scan,
