@@ -75,7 +75,7 @@ Clocks and resets
      - asynchronous, synchronized inside
    * - ``scan_en``
      - 0 in ``func``, 1 in ``shift``
-     - static within a mode
+     - static within a mode. ``scan_in`` is ignored in ``func``.
 
 The two resets may come in any order and may overlap. After ``rst_n`` rises the gateway and market-data ports
 stay not ready for about 260 ``clk`` cycles while the block initializes its memories, so the top waits for

@@ -331,7 +331,8 @@ A transfer happens on a rising edge of ``clk`` at which valid and ready are both
 - The three input ports share one event slot every two cycles. At most one of ``gw_order_ready``,
   ``md_print_ready`` and ``md_state_ready`` is high in a slot, and only in the slot's first cycle. Which port gets
   a slot is the ingress's round-robin choice among the ports whose valid it has seen. A port that keeps valid
-  high gets a slot within four slots unless the ingress is stopped.
+  high gets a slot within four slots unless the ingress is stopped, or, for ``gw_order``, while the ack queue
+  or the order store has no room for it.
 - The ingress stops taking events while its queues cannot take them, for example while ``gw_ack_ready`` or
   ``mc_release_ready`` is held low. Nothing is lost.
 - Every accepted ``gw_order`` transfer gets exactly one ack, and these acks leave in acceptance order. Ack 10
@@ -376,9 +377,9 @@ The checks are made in this order, and the first that applies gives the ack.
      - new level at its sorted place
 
 A record freed less than 64 cycles before an entry's transfer may or may not count as free for that entry. A
-cancel frees its record about five cycles after its transfer (and the level's first record too when it empties
-the level). A crossed order's record is freed by the time the order leaves the block, and a level's first
-record when the level's last order has left.
+cancel frees its record at most six cycles after its transfer, and the level's first record, when the cancel
+empties the level, at most seven. A crossed order's record is freed by the time the order leaves the block, and
+a level's first record when the level's last order has left.
 
 Prints cross as follows, with *L* the instrument's last print.
 
@@ -397,7 +398,8 @@ Cancels
 
 A cancel takes effect (ack 8) when all of these hold at its turn in acceptance order:
 
-- the record at the index is live (entered, and neither cancelled nor crossed nor released),
+- the record at the index is live (accepted, and neither cancelled nor yet read for release, which a parked
+  order is only at its replay),
 - its client id, instrument and direction equal the cancel's,
 - the ladder holds a level at the cancel's trigger price that the order joined.
 
@@ -429,9 +431,18 @@ The register port is a four-phase handshake on ``cfg_clk``.
 3. The requester drops ``reg_req``. Address and data may then change.
 4. The block drops ``reg_ack``. The next request may be raised once ``reg_ack`` is low.
 
-The time to ``reg_ack`` is a few ``cfg_clk`` cycles, longer for a state word while the sequencer is busy with
-the state port, and must not be assumed. At other times ``reg_rdata`` has no meaning, and it is 0 after a
-``cfg_clk`` domain reset. Counters are sampled in the ``clk`` cycle in which the core serves the access.
+At other times ``reg_rdata`` has no meaning, and it is 0 after a ``cfg_clk`` domain reset. Counters are sampled
+in the ``clk`` cycle in which the core serves the access.
+
+With ``clk`` at 1.298 ns or faster, ``reg_ack`` rises at the fourth ``cfg_clk`` edge after the one that raises
+``reg_req``, for a register, and for a state word while the sequencer leaves the state port free. A state word
+waits while the sequencer holds the port, and a run of *b* busy ``clk`` cycles adds at most *b* x 1.298 ns,
+rounded up to whole ``cfg_clk`` cycles (one cycle for up to seven). A halt, a park and a resume of an instrument
+with nothing parked hold the port for two cycles, a band update and the start of a walk for one, and they follow
+one another while they queue, so halts or resumes on ``md_state`` in every slot hold a state-word read off until
+they stop. After a core reset, read data and ``reg_ack`` wait until 32 ``clk`` cycles after the core leaves
+reset (41.5 ns at 1.298 ns). A request held across the reset or raised during that wait gets ``reg_ack`` by the
+fourth ``cfg_clk`` edge after the wait ends, a state word only after the init sweep.
 
 Registers
 ~~~~~~~~~
@@ -479,7 +490,8 @@ read 0 and ignore writes. Writes to read-only registers are ignored and acked.
      - LIVE
      - R
      - 0
-     - [10:0] records with their live bit set, 0 to 1,024
+     - [10:0] records with their live bit set: resting orders, crossed and touched orders until they are read
+       for release, and parked orders until their replay, 0 to 1,024
    * - 0x0018
      - SCRATCH
      - R/W
@@ -601,8 +613,10 @@ Where requests meet
      - The parked orders leave first.
    * - A register read of a state word and a band update or halt in flight
      - The read returns the value before or after the update, and the order is free. The two halves of a word
-       are separate reads, so they can come from either side of one update. A read once the update's orders
-       have left returns the new value.
+       are separate reads, so they can come from either side of one update. A read served in or after the
+       cycle in which the last order of the events accepted before the update leaves the block (its transfer on
+       ``mc_release``, or on ``gw_ack`` for ack 10) returns the new value, and so does every read whose
+       ``reg_req`` rises after that transfer.
    * - A register read of a counter during traffic
      - The value in the cycle the core serves the read. The order against transfers in flight is free.
    * - An entry and a full store
@@ -613,7 +627,8 @@ Where requests meet
    * - A triggered ack and the order's release on ``mc_release``
      - The order is free.
    * - Ack 10 and other acks
-     - The order is free, even against the triggered ack of the same order.
+     - The order is free, even against the triggered ack of the same order. When a band reject and a queued ack
+       both wait, they leave alternately. Band rejects leave among themselves in walk order, as releases do.
    * - 800b: a SEQUENCE write while a release waits with ``mc_release_ready`` low
      - The write is acked without waiting. The waiting release keeps its number and data, and the next
        release carries the written value.
@@ -623,9 +638,11 @@ Where requests meet
    * - 800b: two SEQUENCE writes before the first takes effect
      - The second value is used, and SEQUENCE reads it until then.
    * - 800b: a SEQUENCE write and a core reset
-     - A write whose handshake ended before the reset is cleared with SEQUENCE. A write whose handshake
-       overlaps the reset is served again after it, so the first release after the reset is numbered 0 or
-       the written value. Read SEQUENCE before repeating such a write, since a repeat renumbers from the
+     - A write whose request is still high when the core leaves reset is served after it, and the first
+       release after the reset carries the written value. A write whose request fell during the reset is
+       cleared with SEQUENCE, and the first release is numbered 0. The core sees ``reg_req`` up to one
+       ``cfg_clk`` cycle and three ``clk`` cycles late, so a request that falls just before the core leaves
+       reset can end either way. Read SEQUENCE before repeating such a write, since a repeat renumbers from the
        written value.
    * - 800b: a SEQUENCE write and a ``cfg_clk`` reset
      - The write takes effect if the core has sampled its request, also when the reset comes before
@@ -647,9 +664,9 @@ Where requests meet
      - STATUS[1] stays 1 until the second value takes effect. This holds also for a second write served in the
        cycle in which the first value loads: the first value loads, and STATUS[1] stays 1 for the second.
    * - 800c: STATUS[1] and a core reset
-     - The reset clears the waiting value and STATUS[1] reads 0. A write whose handshake overlaps the reset is
-       served again after it. The output register is empty after the reset, so the value takes effect in the
-       next cycle, and every later STATUS read sees 0 while SEQUENCE reads the written value.
+     - The reset clears the waiting value and STATUS[1] reads 0. A write whose request is still high when the
+       core leaves reset is served after it. The output register is empty after the reset, so the value takes
+       effect in the next cycle, and every later STATUS read sees 0 while SEQUENCE reads the written value.
    * - 800c: STATUS[1] and a ``cfg_clk`` reset
      - The reset does not change STATUS[1]. A write whose request the core has sampled is served and sets it
        as in the first row. A write is lost, and leaves STATUS[1] as it was, only if no ``cfg_clk`` edge
@@ -685,11 +702,12 @@ synchronized reset, and an ack or release can still be transferred at that edge.
    * - ``rst_n``
      - register port
      - A request still high when the core leaves reset is served after it (a state word after the init
-       sweep).
-       An access that was served before the reset may be served again, which changes nothing because reads
-       have no side effect and a write stores its value. A read whose handshake overlaps the reset returns the
-       value from before the reset or from the repeat after it. A write may end with the written value or the
-       reset value, and must be repeated if it matters.
+       sweep), and ``reg_ack`` waits as given under Register port. An access that was served before the reset
+       may be served again, which changes nothing because reads have no side effect and a write stores its
+       value. A read whose handshake overlaps the reset returns the value from before the reset or from the
+       repeat after it. A write whose request fell during the reset may end with the written value or the
+       reset value, since the core sees ``reg_req`` up to one ``cfg_clk`` cycle and three ``clk`` cycles late,
+       and must be repeated if it matters.
    * - ``cfg_rst_n``
      - register port
      - ``reg_ack`` low and ``reg_req`` ignored. An access that the core was serving finishes there, so a

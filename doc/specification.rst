@@ -327,7 +327,7 @@ The store changes a record in two ways, by a full write of a new record or by a 
 pointer. A patch is a read-modify-write, in which the macro word is read and written back with the pointer
 replaced in the cycle the read data returns.
 
-- New records wait in a 4-entry whole-record buffer shared by the four macros, which drains to them in rotation.
+- New records wait in a 5-entry whole-record buffer shared by the four macros, which drains to them in rotation.
 - Patches wait in a 12-entry patch queue per macro. Each queue has its own read-modify-write in flight, so up to
   four patches are under way at once.
 - Each record has at most one queued entry. A patch of a record in the record buffer is applied there, a second
@@ -352,12 +352,14 @@ patched with the operations that the previous event's results create in that sam
 bit with the previous event's clear included, client id, instrument and direction) are registered for C4.
 
 Each macro reports its room to the ingress, which is the smallest of the free entries of its patch queue, twice
-the free entries of the record buffer (an event brings at most one new record) and 12. In the second cycle of a
-slot the ingress offers the gateway a slot only when every macro has room for the operations entering in that
-cycle, two for each gateway event in flight that has not reached C5, and two for the new event. A sequencer link
-enters in the first cycle of a slot, when no results are out, and only if it leaves that room. A link that is
-waiting reserves two more entries in the gateway's check, so the gateway is held back only when the event and
-the link would not both fit.
+the free entries of the record buffer (an event brings at most one new record, so this share is at most 10) and
+``LEVELS``. In the second cycle of a slot the ingress offers the gateway a slot only when every macro has room
+for the operations entering in that cycle, two for each gateway event in flight that has not reached C5, and two
+for the new event, at most 8 in all. A sequencer link enters in the first cycle of a slot, when no results are
+out, and only if it leaves that room. A link that is waiting reserves two more entries in the gateway's check,
+so the gateway is held back only when the event and the link would not both fit. With five entries, a record
+that waits a cycle for its macro still leaves the record buffer a share of 8, so it does not hold back the
+gateway unless a link is waiting.
 
 Release and gate
 ----------------
@@ -380,7 +382,7 @@ work item of one level and one record, and a halt, resume or band update a marke
   store's patch queues as described under Order store.
 - Markers are applied in queue order once the gate has drained. A halt sets the gate's flag and word 1. A band
   update writes word 0. A resume reads words 1 and 0, clears the flag, walks the pending list from head to tail
-  as one level ahead of any later work item, and then writes word 1 empty.
+  as one level ahead of any later work item, and writes word 1 as zero.
 - Gate. A LIT buy with limit above the upper band, or a LIT sell with limit below the lower band, is rejected
   with a band-reject ack and gets no sequence number. Every other order is released, MIT as a market order
   with limit 0 and LIT as a limit order, with the next sequence number. Two gate stages and an output register
@@ -441,7 +443,9 @@ worst event, a cancel, uses five (record read and two patches of two cycles each
 cycle uses two more. A level's records lie in successive macros, so these accesses spread over the four macros
 and the queues drain between events. With all outputs ready, no queue reaches its stop level, except the work
 queue when its entries come faster than the sequencer ends them, for instance a marker in every slot behind a
-walk of six or more records (Release and gate).
+walk of six or more records (Release and gate). When every free record lies in one macro, an append whose old
+tail lies there needs three accesses of it and a cancel whose neighbours lie there five, so a stream of such
+appends keeps about two slots in three, and of such cancels about two in five.
 
 Releases. The walk issues one record read every cycle. The next address comes from the merged read data in the
 same cycle, the next level's head and the next work item's first head are ready in advance, and frees touch no
@@ -491,7 +495,8 @@ during reset.
   bits, halted flags, all queues, the sequence number and counters, the scratch register, and the ``clk`` side of
   the register port. The init sweep then writes all ladder rows empty and all state words to their reset values
   in 256 cycles. Events, acks and releases in flight are lost. The ``cfg_clk`` side of the register port keeps
-  its state, and an access that is held across the reset is served after it.
+  its state, and an access whose request is still high when the core leaves reset is served after it
+  (Registers).
 - Reset of ``cfg_clk``'s domain alone clears only the ``cfg_clk`` side of the register port. The core keeps
   trading and no register changes. An access that the core is serving finishes there.
 - The gateway and market-data readies are low from the first cycle of the synchronized core reset until the
@@ -513,6 +518,21 @@ data in ``clk``'s domain and returns the read data to ``cfg_clk``'s domain. The 
 four counters, a scratch register and a read-only window onto the state words (full table in the interface
 document). State-word reads go through the state port in cycles that the sequencer leaves free. The window is
 read-only, so the gate's halted flags and word 1 cannot disagree.
+
+The request reaches ``clk`` through the ``cfg_clk`` request flop and a two-flop synchronizer, the core decodes
+it in the next cycle and raises its acknowledge in the one after, and the acknowledge returns through two
+``cfg_clk`` flops to ``reg_ack``. From the ``cfg_clk`` edge that registers the request to the core's acknowledge
+takes at most 4 ``clk`` cycles (5.2 ns at 1.298 ns), less than one ``cfg_clk`` period, so ``reg_ack`` rises at
+the fourth ``cfg_clk`` edge after the one that raises ``reg_req``. A state word adds the state port's read and
+its registered acknowledge, 7 cycles (9.1 ns) in all, which still fits in one ``cfg_clk`` period when the
+sequencer leaves the port free, and one more ``clk`` cycle for each cycle in which the sequencer holds it.
+
+After a core reset the core starts an access at once. A write takes effect in its decode cycle, also when its
+request falls just after, because the ``cfg_clk`` side holds the operands until the next transfer starts. Read
+data and the acknowledge wait for 31 cycles after the reset (40 ns at 770 MHz, 36 ns at 850 MHz), so the
+acknowledge rises 32 cycles after it at the earliest. A reset can cut an acknowledge that the ``cfg_clk`` side
+has already seen, and that side captures ``core_rdata`` up to three ``cfg_clk`` periods later, so the data must
+not change within 30 ns. A wait ends if its request falls, so that no answer goes to a later request.
 
 Clocks and timing
 -----------------
@@ -1227,9 +1247,12 @@ Behaviour
   release between ``reg_req`` and ``reg_ack`` or the first after ``reg_ack`` carries the written value, and
   numbering is continuous on either side of it.
 - RELEASES counts transfers on ``mc_release`` modulo 2\ :sup:`32`, as before, and a write does not change it.
-- A core reset clears SEQUENCE, RELEASES and a written value not yet in effect. A write held across a core
-  reset is served after it and takes effect then. A ``cfg_clk`` reset changes none of them. A write takes
-  effect once the core has sampled its request, even when a ``cfg_clk`` reset comes before ``reg_ack``. A
+- A core reset clears SEQUENCE, RELEASES and a written value not yet in effect. A write whose request is still
+  high when the core leaves reset is served after it, and the first release after the reset carries the written
+  value. A write whose request fell during the reset is cleared with SEQUENCE, and the first release is numbered
+  0. The core sees ``reg_req`` up to one ``cfg_clk`` cycle and three ``clk`` cycles late, so a request that
+  falls just before the core leaves reset can end either way. A ``cfg_clk`` reset changes none of them. A write
+  takes effect once the core has sampled its request, even when a ``cfg_clk`` reset comes before ``reg_ack``. A
   write whose request the reset takes down before the core samples it is lost.
 - Reads of SEQUENCE and RELEASES are sampled in the cycle in which the core serves the read.
 
