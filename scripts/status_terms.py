@@ -168,14 +168,26 @@ def main():
             word &= address_bits[bit] if value >> bit & 1 else address_bits[bit] ^ MASK
         return word
 
+    # The settle count after a core reset is 0 in most patterns, so that the answer is seen often enough.
+    settled = MASK
+    for bit in range(5):
+        word = 0
+        for index in range(PATTERNS):
+            if generator.random() < 0.03:
+                word |= 1 << index
+        net, inverted = output_net(find_register(f"u_regport.settle_count[[]{bit}[]]*"))
+        values[net] = word ^ MASK if inverted else word
+        settled &= word ^ MASK
+
     decode = state_of("u_regport.core_decode*")
+    waiting = state_of("u_regport.core_wait*")
     request = state_of("u_regport.u_request_sync.stage2*")
     write = state_of("u_regport.core_we*")
     pending = state_of(args.pending)
     sel_state = MASK
     for bit, want in ((15, 0), (14, 0), (13, 0), (12, 1), (11, 0), (1, 0), (0, 0)):
         sel_state &= address_bits[bit] if want else address_bits[bit] ^ MASK
-    strobe = decode & request & ~(sel_state & ~write) & MASK
+    strobe = (decode | waiting) & settled & request & ~(sel_state & ~write) & MASK
     status = address_is(STATUS)
 
     # SIMULATION
