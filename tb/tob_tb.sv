@@ -181,6 +181,8 @@ module tob_tb;
   // REGISTER SIDE
   logic [31:0]  scratch_allowed[$];
   bit           scratch_write_open;
+  realtime      scratch_write_fell;                // when the last SCRATCH write's request fell
+  logic [31:0]  scratch_write_last;
   logic [31:0]  scratch_write_value;
   bit           req_raised;
 
@@ -996,6 +998,10 @@ module tob_tb;
     scratch_allowed.push_back(SCRATCH_RESET);
     if (scratch_write_open)
       scratch_allowed.push_back(scratch_write_value);
+    // The core sees reg_req up to a cfg_clk cycle and three clk cycles late, so a write whose request fell
+    // that shortly before may still be served when the core leaves reset (interface, Resets at the ports).
+    else if (scratch_write_fell > 0 && $realtime - scratch_write_fell < cfg_period_ns + 3 * period_ns)
+      scratch_allowed.push_back(scratch_write_last);
     rst_n = 1'b0;
   endtask
 
@@ -1141,6 +1147,8 @@ module tob_tb;
     if (write && address == REG_SCRATCH && scratch_write_open) begin
       scratch_allowed.push_back(wdata);
       scratch_write_open = 0;
+      scratch_write_fell = $realtime;
+      scratch_write_last = wdata;
     end
     guard = 0;
     do begin
@@ -1231,6 +1239,8 @@ module tob_tb;
 
   // TESTS
   `include "tob_tests.svh"
+  `include "tob_tests_regreset.svh"
+  `include "tob_tests_slots.svh"
 
   initial begin : main
     #0;
@@ -1245,9 +1255,18 @@ module tob_tb;
         wait_quiet();
         test_halt();
       end
-      "ladder": test_ladder();
+      "ladder": begin
+        test_ladder();
+        wait_quiet();
+        store_entry_slots();
+      end
       "halt": test_halt();
-      "spacing": test_spacing();
+      "spacing": begin
+        test_spacing();
+        wait_quiet();
+        touched_slots();
+        band_reject_turns(100);
+      end
       "random": test_random();
       "regs": test_regs();
       "reset_core": test_reset_core();

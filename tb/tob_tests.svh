@@ -1031,6 +1031,8 @@ task automatic test_regs();
   gen_enable = 0;
   wait_quiet();
   check_counters("after traffic");
+
+  held_write_reset_sweep(REG_SCRATCH, "SCRATCH");
 endtask
 
 // RESETS

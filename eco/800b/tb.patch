@@ -145,16 +145,16 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
    localparam logic [31:0] SCRATCH_RESET = 32'h0;
    localparam logic [31:0] BASE_PRICE = 32'd100000;
  
-@@ -182,6 +182,8 @@
-   logic [31:0]  scratch_allowed[$];
-   bit           scratch_write_open;
+@@ -184,6 +184,8 @@
+   realtime      scratch_write_fell;                // when the last SCRATCH write's request fell
+   logic [31:0]  scratch_write_last;
    logic [31:0]  scratch_write_value;
 +  bit           sequence_write_open;
 +  logic [31:0]  sequence_write_value;
    bit           req_raised;
  
    // FAILURE AND END
-@@ -306,6 +308,8 @@
+@@ -308,6 +310,8 @@
      latency_max = 0;
      scratch_write_open = 0;
      scratch_write_value = 0;
@@ -163,7 +163,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      req_raised = 0;
      finished = 0;
      core_phase = PHASE_INIT;
-@@ -397,6 +401,8 @@
+@@ -399,6 +403,8 @@
      if (release_waiting && (mc_release_valid !== 1'b1 || mc_release_data !== release_waiting_data))
        fail($sformatf("mc_release_valid dropped or its data changed before the transfer (was %h)",
                       release_waiting_data));
@@ -172,7 +172,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      ack_waiting = gw_ack_valid === 1'b1 && !ack_take;
      ack_waiting_data = gw_ack_data;
      release_waiting = mc_release_valid === 1'b1 && !release_take;
-@@ -475,8 +481,11 @@
+@@ -477,8 +483,11 @@
      endcase
    endfunction
  
@@ -184,7 +184,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      tag_order.delete();
      cancel_pool.delete();
      latency_wait = 0;
-@@ -1105,6 +1114,11 @@
+@@ -1111,6 +1120,11 @@
        scratch_write_open = 1;
        scratch_write_value = wdata;
      end
@@ -196,7 +196,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      guard = 0;
      do begin
        @(posedge cfg_clk);
-@@ -1112,6 +1126,7 @@
+@@ -1118,6 +1132,7 @@
          reg_req <= 1'b0;
          req_raised = 0;
          scratch_write_open = 0;
@@ -204,7 +204,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
          return;
        end
        guard++;
-@@ -1119,6 +1134,8 @@
+@@ -1125,6 +1140,8 @@
          fail($sformatf("no reg_ack for the access to %h", address));
      end while (reg_ack !== 1'b1);
      rdata = reg_rdata;
@@ -213,7 +213,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
  
      // a requester may keep its request up after the acknowledge, which must then stay up
      for (int i = 0; i < hold; i++) begin
-@@ -1126,6 +1143,7 @@
+@@ -1132,6 +1149,7 @@
        if (cfg_rst_n !== 1'b1) begin
          reg_req <= 1'b0;
          req_raised = 0;
@@ -221,7 +221,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
          return;
        end
        if (reg_ack !== 1'b1 || reg_rdata !== rdata)
-@@ -1138,6 +1156,7 @@
+@@ -1144,6 +1162,7 @@
      reg_addr <= 16'(rng.next());
      reg_wdata <= rng.next();
      req_raised = 0;
@@ -229,7 +229,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
      if (write && address == REG_SCRATCH && scratch_write_open) begin
        scratch_allowed.push_back(wdata);
        scratch_write_open = 0;
-@@ -1199,7 +1218,7 @@
+@@ -1207,7 +1226,7 @@
    endfunction
  
    task automatic check_counters(string what);
@@ -250,20 +250,22 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SCRATCH, value, "scratch after other writes");
    foreach (unmapped[i]) begin
      reg_write(unmapped[i], 32'hDEAD_BEEF);
-@@ -1031,6 +1031,12 @@
-   gen_enable = 0;
+@@ -1032,7 +1032,14 @@
    wait_quiet();
    check_counters("after traffic");
-+
+ 
 +  sequence_write_in_burst(40, 32'h4000_0000);
 +  sequence_write_waiting(41, 32'h5000_0000);
 +  sequence_write_twice(42, 32'h6000_0000, 32'h7000_0000);
 +  sequence_write_at_load(44);
 +  sequence_core_reset(43);
++
+   held_write_reset_sweep(REG_SCRATCH, "SCRATCH");
++  held_write_reset_sweep(REG_SEQUENCE, "SEQUENCE");
  endtask
  
  // RESETS
-@@ -1130,6 +1136,10 @@
+@@ -1132,6 +1139,10 @@
    gen_enable = 1;
    tick(1000);
    gen_enable = 0;
@@ -274,7 +276,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_cfg();
-@@ -1159,6 +1169,9 @@
+@@ -1161,6 +1172,9 @@
    gen_enable = 0;
    wait_quiet();
    check_counters("after cfg resets");
@@ -284,7 +286,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_both();
-@@ -1178,6 +1191,403 @@
+@@ -1180,6 +1194,403 @@
    gen_enable = 0;
  endtask
  
@@ -688,3 +690,40 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  // SUSTAINED WORKLOAD
  task automatic test_workload();
    int t[$];
+diff -ru a/tb/tob_tests_regreset.svh b/tb/tob_tests_regreset.svh
+--- a/tb/tob_tests_regreset.svh
++++ b/tb/tob_tests_regreset.svh
+@@ -93,6 +93,8 @@
+       scratch_allowed.delete();
+       scratch_allowed.push_back(data);
+     end
++    if (address == REG_SEQUENCE)
++      sequence_after_reset(47, value, data, 2 * step);
+   end
+ 
+   $display("held %s write: %0d steps with the request held across the reset, %0d with it fallen before, %0d within",
+@@ -101,3 +103,24 @@
+     fail($sformatf("bench: the core reset sweep of the held %s write missed a class (%0d held, %0d fallen)", name,
+                    held, cleared));
+ endtask
++
++// The value read after the reset is the one in effect, so the model takes the write exactly when SEQUENCE
++// reads it, and the first release after the reset must carry that value.
++task automatic sequence_after_reset(int instrument, logic [31:0] value, logic [31:0] data, int delay);
++  logic [31:0] shown;
++  if (data === value) begin
++    if (model.sequence_writes.size() == 0)
++      model.sequence_write(value);
++    model.sequence_served();
++  end else begin
++    model.sequence_lost();
++  end
++  cross_level(instrument, 1);
++  wait_release_shown(2000);
++  shown = mc_release_data[MC_SEQ_HI:MC_SEQ_LO];
++  if (shown !== data)
++    fail($sformatf("first release numbered %h, SEQUENCE read %h, core reset %0d cycles into a SEQUENCE write of %h",
++                   shown, data, delay, value));
++  wait_quiet();
++  check_sequence($sformatf("release after a core reset %0d cycles into a SEQUENCE write", delay));
++endtask

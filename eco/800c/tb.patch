@@ -10,7 +10,7 @@ diff -ru a/tb/tob_tb.sv b/tb/tob_tb.sv
    localparam logic [31:0] SCRATCH_RESET = 32'h0;
    localparam logic [31:0] BASE_PRICE = 32'd100000;
  
-@@ -1222,6 +1222,15 @@
+@@ -1230,6 +1230,15 @@
      check_reg(REG_EVENTS, model.accepted_events, {what, ", accepted events"});
      check_reg(REG_RELEASES, model.released_count, {what, ", releases"});
      check_reg(REG_LIVE, model.live_records(), {what, ", live records"});
@@ -35,10 +35,10 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    sequence_core_reset(43);
 +  status_core_reset(45);
 +  status_load(46);
- endtask
  
- // RESETS
-@@ -1172,6 +1174,7 @@
+   held_write_reset_sweep(REG_SCRATCH, "SCRATCH");
+   held_write_reset_sweep(REG_SEQUENCE, "SEQUENCE");
+@@ -1175,6 +1177,7 @@
  
    sequence_cfg_reset_waiting(40);
    sequence_cfg_reset();
@@ -46,7 +46,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  task automatic test_reset_both();
-@@ -1197,6 +1200,11 @@
+@@ -1200,6 +1203,11 @@
    check_reg(REG_RELEASES, model.released_count, {what, ", releases"});
  endtask
  
@@ -58,7 +58,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  // Rests orders on one rising level and crosses it, from any last print of the instrument.
  task automatic cross_level(int instrument, int orders);
    open_instrument(instrument);
-@@ -1278,9 +1286,14 @@
+@@ -1281,9 +1289,14 @@
    hold_releases(instrument, 3);
    shown = mc_release_data;
    released = model.released_count;
@@ -74,7 +74,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    if (mc_release_valid !== 1'b1 || mc_release_data !== shown || model.released_count != released)
      fail($sformatf("waiting release %h left or changed during a SEQUENCE write", shown));
    release_ready_pct = 100;
-@@ -1292,8 +1305,10 @@
+@@ -1295,8 +1308,10 @@
    hold_releases(instrument, 3);
    reg_write(REG_SEQUENCE, first);
    check_sequence("first of two writes");
@@ -85,7 +85,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    release_ready_pct = 100;
    wait_quiet();
    check_counters("after two SEQUENCE writes");
-@@ -1344,8 +1359,10 @@
+@@ -1347,8 +1362,10 @@
    // write in effect
    reg_write(REG_SEQUENCE, 32'h1234_5678);
    check_sequence("written ahead of a core reset");
@@ -96,7 +96,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SEQUENCE, 32'h0, "core reset after a write");
    check_reg(REG_RELEASES, 32'h0, "core reset after a write");
    check_counters("core reset after a write");
-@@ -1356,9 +1373,11 @@
+@@ -1359,9 +1376,11 @@
    hold_releases(instrument, 2);
    reg_write(REG_SEQUENCE, 32'h2345_6789);
    check_sequence("written while a release waits ahead of a core reset");
@@ -108,7 +108,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SEQUENCE, 32'h0, "core reset after a write not in effect");
    check_reg(REG_RELEASES, 32'h0, "core reset after a write not in effect");
    check_counters("core reset after a write not in effect");
-@@ -1377,6 +1396,7 @@
+@@ -1380,6 +1399,7 @@
      end
    join
    wait_run();
@@ -116,7 +116,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    check_reg(REG_SEQUENCE, 32'h3456_789A, "write held across a core reset");
    check_reg(REG_RELEASES, 32'h0, "write held across a core reset");
    cross_level(instrument, 2);
-@@ -1444,6 +1464,7 @@
+@@ -1447,6 +1467,7 @@
      first = 32'h5800_0000 + (step << 16) + rng.below(1 << 16);
      second = 32'h5900_0000 + (step << 16) + rng.below(1 << 16);
      reg_write(REG_SEQUENCE, first);
@@ -124,7 +124,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
      fork
        reg_write(REG_SEQUENCE, second);
        begin
-@@ -1460,6 +1481,8 @@
+@@ -1463,6 +1484,8 @@
      else
        fail($sformatf("release behind the load shows %h, written %h then %h, transfer %0d cycles after the anchor",
                       shown, first, second, step));
@@ -133,7 +133,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
      check_reg(REG_SEQUENCE, second, $sformatf("second write, transfer %0d cycles after the anchor", step));
      check_sequence($sformatf("second write, transfer %0d cycles after the anchor", step));
      release_ready_pct = 100;
-@@ -1481,10 +1504,12 @@
+@@ -1484,10 +1507,12 @@
    value = 32'h6800_0000 | rng.below(1 << 16);
    reg_write(REG_SEQUENCE, value);
    check_sequence("written behind a held release");
@@ -146,7 +146,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  
    // reset after the acknowledge, request still up
    value = 32'h6A00_0000 | rng.below(1 << 16);
-@@ -1500,6 +1525,7 @@
+@@ -1503,6 +1528,7 @@
      fail("bench: cfg reset missed the SEQUENCE write");
    check_reg(REG_SEQUENCE, value, "cfg reset after the core served a SEQUENCE write behind a held release");
    check_sequence("cfg reset after the core served a SEQUENCE write behind a held release");
@@ -154,7 +154,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    if (mc_release_valid !== 1'b1)
      fail("bench: the held release left during the cfg resets");
    release_ready_pct = 100;
-@@ -1545,6 +1571,7 @@
+@@ -1548,6 +1574,7 @@
      fail("bench: cfg reset missed the SEQUENCE write");
    check_reg(REG_SEQUENCE, value, "cfg reset after the core served a SEQUENCE write");
    check_sequence("cfg reset after the core served a SEQUENCE write");
@@ -162,7 +162,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
    kept = value;
  
    // Request raised and dropped by the reset between two cfg_clk edges, so the block never samples it.
-@@ -1562,6 +1589,7 @@
+@@ -1565,6 +1592,7 @@
    cfg_rst_n = 1'b1;
    check_reg(REG_SEQUENCE, kept, "SEQUENCE write taken down by a cfg reset");
    check_sequence("SEQUENCE write taken down by a cfg reset");
@@ -170,7 +170,7 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  
    // reset at every cfg_clk edge of the handshake: either outcome, and no other change
    for (int step = 0; step < 10; step++) begin
-@@ -1585,7 +1613,187 @@
+@@ -1588,7 +1616,187 @@
        fail($sformatf("SEQUENCE read %h after a cfg reset %0d cycles into a write of %h over %h", data, step,
                       value, kept));
      check_sequence($sformatf("cfg reset %0d cycles into a SEQUENCE write", step));
@@ -358,3 +358,31 @@ diff -ru a/tb/tob_tests.svh b/tb/tob_tests.svh
  endtask
  
  // SUSTAINED WORKLOAD
+diff -ru a/tb/tob_tests_regreset.svh b/tb/tob_tests_regreset.svh
+--- a/tb/tob_tests_regreset.svh
++++ b/tb/tob_tests_regreset.svh
+@@ -71,6 +71,9 @@
+     if (!done)
+       fail($sformatf("held %s write not done across a core reset %0d cycles after the request", name, 2 * step));
+     wait_run();
++    if (address == REG_SEQUENCE)
++      check_status(1'b0, $sformatf("core reset %0d cycles into a SEQUENCE write, ahead of the SEQUENCE read",
++                                   2 * step));
+     reg_read(address, data);
+ 
+     if (request_fall >= reset_rise + guard) begin
+@@ -108,6 +111,7 @@
+ // reads it, and the first release after the reset must carry that value.
+ task automatic sequence_after_reset(int instrument, logic [31:0] value, logic [31:0] data, int delay);
+   logic [31:0] shown;
++  check_status(1'b0, $sformatf("core reset %0d cycles into a SEQUENCE write, SEQUENCE read %h", delay, data));
+   if (data === value) begin
+     if (model.sequence_writes.size() == 0)
+       model.sequence_write(value);
+@@ -122,5 +126,5 @@
+     fail($sformatf("first release numbered %h, SEQUENCE read %h, core reset %0d cycles into a SEQUENCE write of %h",
+                    shown, data, delay, value));
+   wait_quiet();
+-  check_sequence($sformatf("release after a core reset %0d cycles into a SEQUENCE write", delay));
++  check_waiting(1'b0, $sformatf("release after a core reset %0d cycles into a SEQUENCE write", delay));
+ endtask
