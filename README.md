@@ -77,20 +77,15 @@ of the seven runs' reports.
 
 Open:
 
-- One mutant survives the sign-off mutation run of the block and of the derivative, listed in `signoff/pending`.
-  It makes the ack merge prefer other acks over a band reject, whose order the interface leaves free
-  (interface, Where requests meet).
 - The store's write queue depth (`QUEUE_DEPTH`, now `LEVELS`) only caps the room that the store reports, and the
-  record buffer's share of at most 8 always binds first, so no test can see it mis-sized. The patch slots, which
+  record buffer's share of at most 10 always binds first, so no test can see it mis-sized. The patch slots, which
   do bind, are filled to their depth by a bench step that failed with 12 slots at 16 levels.
-- The derivative's locked limits hold no die-area goal, although its outline is now fixed at 250.29 um square
-  (62,645 um2 of die). The item is listed in `signoff/pending`, and no goal bounds the outline until the locked
-  file carries one.
+- When every free record lies in one record macro, appends whose old tail lies there and cancels whose
+  neighbours lie there need three and five accesses of it, so such a stream loses slots (specification,
+  Throughput and latency). The bench's full-store step keeps one such append in eight, within that bound.
+- A state-word read has no upper bound on its time to `reg_ack` while halts or resumes arrive on `md_state` in
+  every slot, since the state port's arbiter gives the sequencer priority (interface, Register port).
 - The floorplan options were compared at placement and global route only, not routed or signed off.
-- `make signoff` runs two whole sign-off runs side by side, and on this machine their memory peaks meet within
-  2 GB of its 47.2 GB, as the kill in `release16_2` showed. The release run of commit `7195ef2` is thus not
-  whole. The lanes must change before the next release run (listed in `signoff/pending`), and one run at a time
-  would take an estimated 6 to 7 hours here.
 - The macros hold their read data through idle cycles since they have clock gates, so the bench would no longer
   see at once a reader that takes macro data a cycle late (design review, C1). No reader does so, which a scratch
   copy with random idle read data and assertions at every reader showed over all 12 bench runs.
@@ -188,15 +183,16 @@ mutants did not change between those commits, and the cause of the difference wa
   before the patch and on its planted faults (`eco/*/faults/`), side by side, and fail unless the patched RTL
   passes and every other case fails a run. `make spare-report` lists the spare cells of a layout and checks them
   against the 770 MHz layout.
-- `make signoff` builds and signs off all seven configurations (with `--record`) in two lanes. The block's lane
-  builds the three grades and revisions 800b and 800c, then signs off 770, 800, 850 MHz and 800b. The
-  derivative's lane builds its two layouts, signs them off, then 800c, and runs the project's own checks last
-  (`make own-checks`: floorplan, clock, SLVT, scan and four-state checks of every layout, the rounds' and
-  revisions' change reports, the spare-cell reports, the outline, pins, macros and special nets of the 800 MHz,
-  850 MHz and 800b layouts against their starting layouts (`unchanged-800`, `unchanged-850`, `unchanged-800b`,
-  with the fault case `unchanged-fault`), the leakage reports and the fault runs; `make own-checks-l16` for the
-  derivative, `unchanged-l16-800` among them). A failed step is listed in `build/signoff/failed` and the lanes
-  go on. The run logs its memory in `build/signoff/memory.csv` and ends with its time and peak.
+- `make signoff` builds and signs off all seven configurations (with `--record`). It builds both products'
+  layouts side by side, then runs the seven sign-off runs one at a time (770, 800, 850 MHz, 800b, 800c, and the
+  derivative at 770 and 800 MHz), since two runs side by side came within 2 GB of the machine's memory. The
+  project's own checks run in a second lane beside them (`make own-checks`: floorplan, clock, SLVT, scan and
+  four-state checks of every layout, the rounds' and revisions' change reports, the spare-cell reports, the
+  outline, pins, macros and special nets of the 800 MHz, 850 MHz and 800b layouts against their starting layouts
+  (`unchanged-800`, `unchanged-850`, `unchanged-800b`, with the fault case `unchanged-fault`), the leakage
+  reports and the fault runs; `make own-checks-l16` for the derivative, `unchanged-l16-800` among them). A
+  failed step is listed in `build/signoff/failed` and the lanes go on. The run logs its memory in
+  `build/signoff/memory.csv` and ends with its time and peak.
 - `make final-l16 eco-l16 views-l16 views-l16-800` builds the 16-level derivative with the same recipes in
   `build/l16`, from its design description `designs/snipefly_tob_l16.json`: the 770 MHz layout and its views,
   then one 800 MHz ECO round on it. `make own-checks-l16` runs its floorplan, clock, SLVT, spare, scan,
