@@ -810,6 +810,13 @@ and the port that carries their room count follow ``LEVELS``. At 12 levels the s
 as release 1.5's, byte for byte, and the equivalence check proves it and 800b's and 800c's patched netlists
 equal to release 1.5's, register by register.
 
+Release 1.7 changed the RTL in commit e52e91b, with two failing bench steps as its reason. Touched entries lost
+one gateway slot in five and entries into a nearly full store lost up to 14 in 120, since a record that waited
+a cycle for its macro left the 4-entry record buffer too little room (Order store). A register write whose
+request was still up when the core left reset was lost when the request fell within the 31-cycle settle count
+(Registers). The record buffer has five entries, and the register port starts an access at once after a core
+reset. The outline stays as frozen. Synthesis gives 59,876 cells at 12 levels and 67,922 at 16.
+
 Closure of the first stepping
 -----------------------------
 

@@ -100,7 +100,8 @@ Open:
 The RTL was frozen at commit `8bd4c16` and changed after freeze at commit `a79b263` (release 1.1), at commits
 `3716a50`, `c1b9c34` and `b942049` (release 1.2), at commit `096a5a7` (release 1.5, the revision cells) and at
 commit `32c7930` (the define `TOB_LEVELS`, the product code in ID[15:8] and the order store's queue sizes, for
-the 16-level derivative).
+the 16-level derivative) and at commit `e52e91b` (release 1.7, the fifth record-buffer entry and the register
+port's serve of a request held across a core reset).
 Release 1.4 changed only assertions in `rtl/` (commit `91278cf`). The revisions' RTL changes are the patches in
 `eco/800b/` and `eco/800c/`. The outline is fixed from the 46% starting utilization of the frozen RTL's first
 synthesis (specification, RTL freeze).
