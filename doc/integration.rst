@@ -317,7 +317,7 @@ alone (specification, Spare cells). No standard cell is more than 18.4 um from a
 BUFx4f, an SDFHx1 and, in 38 clusters, an ICGx2, all LVT, with every input on the cluster's own TIELO
 (``spare_CC_RR_tie``) and every output open. The spare flip-flops and clock gates have no clock, and no spare
 is on a scan chain. ``make spare-report`` lists them by cluster, with their places, from any layout. Revision
-800c used three spares of cluster ``spare_03_00``, near the register port.
+800c used three spares of cluster ``spare_02_00``, near the register port.
 
 16-level derivative
 -------------------

@@ -1543,15 +1543,15 @@ value, the state-word value and its own output. The new term is therefore
 
   D'(``core_rdata[1]``) = D(``core_rdata[1]``) | (``seq_pending`` & STATUS decode & load strobe)
 
-where the load strobe is the signal that loads ``core_rdata`` from the read multiplexer (the core serves a
-register access that is not a state read). Without the strobe the register would load 1 in a hold cycle while
+where the load strobe is the signal that loads ``core_rdata`` from the read multiplexer (the core answers a
+register access that is not a state read, once the settle count after a core reset has run out). Without the strobe the register would load 1 in a hold cycle while
 a write waits, and both equivalence checks would fail (design review R15-4). In a cycle with the strobe, the
 800b D is the read multiplexer's bit 1, which is 0 for STATUS, so the OR gives the new read value; in every
 other cycle the term is 0 and D is unchanged.
 
 The term is built from spares of one cluster near the register port. ``scripts/status_terms.py`` simulates
 the 800b netlist's logic on random patterns and lists the existing nets that carry the pieces of the term, and
-the stage takes the first recipe whose pieces all exist. In the 800b netlist of release 1.5 these are:
+the stage takes the first recipe whose pieces all exist. In the 800b netlist of release 1.7 these are:
 
 .. list-table::
    :header-rows: 1
@@ -1559,18 +1559,18 @@ the stage takes the first recipe whose pieces all exist. In the 800b netlist of 
 
    * - Net (800b netlist)
      - Function
-   * - ``_024864_`` and ``_024971_``
+   * - ``_026559_`` and ``_026551_``
      - two nets of the read multiplexer's address decode whose AND is the STATUS decode (``core_addr`` is
        0x0004)
-   * - ``eco800b_013878``
+   * - ``eco800b_014016``
      - the inverse of ``seq_pending``, a buffer-tree net that revision 800b's stage built
-   * - ``_031758_``
+   * - ``_018107_``
      - the load strobe of ``core_rdata`` from the read multiplexer
-   * - ``_035684_``
+   * - ``_026571_``
      - the old D net of ``u_regport.core_rdata[1]``
 
-The term then takes three spares of cluster ``spare_03_00``, 9.0 um from the register's D pin. A NAND2 of the
-two decode nets gives the inverted decode (``eco800c_term_0``), a NOR2 of that and ``eco800b_013878`` gives
+The term then takes three spares of cluster ``spare_02_00``, 9.0 um from the register's D pin. A NAND2 of the
+two decode nets gives the inverted decode (``eco800c_term_0``), a NOR2 of that and ``eco800b_014016`` gives
 ``seq_pending`` & decode (``eco800c_term_1``), and an AO22 whose first pair is that net and the strobe and whose
 second pair is the old D net on both inputs drives the register's D pin (``eco800c_term_2``). No AND2 is used,
 since ``seq_pending`` is found only inverted near the port.
