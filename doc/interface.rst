@@ -705,9 +705,9 @@ synchronized reset, and an ack or release can still be transferred at that edge.
        sweep), and ``reg_ack`` waits as given under Register port. An access that was served before the reset
        may be served again, which changes nothing because reads have no side effect and a write stores its
        value. A read whose handshake overlaps the reset returns the value from before the reset or from the
-       repeat after it. A write whose request fell during the reset may end with the written value or the
-       reset value, since the core sees ``reg_req`` up to one ``cfg_clk`` cycle and three ``clk`` cycles late,
-       and must be repeated if it matters.
+       repeat after it. A write whose request fell during the reset, or less than one ``cfg_clk`` cycle and
+       three ``clk`` cycles before the core leaves it, may end with the written value or the reset value, since
+       the core sees ``reg_req`` that late, and must be repeated if it matters.
    * - ``cfg_rst_n``
      - register port
      - ``reg_ack`` low and ``reg_req`` ignored. An access that the core was serving finishes there, so a
