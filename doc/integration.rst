@@ -28,22 +28,22 @@ same in both revisions. ``make views`` writes the full order of each revision fr
      - south to north
      - ``gw_order_valid``, ``gw_order_ready``, ``gw_order_data[159:0]``, ``gw_ack_valid``, ``gw_ack_ready``,
        ``gw_ack_data[63:0]``
-     - y 107 to 129
+     - y 100 to 122
    * - north
      - west to east
      - ``md_print_valid``, ``md_print_ready``, ``md_print_data[63:0]``, ``md_state_valid``,
        ``md_state_ready``, ``md_state_data[95:0]``
-     - x 46 to 62
+     - x 67 to 83
    * - east
      - south to north
      - ``mc_release_valid``, ``mc_release_ready``, ``mc_release_data[159:0]``
-     - y 83 to 99
+     - y 81 to 97
    * - south
      - west to east
      - ``clk`` alone at the corner, then ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
        ``reg_ack``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
-     - ``clk`` at x 5.0, the rest x 71 to 81
+     - ``clk`` at x 5.0, the rest x 75 to 85
 
 The regions are 40 um either side of the west edge's middle, 10 um to 45% of the die width on the north edge,
 15% to 55% of the die height on the east edge, and 12 um to 40% of the die width on the south edge. ``clk``
@@ -86,8 +86,8 @@ Inside the block ``clk`` runs on a trunk on M7 and M6 from its pin at the south-
 east to a hub at the centre of its sinks (specification, Clock tree). The block's Liberty views carry its clock insertion delay,
 so the top can balance the clocks of the gateway and the matching core against it. The ECO rounds leave the
 tree as built, so the three grades have the same insertion to within 0.1 ps. Figures from the project's clock
-report on the routed 770 MHz layout of run ``release13``, without the timing derates (the 850 MHz layout reads
-0.1 ps later at each corner):
+report on the routed 770 MHz layout of run ``release17``, without the timing derates (the 850 MHz layout reads
+the same):
 
 .. list-table::
    :header-rows: 1
@@ -101,39 +101,39 @@ report on the routed 770 MHz layout of run ``release13``, without the timing der
      - Note
    * - ``clk``
      - SS
-     - 261.6
-     - 302.8
-     - 41.2
+     - 258.1
+     - 305.9
+     - 47.8
      - limit 350 ps insertion, 80 ps skew
    * - ``clk``
      - TT
-     - 207.7
-     - 240.4
-     - 32.7
+     - 204.4
+     - 243.2
+     - 38.8
      -
    * - ``clk``
      - FF
-     - 179.8
-     - 209.6
-     - 29.8
+     - 176.4
+     - 210.2
+     - 33.8
      -
    * - ``cfg_clk``
      - SS
-     - 47.0
-     - 52.5
-     - 5.5
+     - 49.3
+     - 54.1
+     - 4.8
      -
    * - ``cfg_clk``
      - TT
-     - 36.3
-     - 40.5
-     - 4.2
+     - 37.8
+     - 41.5
+     - 3.7
      -
    * - ``cfg_clk``
      - FF
-     - 30.7
-     - 34.3
-     - 3.6
+     - 31.8
+     - 34.8
+     - 3.0
      -
 
 Port budgets
@@ -182,8 +182,9 @@ Scan
 
 The block has 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``cfg_clk``, and each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains are stitched one clock gate at a time (specification, Scan), and the
-``clk`` chains differ in length by at most six flip-flops: 2,155 each in the grades, and in revisions 800b
-and 800c, which add 65 flip-flops, 2,165 in chains 0 to 5 and 2,160 in chain 6. Chain 7 has 87. The spare
+``clk`` chains differ in length by at most six flip-flops: 2,176 in chains 0 to 5 and 2,170 in chain 6 in the
+grades, and in revisions 800b and 800c, which add 65 flip-flops, 2,185 in chains 0 to 5 and 2,181 in chain 6.
+Chain 7 has 87. The spare
 flip-flops are on no chain. The top connects the chains to its test controller and shifts at 100 MHz with both
 clocks at 10 ns.
 
@@ -197,7 +198,7 @@ three reasons:
 
 - It is a usual pitch for fine-pitch flip-chip bumps. A coarse grid of 150 um or more would give the block
   one or two bumps per rail.
-- Sign-off run ``release13`` measured 40.95 mW at 770 MHz, 41.59 mW at 800 MHz and 42.81 mW at 850 MHz at TT
+- Sign-off run ``release17`` measured 40.93 mW at 770 MHz, 41.57 mW at 800 MHz and 42.78 mW at 850 MHz at TT
   with the testbench's activity, 29 to 30 mW of it in the macros (typical-only view and stated power, so an
   estimate). Release 1.1 drew 63.76 and 65.33 mW. At 0.70 V, 65.3 mW is about 93 mA, or about 7 mA per VDD
   bump, far below any bump's limit.
@@ -212,8 +213,8 @@ bump on its M9 strap at three points 6 um apart.
 
 The static IR drop limit is 3% per rail (21 mV at 0.70 V), measured from the bumps on M9 to every cell and
 macro pin. The block is one level and is signed off against the whole 3% from its bumps. The drop from the
-package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release13``
-measured 1.73% at 770 MHz, 1.77% at 800 MHz and 1.83% at 850 MHz, against 2.78% and 2.85% in release 1.1.
+package to the bumps belongs to the top, which checks it against its own budget. Sign-off run ``release17``
+measured 1.65% at 770 MHz, 1.66% at 800 MHz and 1.70% at 850 MHz, against 2.78% and 2.85% in release 1.1.
 
 The block's Liberty views carry timing only, so the top takes the block's power from this note. Most of it
 follows the workload, since the macros and the larger register groups are clocked only in the cycles that use
@@ -291,9 +292,9 @@ the metal and via layers M1 to M4 alone. Software tells them apart by ID[7:0] (i
      - 800 MHz column above
    * - Cells
      - leakage-recovered layout, most logic in RVT
-     - the same cells, with one ECO round's Vt swaps and sizes (371 cells, 2 moved)
-     - the 800 MHz cells, with one more round (1,399 added, 504 moved, 6,628 resized against 770 MHz)
-     - the 800 MHz cells and 500 new ones, 13 resized, 1 moved
+     - the same cells, with one ECO round's Vt swaps and sizes (397 cells, 1 moved)
+     - the 800 MHz cells, with one more round (9 moved, 1,417 resized against 770 MHz)
+     - the 800 MHz cells and 484 new ones, 9 resized, 1 removed
      - the 800b cells, three spares rewired
    * - Registers
      - SEQUENCE read-only
@@ -302,17 +303,17 @@ the metal and via layers M1 to M4 alone. Software tells them apart by ID[7:0] (i
      - SEQUENCE writable, RELEASES its own counter
      - as 800b, and STATUS[1]
    * - Power at TT, IR drop
-     - 40.90 mW, 1.76%
-     - 41.54 mW, 1.80%
-     - 42.93 mW, 1.87%
-     - 41.61 mW, 1.80%
-     - 41.53 mW, 1.79%
+     - 40.93 mW, 1.65%
+     - 41.57 mW, 1.66%
+     - 42.78 mW, 1.70%
+     - 41.63 mW, 1.66%
+     - 41.55 mW, 1.66%
 
 Spare cells
 -----------
 
 Every revision carries 72 clusters of spare cells (1,046 cells) on a 25 um grid, for later changes of metal
-alone (specification, Spare cells). No standard cell is more than 18.4 um from a cluster. Each cluster
+alone (specification, Spare cells). No standard cell is more than 19.1 um from a cluster. Each cluster
 ``spare_CC_RR`` holds two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AO22x1, an OA21x2, two
 BUFx4f, an SDFHx1 and, in 38 clusters, an ICGx2, all LVT, with every input on the cluster's own TIELO
 (``spare_CC_RR_tie``) and every output open. The spare flip-flops and clock gates have no clock, and no spare
@@ -345,39 +346,39 @@ feed do.
      - 10 x 256x128, 1 x 256x64
      - 12 x 256x128, 1 x 256x64
    * - West pins (``gw_*``)
-     - y 107 to 129
-     - y 87 to 109
+     - y 100 to 122
+     - y 94 to 115
    * - North pins (``md_*``)
-     - x 46 to 62
-     - x 49 to 65
+     - x 67 to 83
+     - x 70 to 85
    * - East pins (``mc_*``)
-     - y 83 to 99
-     - y 60 to 75
+     - y 81 to 97
+     - y 82 to 97
    * - South pins
-     - ``clk`` at x 5.0, the rest x 71 to 81
-     - ``clk`` at x 5.0, the rest x 71 to 81
+     - ``clk`` at x 5.0, the rest x 75 to 85
+     - ``clk`` at x 5.0, the rest x 82 to 92
    * - Bumps on the core
      - 25 (13 VDD, 12 VSS)
      - 36 (18 VDD, 18 VSS)
    * - Scan chains 0 to 6 / 7
-     - 2,155 each / 87
-     - 2,411 in chains 0 to 5 and 2,407 in chain 6 / 87
+     - 2,176 in chains 0 to 5 and 2,170 in chain 6 / 87
+     - 2,431 in chains 0 to 5 and 2,428 in chain 6 / 87
    * - ``clk`` period
      - 1.298, 1.25 and 1.176 ns, and the revisions
      - 1.298 and 1.25 ns
    * - Insertion and skew at SS
-     - 316.3 ps, 41.9 ps
-     - 308.1 ps, 45.0 ps
+     - 305.9 ps, 47.8 ps
+     - 296.2 ps, 47.6 ps
    * - Power at TT, IR drop (770 / 800 MHz)
-     - 40.90 / 41.54 mW, 1.76% / 1.80%
-     - 48.46 / 49.21 mW, 1.48% / 1.50%
+     - 40.93 / 41.57 mW, 1.65% / 1.66%
+     - 48.38 / 49.13 mW, 1.55% / 1.58%
 
 - The pins keep the block's order and regions on each edge. The regions scale with the die, so the spans move.
   ``make views-l16 views-l16-800`` writes ``pin_order.csv`` from the placed pins, with the block's columns.
 - The bump grid keeps its 40 um pitch and its first row and column 20 um in from the core edges, so the larger
   core holds a sixth row and column. The M8 and M9 mesh follows the bumps.
 - The views are those of the block (Hand-off views), in ``build/l16/views/770`` and ``build/l16/views/800``,
-  each with the thirteen macros placed but empty in its GDS. Figures above are from sign-off run ``release16``
+  each with the thirteen macros placed but empty in its GDS. Figures above are from sign-off run ``release17``
   and the clock reports of its own checks.
 - The derivative has spare cells on the same rule (100 clusters, 1,450 cells) and revision cells reading 0x00,
   so later revisions of it can be made as the block's were.
@@ -459,3 +460,21 @@ revision 800c.
   and V1 to V3 alone.
 - 800b's ``clk`` chains are equal again (Scan).
 - Spare cells for later changes of metal alone are listed under Spare cells above.
+
+Changes since release 1.6
+-------------------------
+
+Release 1.7 mends two faults of the RTL and rebuilds every grade and revision of both products from the same
+scripts (specification, RTL freeze).
+
+- Every netlist, Liberty, LEF, SPEF and GDS is new. Outline, macros, grid, port budgets and pin order do not
+  change. The pin spans move with the new netlist (tables above): in the block west y 100 to 122 (was 107 to
+  129), north x 67 to 83 (was 46 to 62), east y 81 to 97 (was 83 to 99) and south x 75 to 85 (was 71 to 81),
+  and in the derivative west y 94 to 115, north x 70 to 85, east y 82 to 97 and south x 82 to 92. ``clk``
+  stays at x 5.0.
+- Insertion at the latest sink is 305.9 ps at SS in the block (was 316.3 ps) with 47.8 ps of skew, and 296.2 ps
+  with 47.6 ps in the derivative. The Liberty views carry these figures.
+- The gateway keeps every slot for touched entries and for entries into a nearly full store.
+- A register request still high when the core leaves reset is served after it, and ``reg_ack`` comes no
+  earlier than 32 ``clk`` cycles after the core leaves reset (interface, Register port).
+- The ``clk`` chains are 15 to 21 flip-flops longer in the block and 20 or 21 in the derivative (Scan).

@@ -73,6 +73,16 @@ release16_2 l16 800 MHz     killed (OOM)  -         -         -         -       
 release16_2 800 MHz (1.25)  sign-off      +12.6     0         +9.3      0          0         11,477      015
 release16_2 800c (1.25 ns)  sign-off      +7.4      0         +10.5     0          0         11,542      015
 release16_2 850 MHz (1.176) stopped       -         -         -         -          -         -           015
+trial_l16 (working tree)    sign-off part -         -         -         0          0         -           016
+trial_cibench               bench part    -         -         -         -          -         -           016
+trial_800b_gs               gatesim only  -         -         -         -          -         -           016
+release17 770 MHz           sign-off      +46.4     0         +9.7      0          0         11,605      016
+release17 800 MHz (1.25 ns) sign-off      +17.1     0         +9.7      0          0         11,605      016
+release17 850 MHz (1.176)   sign-off      +16.0     0         +9.7      0          0         11,605      016
+release17 800b (1.25 ns)    sign-off      +17.2     0         +10.0     0          0         11,668      016
+release17 800c (1.25 ns)    sign-off      +17.2     0         +10.0     0          0         11,668      016
+release17 l16 770 MHz       sign-off      +48.7     0         +10.1     0          0         13,006      016
+release17 l16 800 MHz       sign-off      +22.0     0         +10.1     0          0         13,006      016
 =========================== ============= ========= ========= ========= ========== ========= =========== ===============
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` (last by the release run), and the

@@ -26,18 +26,12 @@ facing pairs along the north edge of a 245.97 um core, and 100 spare clusters.
 
 ## Status
 
-**Release 1.6, signed off in all seven configurations** in run `release16`: `make signoff THREADS=8` from a
-clean checkout of commit `95d2766` beside the locked limits, whole, in 191 minutes with a memory peak of
-44.9 of 47.2 GB. It built the block's three grades and revisions 800b and 800c as in release 1.5, and the 16-level
-derivative at 770 MHz from the RTL and at 800 MHz by one ECO round on its routed layout, ran the sign-off command
-with `--record` on the seven configurations in two lanes and every own check of both products (run record
-*Release 1.6*).
-
-A second `make signoff` at commit `7195ef2` (run `release16_2`), whose changes since `95d2766` touch no layout
-or sign-off input, was not whole. The kernel killed the derivative's 800 MHz run for memory (46.0 of 47.2 GB)
-while the block's 800 MHz run was beside it. The 770 MHz runs of both products and the block's 800 MHz and 800c
-runs passed with the figures of `release16`, and the run was stopped at 215 minutes, before its 850 MHz and 800b
-runs and own checks had finished.
+**Release 1.7, signed off in all seven configurations** in run `release17`: `make signoff THREADS=8` from a
+clean checkout of commit `20b05ae` beside the locked limits, whole, in 312 minutes with a memory peak of
+29.3 GB of 47.2 GB. It built both products' layouts side by side from the RTL of release 1.7, which mends two
+faults that both products carried (lost gateway slots behind the order store's record buffer, and a register
+write lost across a core reset), then ran the sign-off command with `--record` on the seven configurations one
+at a time, and every own check of both products in a lane beside them (run record *Release 1.7*).
 
 - 770 MHz (`signoff/snipefly_tob.toml`): `SIGNOFF PASS snipefly_tob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 - 800 MHz (`signoff/snipefly_tob_800.toml`): `SIGNOFF PASS snipefly_tob_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
@@ -48,32 +42,31 @@ runs and own checks had finished.
 - 16 levels, 800 MHz (`signoff/snipefly_tob_l16_800.toml`): `SIGNOFF PASS snipefly_tob_l16_800: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 
 The derivative is the same RTL at 16 levels per ladder with thirteen macros and ID 0x534E0200 (specification,
-16-level derivative). Its core is 245.97 um square, fixed from its own first synthesis at 46% (67,297 cells), with
-the ladder row of four facing pairs centred on the north edge, chosen over a wide core at trial placement. The
-block's five layouts are byte for byte those of release 1.5, since its netlists are proved equal to release
-1.5's and no fix of this release changes them.
+16-level derivative), on its 245.97 um core with the ladder row of four facing pairs on the north edge. Every
+layout of both products is new, since the RTL changed. Outline, macros, grid, port budgets and pin order are as
+in release 1.6, and the pin spans moved with the new netlists (integration notes, Changes since release 1.6).
 
 | configuration | setup at SS | hold at FF | change (against) | SLVT | power at TT | IR drop |
 |---|---|---|---|---|---|---|
-| 770 MHz | +41.3 ps | +9.2 ps | - | 3.78% | 40.90 mW | 1.76% |
-| 800 MHz | +12.6 ps | +9.3 ps | 2 moved, 371 resized (770 MHz) | 3.90% | 41.54 mW | 1.80% |
-| 850 MHz | +32.2 ps | +9.3 ps | 1,399 added, 504 moved, 6,628 resized (770 MHz) | 9.71% | 42.93 mW | 1.87% |
-| 800b | +7.4 ps | +10.5 ps | 500 added, 1 moved, 13 resized (800 MHz) | 3.88% | 41.61 mW | 1.80% |
-| 800c | +7.4 ps | +10.5 ps | 0 added, removed, moved or resized, 13 nets rewired (800b) | 3.88% | 41.53 mW | 1.79% |
-| 16 levels, 770 MHz | +52.1 ps | +10.1 ps | - | 4.62% | 48.46 mW | 1.48% |
-| 16 levels, 800 MHz | +22.6 ps | +10.1 ps | 9 moved, 521 resized (16 levels, 770 MHz) | 4.72% | 49.21 mW | 1.50% |
+| 770 MHz | +46.4 ps | +9.7 ps | - | 4.69% | 40.93 mW | 1.65% |
+| 800 MHz | +17.1 ps | +9.7 ps | 1 moved, 397 resized (770 MHz) | 4.80% | 41.57 mW | 1.66% |
+| 850 MHz | +16.0 ps | +9.7 ps | 9 moved, 1,417 resized (770 MHz) | 4.98% | 42.78 mW | 1.70% |
+| 800b | +17.2 ps | +10.0 ps | 484 added, 1 removed, 9 resized (800 MHz) | 4.78% | 41.63 mW | 1.66% |
+| 800c | +17.2 ps | +10.0 ps | 0 added, removed, moved or resized, 13 nets rewired (800b) | 4.78% | 41.55 mW | 1.66% |
+| 16 levels, 770 MHz | +48.7 ps | +10.1 ps | - | 3.74% | 48.38 mW | 1.55% |
+| 16 levels, 800 MHz | +22.0 ps | +10.1 ps | 9 moved, 668 resized (16 levels, 770 MHz) | 3.95% | 49.13 mW | 1.58% |
 
-Changed for chip integration since release 1.5:
+Changed for chip integration since release 1.6:
 
-- The 16-level derivative and its views (`make views-l16 views-l16-800`) are new: outline, pin spans, bumps and
-  chains in the integration notes (16-level derivative).
-- ID[15:8] is a product code, 0x01 for the block (ID unchanged at 0x534E0100) and 0x02 for the derivative.
-- The block's views are as in release 1.5.
+- Every netlist and view of both products is new, and the pin spans and clock insertion changed (integration
+  notes, Changes since release 1.6).
+- The gateway keeps every slot for touched entries and for entries into a nearly full store.
+- A register request still high when the core leaves reset is served after it (interface, Resets at the ports).
 
-The run record *Release 1.6* in `runs/` has the derivative's synthesis, outline, floorplan options, layout,
-clock, ECO round and sign-off, the block against release 1.5, the findings of the review of release 1.5, the
-release run's lanes, time and memory, what failed and what went unchecked, and `runs/excerpts/` short excerpts
-of the seven runs' reports.
+The run record *Release 1.7* in `runs/` has the two faults, their causes, fixes and bench steps, the checks
+restored, the layouts against release 1.6, the trials before the release run and what they changed, the
+release run's lanes, time and memory, and what went unchecked. `runs/excerpts/` holds short excerpts of the
+seven runs' reports.
 
 Open:
 
@@ -108,41 +101,41 @@ synthesis (specification, RTL freeze).
 
 ## Targets and results
 
-Figures are from run `release16` (commit `95d2766`): each configuration's sign-off run, and the project's own
-checks on the same build. The block's figures are release 1.5's, since its layouts are the same. The runs and their records are in `runs/`.
+Figures are from run `release17` (commit `20b05ae`): each configuration's sign-off run, and the project's own
+checks on the same build. The runs and their records are in `runs/`.
 
 | target | limit | 770 MHz | 800 MHz | 850 MHz | 800b | 800c | 16 levels, 770 MHz | 16 levels, 800 MHz |
 |---|---|---|---|---|---|---| --- | --- |
-| clock `clk` | 1.298 / 1.25 / 1.176 ns | setup +41.3 ps at SS, hold +9.2 ps at FF | setup +12.6 ps, hold +9.3 ps | setup +32.2 ps, hold +9.3 ps | setup +7.4 ps, hold +10.5 ps | setup +7.4 ps, hold +10.5 ps | setup +52.1 ps at SS, hold +10.1 ps at FF | setup +22.6 ps, hold +10.1 ps |
+| clock `clk` | 1.298 / 1.25 / 1.176 ns | setup +46.4 ps at SS, hold +9.7 ps at FF | setup +17.1 ps, hold +9.7 ps | setup +16.0 ps, hold +9.7 ps | setup +17.2 ps, hold +10.0 ps | setup +17.2 ps, hold +10.0 ps | setup +48.7 ps at SS, hold +10.1 ps at FF | setup +22.0 ps, hold +10.1 ps |
 | register-port clock | 10 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
 | setup / hold uncertainty | 39 ps / 8 ps | as limited (`constraints/func.sdc`) | as limited | as limited (3.3% of the period) | as limited | as limited | as limited | as limited |
 | OCV | 5% early and late, 10% on macros | applied | applied | applied | applied | applied | applied | applied |
 | port budgets outside the block (gw, md, mc) | 40%, 45%, 50% of the period | 519, 584, 649 ps | 500, 563, 625 ps | 470, 529, 588 ps | 500, 563, 625 ps | 500, 563, 625 ps | 519, 584, 649 ps | 500, 563, 625 ps |
-| clock insertion at SS | at most 350 ps | 316.3 ps (`clock-check`), pin at the south-west corner | tree as frozen (`frozen` passes) | 316.7 ps (`clock-check-850`), tree as frozen | 316.4 ps (`clock-check-800b`) with the new sinks | 316.4 ps (`clock-check-800c`) | 308.1 ps (`clock-check-l16`) | 308.1 ps (`clock-check-l16-800`), tree as frozen |
-| clock skew | at most 80 ps | 41.9 ps (`clock-check`) | tree as frozen | 42.1 ps | 42.0 ps | 42.0 ps | 45.0 ps | 45.0 ps |
-| SLVT share of cells | at most 28% | 3.78% (`vt-check`) | 3.90% (`eco-rounds`) | 9.71% (`eco-rounds`) | 3.88% (`eco-report-800b`) | 3.88% (`eco-report-800c`) | 4.62% (`vt-check-l16`) | 4.72% (`eco-report-l16`) |
-| ECO instances added or moved, against 770 MHz | at most 4% | - | 2 of 70,206 (0.00%), 371 resized in place | 1,903 (2.71%: 1,399 added, 504 moved), 6,628 resized | - | - | - | 9 of 80,835 (0.01%, moved by legalization), 521 resized in place |
-| functional ECO instances added, removed or moved, against 800 MHz | at most 1% (686) | - | - | - | 501 (500 added, 1 moved, 0 removed, 13 resized) (`goals`) | - | - | - |
+| clock insertion at SS | at most 350 ps | 305.9 ps (`clock-check`), pin at the south-west corner | tree as frozen (`frozen` passes) | 305.9 ps (`clock-check-850`), tree as frozen | 305.8 ps (`clock-check-800b`) with the new sinks | 305.8 ps (`clock-check-800c`) | 296.2 ps (`clock-check-l16`) | 296.2 ps (`clock-check-l16-800`), tree as frozen |
+| clock skew | at most 80 ps | 47.8 ps (`clock-check`) | tree as frozen | 47.8 ps | 47.7 ps | 47.7 ps | 47.6 ps | 47.7 ps |
+| SLVT share of cells | at most 28% | 4.69% (`vt-check`) | 4.80% (`eco-rounds`) | 4.98% (`eco-rounds`) | 4.78% (`eco-report-800b`) | 4.78% (`eco-report-800c`) | 3.74% (`vt-check-l16`) | 3.95% (`eco-report-l16`) |
+| ECO instances added or moved, against 770 MHz | at most 4% | - | 1 of 71,444 (0.00%), 397 resized in place | 9 (0.01%, moved), 1,417 resized | - | - | - | 9 of 78,941 (0.01%, moved by legalization), 668 resized in place |
+| functional ECO instances added, removed or moved, against 800 MHz | at most 1% (714) | - | - | - | 485 (484 added, 1 removed, 0 moved, 9 resized) (`goals`) | - | - | - |
 | metal-only ECO instances added, removed, moved or resized, against 800b | 0 | - | - | - | - | 0 (0 added, 0 moved, 0 removed, 0 resized) (`goals`), 13 nets rewired, M1 to M4 changed | - | - |
-| static IR drop, block from its bumps | at most 3% per rail, and under release 1.1 (2.78%, 2.85%) | 1.76% | 1.80% | 1.87% (goal 2.84%) | 1.80% (goal 2.84%) | 1.79% (goal 2.84%) | 1.48% | 1.50% (goal 2.84%) |
-| power at TT (estimate) | at most 54.2 / 55.5 / 55.5 mW | 40.90 mW | 41.54 mW | 42.93 mW | 41.61 mW (goal 55.5 mW) | 41.53 mW (goal 55.5 mW) | 48.46 mW | 49.21 mW (goal 55.5 mW) |
-| die area (outline goal) | at most 54,043 um2 | 54,042 um2 (232.47 um square) | same | same | same | same | 62,645 um2 (250.29 um square), no goal in the derivative's limits | same |
-| utilization at the floorplan | 46% | 46.0% by the floorplan check (outline fixed at 46.0% at freeze) | same | same | same | same | 46.0% by the floorplan script, 46.4% by the floorplan check at global placement | same |
+| static IR drop, block from its bumps | at most 3% per rail, and under release 1.1 (2.78%, 2.85%) | 1.65% | 1.66% | 1.70% (goal 2.84%) | 1.66% (goal 2.84%) | 1.66% (goal 2.84%) | 1.55% | 1.58% (goal 2.84%) |
+| power at TT (estimate) | at most 54.2 / 55.5 / 55.5 mW | 40.93 mW | 41.57 mW | 42.78 mW | 41.63 mW (goal 55.5 mW) | 41.55 mW (goal 55.5 mW) | 48.38 mW | 49.13 mW (goal 55.5 mW) |
+| die area (outline goal) | at most 54,043 um2 (block), 62,646 um2 (derivative) | 54,042 um2 (232.47 um square) | same | same | same | same | 62,645 um2 (250.29 um square) | same |
+| utilization at the floorplan | 46% | 46.3% by the floorplan check at global placement (outline fixed at 46.0% at freeze) | same | same | same | same | 46.0% by the floorplan script, 46.6% by the floorplan check at global placement | same |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same | same | same | same | 0 markers beyond a stock block's, LVS 7 of 7, 0 router violations | same |
-| planned size | about 46,000 cells | 58,373 cells at synthesis (ceiling 92,000) | same | same | 58,381 cells at synthesis of the patched RTL | 58,382 cells at synthesis of the patched RTL | 67,284 cells at synthesis | same |
-| spare cells | every standard cell within 20 um of a cluster | 1,046 in 72 clusters, 18.36 um at most (`spare-report`) | the same spares | the same spares | the same spares, 18.67 um at most | the same spares, 3 used | 1,450 in 100 clusters, 17.68 um at most (`spare-report-l16`) | the same spares |
+| planned size | about 46,000 cells | 59,865 cells at synthesis (ceiling 92,000) | same | same | 58,834 cells at synthesis of the patched RTL | 59,137 cells at synthesis of the patched RTL | 67,909 cells at synthesis | same |
+| spare cells | every standard cell within 20 um of a cluster | 1,046 in 72 clusters, 19.03 um at most (`spare-report`) | the same spares | the same spares | the same spares, 19.03 um at most | the same spares, 3 used | 1,450 in 100 clusters, 17.72 um at most (`spare-report-l16`) | the same spares |
 | `events_per_kcycle` | at least 500 | 500 | 500 | 500 | 500 | 500 | 500 | 500 |
 | `releases_per_kcycle` | at least 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 |
 | `print_to_release_cycles` | at most 10 | 10 | 10 | 10 | 10 | 10 | 10 | 10 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same bench | same bench | 99.7% lines, 99.4% branches (patched RTL and bench) | 99.7% lines, 99.4% branches (patched RTL and bench) | 99.7% lines, 99.4% branches at 16 levels | same bench |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor listed in `signoff/pending`) | same bench | same bench | 29 of 30, 20 of 20 (patched RTL and bench) | 29 of 30, 20 of 20 (patched RTL and bench) | 29 of 30, 20 of 20 at 16 levels (the block's survivor) | same bench |
-| scan chains | every flop on a chain | 15,172 of 15,172 in 8 chains, shift test passes | same chains | same chains | 15,237 of 15,237 in 8 chains, clk chains of 2,165 and 2,160, shift test passes (`scan-check-800b`) | as 800b (`scan-check-800c`) | 16,960 of 16,960 in 8 chains, shift test passes (`scan-check-l16`) | same chains, shift test passes |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | same bench | same bench | 30 of 30, 20 of 20 (patched RTL and bench) | 30 of 30, 20 of 20 (patched RTL and bench) | 30 of 30, 20 of 20 at 16 levels | same bench |
+| scan chains | every flop on a chain | 15,313 of 15,313 in 8 chains, shift test passes | same chains | same chains | 15,378 of 15,378 in 8 chains, clk chains of 2,185 and 2,181, shift test passes (`scan-check-800b`) | as 800b (`scan-check-800c`) | 17,101 of 17,101 in 8 chains, shift test passes (`scan-check-l16`) | same chains, shift test passes |
 
-Leakage recovery on the 770 MHz layout moved 48,336 logic cells to RVT. The standard cells leak 0.139 mW at TT
-(0.084 mW of it in the 2,653 SLVT cells, mostly clock buffers) against the macros' stated 1.418 mW. The 850 MHz
-round's buffers and swaps bring its cells to 0.192 mW at TT (`make leakage-report` and `leakage-report-850`, run
-`release15`).
+Leakage recovery on the 770 MHz layout moved 50,354 logic cells to RVT. The standard cells leak 0.144 mW at TT
+(0.091 mW of it in the 3,347 SLVT cells, mostly clock buffers) against the macros' stated 1.418 mW. The 850 MHz
+round's swaps bring its cells to 0.147 mW at TT (`make leakage-report` and `leakage-report-850`, run
+`release17`).
 
 ## Using it
 
@@ -154,18 +147,15 @@ It runs `make ci` (lint, lock, the bench with mutants and coverage through the s
 derivative's lock, design and bench and its step faults, the four-state reset check, the lint and all bench runs
 of revisions 800b's and 800c's patched copies, synthesis to global placement with its checks, the early sign-off
 of constraints and taps, the equivalence proof of the placed netlist, the floorplan check and its fault case, and
-the derivative's synthesis with its macro count) and ends with a `N passed, N failed` line. The sign-off
-command's bench, mutants and coverage (`ci-bench`) run in a lane of their own, the derivative's bench and then
-800c's lint and bench in a second, the step faults and then 800b's lint and bench in a third, and the other
-steps one after another in a fourth. The derivative's mutants and coverage run only in its sign-off, since they
-would take about as long as the block's. Each step writes `build/ci/STEP.log`, printed when the step ends and
-followed by its verdict and wall time (`PASS lint 6 s`), and the run ends with every step's time. Threads are
-pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the `Makefile`), 12 cores at the start. In a clean
-clone of commit `7195ef2` with nothing else running, CI gave 17 passed, 0 failed in 1,090 s, bounded by
-`ci-bench` (1,082 s). With three lanes, a clean clone of commit `1921a6e` gave 17 passed in 1,660 s, bounded by
-the one-after-another lane (1,653 s). On these commits the block's bench and mutants took 1,054 to 1,082 s,
-where they had taken 635 s on commit `95d2766` beside two sign-off runs in an earlier session. The bench and
-mutants did not change between those commits, and the cause of the difference was not found.
+the derivative's synthesis with its macro count, and the unchanged-layout check's fault case) and ends with a
+`N passed, N failed` line. The sign-off command's bench, mutants and coverage (`ci-bench`) run in a lane of their
+own, the derivative's bench and then 800c's lint and bench in a second, the step faults and then 800b's lint and
+bench in a third, and the other steps one after another in a fourth. The derivative's mutants and coverage run
+only in its sign-off, since they would take about as long as the block's. Each step writes `build/ci/STEP.log`,
+printed when the step ends and followed by its verdict and wall time (`PASS lint 6 s`), and the run ends with
+every step's time. Threads are pinned for each step (`CI_THREADS` and `CI_THREADS_STEP` in the `Makefile`), 12
+cores at the start. In a clean clone of commit `20b05ae` with an empty HOME, beside the release run's layout
+builds, CI gave 18 passed, 0 failed in 772 s, bounded by `ci-bench` (767 s).
 
 - `make final views picture` builds the 770 MHz layout (with its leakage recovery), its GDS and hand-off views
   under `build/views/770`.
