@@ -435,14 +435,17 @@ At other times ``reg_rdata`` has no meaning, and it is 0 after a ``cfg_clk`` dom
 in the ``clk`` cycle in which the core serves the access.
 
 With ``clk`` at 1.298 ns or faster, ``reg_ack`` rises at the fourth ``cfg_clk`` edge after the one that raises
-``reg_req``, for a register, and for a state word while the sequencer leaves the state port free. A state word
-waits while the sequencer holds the port, and a run of *b* busy ``clk`` cycles adds at most *b* x 1.298 ns,
-rounded up to whole ``cfg_clk`` cycles (one cycle for up to seven). A halt, a park and a resume of an instrument
-with nothing parked hold the port for two cycles, a band update and the start of a walk for one, and they follow
-one another while they queue, so halts or resumes on ``md_state`` in every slot hold a state-word read off until
-they stop. After a core reset, read data and ``reg_ack`` wait until 32 ``clk`` cycles after the core leaves
-reset (41.5 ns at 1.298 ns). A request held across the reset or raised during that wait gets ``reg_ack`` by the
-fourth ``cfg_clk`` edge after the wait ends, a state word only after the init sweep.
+``reg_req``, for a register while the core side is idle (after a reset, see below and Resets at the ports), and
+for a state word while the sequencer also leaves the state port free. A state word waits while the sequencer
+holds the port, and a run of *b* busy ``clk`` cycles adds at most *b* x 1.298 ns, rounded up to whole
+``cfg_clk`` cycles (one cycle for up to seven). A halt, a park and a resume of an instrument with nothing parked
+hold the port for two cycles, a band update and the start of a walk for one, and they follow one another while
+they queue, so halts or resumes on ``md_state`` in every slot hold a state-word read off until they stop. After
+a core reset, read data and ``reg_ack`` wait until 32 ``clk`` cycles after the core leaves reset (41.5 ns at
+1.298 ns). A request held across the reset or raised during that wait gets ``reg_ack`` by the fourth ``cfg_clk``
+edge after the wait ends, a state word only after the init sweep. If the request of a state-word read is still
+high when that wait ends, the read is served again after the init sweep, and the next request waits for it: a
+register gets ``reg_ack`` by the fourth ``cfg_clk`` edge after the init sweep has ended.
 
 Registers
 ~~~~~~~~~
@@ -613,10 +616,9 @@ Where requests meet
      - The parked orders leave first.
    * - A register read of a state word and a band update or halt in flight
      - The read returns the value before or after the update, and the order is free. The two halves of a word
-       are separate reads, so they can come from either side of one update. A read served in or after the
-       cycle in which the last order of the events accepted before the update leaves the block (its transfer on
-       ``mc_release``, or on ``gw_ack`` for ack 10) returns the new value, and so does every read whose
-       ``reg_req`` rises after that transfer.
+       are separate reads, so they can come from either side of one update. A read whose ``reg_req`` rises
+       after both the update's own transfer and the transfer of the last order of the events accepted before
+       the update (on ``mc_release``, or on ``gw_ack`` for ack 10) returns the new value.
    * - A register read of a counter during traffic
      - The value in the cycle the core serves the read. The order against transfers in flight is free.
    * - An entry and a full store
